@@ -100,3 +100,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_gem_delineator.corrected_event$_DFF_PP0_", "u_gem_delineator.ev_overrun_reject*",
           "u_gem_delineator.summary_delayed$_DFF_PP0_", "u_gem_delineator.withdraw_*"]
 reason = "ECO 1 adds delineator flip-flops (corrected_event, ev_overrun_reject and its copies, summary_delayed, withdraw_state, withdraw_found, withdraw_length) on existing clk_line leaf nets, so the clock tree gains these sinks and nothing else."
+
+# ECO size targets
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_changed"
+value = "cells_added + cells_moved + cells_resized + cells_removed"
+max = 200

@@ -99,3 +99,13 @@ start = "build/eco/eco1/layout/final/gtc_deframer.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_reg_file.burst_status[12]$_DFF_PP0_"]
 reason = "ECO 2 adds the flip-flop of BURST_STATUS bit 12 on the clk_line leaf net of bit 11, so the clock tree gains this sink and nothing else."
+
+# ECO size targets
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_changed"
+value = "cells_added + cells_moved + cells_resized + cells_removed"
+max = 200
