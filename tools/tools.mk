@@ -24,3 +24,6 @@ SIM4_GATES = $(SIM4) -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= --seed 1 
 
 # RTL four-state runs from an all-unknown start: $(call SIM4_RTL,TOP,FILES)
 SIM4_RTL = $(SIM4) --seed 1 --top $(1) $(2)
+
+# Cells by unit: gatesyn with the plan's units kept as modules
+UNIT_CELLS = gatesyn tools/unit_cells.tcl
