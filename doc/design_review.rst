@@ -4,7 +4,7 @@ gtc_deframer design review
 The plan was reviewed twice before design work, each time from the requirements and the plan alone. The reviews
 worked concrete cases through the plan step by step, recomputed its budgets from the kit's LEF and Liberty views, and
 reported only faults that they could show with a failing case. Nothing was run. The first review gave DR-1 to DR-9 and
-the second R2-1 to R2-5. Every fix below is part of the specification. A test or run marked planned has not been run yet
+the second R2-1 to R2-5. Every fix below is part of the specification. A test or run marked planned has not been run
 yet.
 
 .. list-table::

@@ -162,57 +162,85 @@ cells behind the clock_gate wrapper, with their test enable on scan_en, so every
 Units and pipeline
 ------------------
 
-Data moves west to east, and every unit is a module of its own. The cell counts are the planning estimates.
+Data moves west to east, and every unit is a module of its own. The table gives each unit's planning estimate
+beside the cells that synthesis gives it at DBRU_DEPTH 40 with the units kept as modules (``make unit-cells``, run
+unit-cells-1). Each SRAM macro counts as one cell.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 62 16
+   :widths: 20 56 12 12
 
    * - Unit
      - Function
-     - Planned cells
+     - Estimate
+     - Synthesized
    * - line_input
      - Port registers, zeroing of invalid words, byte position and frame number from line_frame_start
      - 300
+     - 109
    * - delimiter_search
      - Masked 24-bit compare at all 16 bit offsets of each word, mismatch count against the threshold, first offset
        that passes
      - 2,500
+     - 1,627
    * - burst_aligner
      - Shifts the stream by the found offset into byte-aligned words
      - 400
+     - 130
    * - grant_tracker
      - 8-entry grant queue bound to frames by frame number, burst and allocation timing, search windows, retirement
      - 2,500
+     - 1,164
    * - burst_parser
      - PLOu and BIP-8, PLOAMu, PLSu, DBRu with CRC-8, payload bytes to the delineator
      - 2,500
+     - 1,215
    * - ploam_queue
      - Three message slots, 32-bit beats out
      - 1,000
+     - 920
    * - dbru_queue
      - DBRU_DEPTH reports of 48 bits, the output register included
      - 5,500
+     - 3,385
    * - gem_delineator
      - Hunt, pre-sync and sync on both lanes, two hec_decoder instances, next-header position
      - 6,000
+     - 4,143
    * - reassembly
      - Port-ID map lookup, context read and forwarding, write buffer, running CRC-32, frame packer, output queue
      - 6,500
+     - 4,991
    * - error_counters
      - Per-ONU counter sequencer, one read-modify-write at a time
      - 1,200
+     - 873
    * - reg_file, reg_bridge
      - clk_line registers, memory access for the register port, initialization sweep
      - 3,000
+     - 1,598
    * - reg_port
      - clk_reg side of the register port and its synchronizers
      - 600
+     - 92
+   * - top level
+     - Reset synchronizers, clock gates and the wiring between units
+     -
+     - 43
+   * - Total
+     -
+     - 32,000
+     - 20,290
 
-DBRU_DEPTH is the sizing parameter. It may be set from 16 to 40, and the depth that brings the block nearest the
-planned 34,000 cells is chosen. Each entry costs about 50 cells. At 40, the largest depth allowed, synthesis at ss
-gives 20,173 cells, 41% under the plan, so DBRU_DEPTH is 40. Every unit came in under its estimate, and nothing was
-added to reach the planned figure. The cells at each depth are recorded in runs/dbru-depth.rst.
+The statement of work sized the block at about 34,000 cells, and the unit estimates above add up to 32,000. Trial
+synthesis at the largest DBRu queue depth gave about 20,200 cells, with every unit under its estimate, so the planned
+size is corrected to 20,200 cells. The size limit of the specification is twice that figure (40,400 cells). Nothing
+was added or removed to move the count.
+
+DBRU_DEPTH is the sizing parameter. It may be set from 16 to 40. Each entry costs about 50 cells, and the RTL sets
+40, the largest depth allowed, which comes nearest the plan. Trial synthesis of the first complete RTL gave 20,173
+cells at that depth (runs/dbru-depth.rst), and the frozen RTL gives 20,045 (sign-off's count, run signoff-2). Kept as
+modules, the units give 20,290, because synthesis then cannot optimize across their borders.
 
 The smallest allocation that carries a DBRu is 5 bytes, so back-to-back allocations can deliver a report every 2.5
 cycles while the DBA engine drains one every four cycles. The queue then grows by 0.375 entries a report, so the 40

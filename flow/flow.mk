@@ -69,6 +69,16 @@ $(NETLIST): $(KEYS_DIR)/synth.key
 
 synth: $(NETLIST)
 
+# Cells of each unit of the plan, for the size table of the specification
+.PHONY: unit-cells
+unit-cells: $(SRAM_LIBERTY) $(SRAM_LEF)
+	@mkdir -p $(LOGS_DIR)
+	@echo "stage unit-cells"
+	@$(UNIT_CELLS) $(FLOW_DIR)/unit_cells $(FUNC_SDC) $(SLOW_LIBERTY) $(SRAM_LIBERTY) \
+	    -- $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
+	    -- $(RTL_FILES) > $(LOGS_DIR)/unit_cells.log 2>&1 || { tail -40 $(LOGS_DIR)/unit_cells.log; exit 1; }
+	@cat $(FLOW_DIR)/unit_cells/unit_cells.rpt
+
 # Floorplan, taps and grid, scan replacement
 $(KEYS_DIR)/floorplan.key: $(NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS) $(SRAM_LEF) FORCE
 	$(call refresh_key,$(LAYOUT))

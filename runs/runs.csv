@@ -21,3 +21,4 @@ eco1-8,2026-12-23,07afaa2,final,-0.063,-0.099,0.120,,0,,,new flip-flops on the q
 signoff-revb-1,2026-12-23,2b4717c,signoff,0.199,0.000,0.104,0,0,333910,31480,revision B whole sign-off: 30 checks pass; record failed for want of a first --record run
 signoff-eco1-1,2026-12-23,c19e310,signoff,0.199,0.000,0.104,0,0,333790,,ECO 1 whole sign-off SIGNOFF PASS with --record (30 checks)
 signoff-revb-2,2026-12-23,3403950,signoff,0.199,0.000,0.104,0,0,333910,31480,revision B whole sign-off SIGNOFF PASS with --record (30 checks)
+unit-cells-1,2026-12-23,(work tree),synth,,,,,,1791855,20290,units kept as modules; every unit under its planning estimate; planned size corrected to about 20,200
