@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all help ci ci-signoff ci-early signoff clean
+.PHONY: all help ci ci-signoff ci-early signoff release-signoff clean
 
 all: place
 
@@ -29,6 +29,7 @@ help:
 	@echo "make handoff-revb   hand-off views of revision B"
 	@echo "make eco-signoff    the whole sign-off of both ECOs"
 	@echo "make signoff        everything from a clean checkout, then the whole sign-off"
+	@echo "make release-signoff  the whole sign-off of each configuration under the release bars"
 	@echo "make ci             what CI runs"
 
 include flow/flow.mk
@@ -38,6 +39,7 @@ include scripts/checks.mk
 include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/gtc_deframer.toml
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/gtc_deframer_eco1.toml signoff/gtc_deframer_revb.toml
 
 # Sign-off's function checks on the sources
 ci-signoff:
@@ -53,6 +55,13 @@ signoff: layout handoff scan-shift reset-x-check
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
 	$(MAKE) eco-signoff
+
+# The release bars, once make signoff has built everything: each configuration in a folder of its own, so that the
+# normal runs' reports stay
+release-signoff:
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config --release --out build/signoff_release/$$(basename $$config .toml) || status=1; \
+	done; exit $$status
 
 # What CI runs, with a closing count of passed and failed steps
 ci:
