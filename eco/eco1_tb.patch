@@ -8,7 +8,12 @@ rtl/ carries eco/eco1_rtl.patch. Every run then expects the ECO 1 rules:
     it, then hunts from the next byte
   - new directed phases in tb/gtc_revision_b.svh: "two corrected errors in
     PRE-SYNC" (run hec), "overrun in SYNC" and "overrun in PRE-SYNC" (run
-    alloc), with the per-ONU HEC counts that the model must predict
+    alloc), with the per-ONU HEC counts that the model must predict, and
+    "PRE-SYNC rules at bit offsets" (run hec) and "SYNC overruns at bit
+    offsets" (run alloc), which place the same rules in bursts at nonzero
+    bit offsets among random bursts, count the lane of every header they
+    aim at, and in the second end allocations 0 to 7 bytes after the
+    overrunning header
   - the first 40 mismatches of every phase are printed, not of the run only
   - the model run takes its vector folder from +model_folder=, so that a patched
     copy run from the project root plays its own vectors
@@ -19,8 +24,8 @@ rtl/ carries eco/eco1_rtl.patch. Every run then expects the ECO 1 rules:
   - model/test_model.py checks the revision B rules of the reference model
 
 diff -ruN a/tb/gtc_deframer_tb.sv b/tb/gtc_deframer_tb.sv
---- a/tb/gtc_deframer_tb.sv
-+++ b/tb/gtc_deframer_tb.sv
+--- a/tb/gtc_deframer_tb.sv	2026-12-23 15:47:18.329771068 +0000
++++ b/tb/gtc_deframer_tb.sv	2026-12-23 15:47:18.334375025 +0000
 @@ -88,6 +88,7 @@
    `include "gtc_engine.svh"
    `include "gtc_runs.svh"
@@ -30,8 +35,8 @@ diff -ruN a/tb/gtc_deframer_tb.sv b/tb/gtc_deframer_tb.sv
    `include "gtc_upstream.svh"
  
 diff -ruN a/tb/gtc_directed.svh b/tb/gtc_directed.svh
---- a/tb/gtc_directed.svh
-+++ b/tb/gtc_directed.svh
+--- a/tb/gtc_directed.svh	2026-12-23 15:47:18.329835950 +0000
++++ b/tb/gtc_directed.svh	2026-12-23 15:47:18.334737685 +0000
 @@ -5,6 +5,8 @@
    int good_packets_expected [int];
    int overruns_expected = -1;
@@ -61,11 +66,11 @@ diff -ruN a/tb/gtc_directed.svh b/tb/gtc_directed.svh
      unprovisioned_expected = -1;
    endfunction
 diff -ruN a/tb/gtc_engine.svh b/tb/gtc_engine.svh
---- a/tb/gtc_engine.svh
-+++ b/tb/gtc_engine.svh
-@@ -96,9 +96,12 @@
-   int reg_ack_time;
-   int reg_ack_count;
+--- a/tb/gtc_engine.svh	2026-12-23 15:47:18.329956766 +0000
++++ b/tb/gtc_engine.svh	2026-12-23 15:47:18.335259434 +0000
+@@ -98,9 +98,12 @@
+   real reg_request_time;
+   real reg_ack_moment;
  
 +  // The first 40 mismatches of each phase are printed, and every register mismatch
 +  int phase_first_mismatch;
@@ -77,7 +82,7 @@ diff -ruN a/tb/gtc_engine.svh b/tb/gtc_engine.svh
        $display("ERROR %0t run %s: %s", $time, test_name, text);
    endfunction
  
-@@ -617,6 +620,7 @@
+@@ -621,6 +624,7 @@
    task automatic phase_body(string name, int drain_cycles);
      int total;
      phase_aborted = 1'b0;
@@ -85,16 +90,75 @@ diff -ruN a/tb/gtc_engine.svh b/tb/gtc_engine.svh
      configure();
      upstream::receiver_run(0);
      if (model_errors > 0)
+diff -ruN a/tb/gtc_player.svh b/tb/gtc_player.svh
+--- a/tb/gtc_player.svh	2026-12-23 15:47:18.330030474 +0000
++++ b/tb/gtc_player.svh	2026-12-23 15:47:18.335114321 +0000
+@@ -1,6 +1,7 @@
+ // Model vector player
+ 
+-  localparam string MODEL_FOLDER = "tests/cases/model/";
++  // The vectors may lie in a patched copy of the project: +model_folder= names its folder
++  string model_folder = "tests/cases/model/";
+   localparam int MODEL_ENTRIES = 32768;
+ 
+   bit [47:0] model_config [1024];
+@@ -13,9 +14,9 @@
+ 
+   function automatic bit model_file_present(string name);
+     int handle;
+-    handle = $fopen({MODEL_FOLDER, name}, "r");
++    handle = $fopen({model_folder, name}, "r");
+     if (handle == 0) begin
+-      mismatch($sformatf("model vector file %s%s is missing", MODEL_FOLDER, name));
++      mismatch($sformatf("model vector file %s%s is missing", model_folder, name));
+       return 1'b0;
+     end
+     $fclose(handle);
+@@ -26,6 +27,7 @@
+   task automatic run_model();
+     bit present;
+     int count;
++    void'($value$plusargs("model_folder=%s", model_folder));
+     present = 1'b1;
+     present &= model_file_present("config.mem");
+     present &= model_file_present("line.mem");
+@@ -45,13 +47,13 @@
+     foreach (model_dbru[i]) model_dbru[i] = {1'b1, 51'd0};
+     foreach (model_ploam[i]) model_ploam[i] = {1'b1, 35'd0};
+     foreach (model_reads[i]) model_reads[i] = {1'b1, 47'd0};
+-    $readmemh({MODEL_FOLDER, "config.mem"}, model_config);
+-    $readmemh({MODEL_FOLDER, "line.mem"}, model_line);
+-    $readmemh({MODEL_FOLDER, "grants.mem"}, model_grants);
+-    $readmemh({MODEL_FOLDER, "frames.mem"}, model_frames);
+-    $readmemh({MODEL_FOLDER, "dbru.mem"}, model_dbru);
+-    $readmemh({MODEL_FOLDER, "ploam.mem"}, model_ploam);
+-    $readmemh({MODEL_FOLDER, "reads.mem"}, model_reads);
++    $readmemh({model_folder, "config.mem"}, model_config);
++    $readmemh({model_folder, "line.mem"}, model_line);
++    $readmemh({model_folder, "grants.mem"}, model_grants);
++    $readmemh({model_folder, "frames.mem"}, model_frames);
++    $readmemh({model_folder, "dbru.mem"}, model_dbru);
++    $readmemh({model_folder, "ploam.mem"}, model_ploam);
++    $readmemh({model_folder, "reads.mem"}, model_reads);
+ 
+     // Configuration
+     for (int i = 0; i < 1024 && !model_config[i][47]; i++)
 diff -ruN a/tb/gtc_revision_b.svh b/tb/gtc_revision_b.svh
---- a/tb/gtc_revision_b.svh
-+++ b/tb/gtc_revision_b.svh
-@@ -0,0 +1,237 @@
+--- a/tb/gtc_revision_b.svh	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/gtc_revision_b.svh	2026-12-23 15:47:18.335181247 +0000
+@@ -0,0 +1,371 @@
 +// Directed tests of the revision B delineation rules
 +
-+  // Lane of the next burst byte, 0 for line_data[15:8], in a burst that starts on a byte boundary
++  // Lane of the next burst byte, 0 for line_data[15:8] of the aligned word.
++  // The aligner pairs the two bytes whose last bits lie in one line word, so a shifted burst takes its lane from there.
 +  function automatic int next_lane();
-+    return ((burst_first_bit + 8 * burst_sent.size()) >> 3) & 1;
++    return ((burst_first_bit + 8 * burst_sent.size() + 7) >> 3) & 1;
 +  endfunction
++
++  // Lanes of the headers that the revision B rules act on, counted by the directed phases
++  int restart_lanes [2];
++  int confirm_lanes [2];
++  int overrun_lanes [2];
 +
 +  // Whole packet of length bytes in one frame, PTI 001
 +  function automatic void whole_frame(int stream, int length, bit [39:0] flips);
@@ -168,25 +232,19 @@ diff -ruN a/tb/gtc_revision_b.svh b/tb/gtc_revision_b.svh
 +      upstream::burst_push(8'(upstream::random_word()));
 +  endfunction
 +
-+  // Headers with 2 corrected errors restart PRE-SYNC, and 1 corrected error still confirms SYNC
-+  task automatic test_presync_restart();
-+    int frame;
++  // One burst of ONU 41 whose headers with 2 corrected errors restart PRE-SYNC, and with 1 error confirm SYNC
++  function automatic void presync_restart_burst(int frame, int start, int shift);
 +    int leading;
 +    int restart;
 +    int synced;
 +    int later;
 +    bit [11:0] junk;
-+    $display("run %s: revision B, headers with 1 and 2 corrected errors in PRE-SYNC", test_name);
-+    upstream::image_clear(900, 1'b1);
-+    frame = upstream::add_mark(0, 2'd1);
-+    upstream::streams_clear();
-+    upstream::streams_add(41, 5, 12'h880, 8'h88);
 +    leading = onu_stream_first[41];
 +    junk = stream_port[leading + 1];
 +    restart = leading + 2;
 +    synced = leading + 3;
 +    later = leading + 4;
-+    upstream::burst_open(frame, 64, 0, 41, 8'h41, 8'd0, 24'd0);
++    upstream::burst_open(frame, start, shift, 41, 8'h41, 8'd0, 24'd0);
 +
 +    // HUNT, PRE-SYNC, 2 errors, then no error at 5 + PLI on, the restarting header in each lane
 +    for (int lane = 0; lane < 2; lane++) begin
@@ -194,6 +252,7 @@ diff -ruN a/tb/gtc_revision_b.svh b/tb/gtc_revision_b.svh
 +      frame_to_lane(leading, lane, 9 + 8);
 +      junk_frame(junk, 4, upstream::random_flips(3));
 +      junk_frame(junk, 3, 40'd0);
++      restart_lanes[next_lane()]++;
 +      whole_frame(restart, 8, upstream::random_flips(2));
 +      whole_frame(synced, 8, 40'd0);
 +      allocation_fits("PRE-SYNC restart");
@@ -205,8 +264,11 @@ diff -ruN a/tb/gtc_revision_b.svh b/tb/gtc_revision_b.svh
 +      frame_to_lane(leading, lane, 10 + 7);
 +      junk_frame(junk, 5, upstream::random_flips(3));
 +      junk_frame(junk, 2, 40'd0);
++      restart_lanes[next_lane()]++;
 +      whole_frame(restart, 8, upstream::random_flips(2));
++      restart_lanes[next_lane()]++;
 +      whole_frame(restart, 7, upstream::random_flips(2));
++      confirm_lanes[next_lane()]++;
 +      whole_frame(synced, 8, upstream::random_flips(1));
 +      whole_frame(later, 8, upstream::random_flips(2));
 +      allocation_fits("PRE-SYNC restart");
@@ -223,6 +285,16 @@ diff -ruN a/tb/gtc_revision_b.svh b/tb/gtc_revision_b.svh
 +    whole_frame(synced, 8, upstream::random_flips(1));
 +    allocation_fits("PRE-SYNC restart");
 +    upstream::burst_close();
++  endfunction
++
++  task automatic test_presync_restart();
++    int frame;
++    $display("run %s: revision B, headers with 1 and 2 corrected errors in PRE-SYNC", test_name);
++    upstream::image_clear(900, 1'b1);
++    frame = upstream::add_mark(0, 2'd1);
++    upstream::streams_clear();
++    upstream::streams_add(41, 5, 12'h880, 8'h88);
++    presync_restart_burst(frame, 64, 0);
 +
 +    shape_expected[8'h88] = "FFFFF";
 +    shape_expected[8'h89] = "";
@@ -326,27 +398,149 @@ diff -ruN a/tb/gtc_revision_b.svh b/tb/gtc_revision_b.svh
 +    context_state_expect(8'h9B, "PRE-SYNC overrun");
 +    test_done("PRE-SYNC overrun");
 +  endtask
++
++  // Random bursts of ONUs 30 to 33 at nonzero bit offsets, with header errors
++  function automatic int random_shifted_burst(int frame, int start, int number);
++    int shift;
++    shift = upstream::random_range(1, 7) + 8 * upstream::random_range(0, 1);
++    return upstream::random_burst(frame, start, shift, 30 + number % 4, 1, 40, 140, 10);
++  endfunction
++
++  // The PRE-SYNC rules in bursts at bit offsets 3 and 5, among random bursts
++  task automatic test_presync_offsets();
++    int frame;
++    int start;
++    $display("run %s: revision B, 1 and 2 corrected errors in PRE-SYNC at bit offsets, in random traffic", test_name);
++    upstream::image_clear(2400, 1'b1);
++    frame = upstream::add_mark(0, 2'd3);
++    upstream::streams_clear();
++    upstream::streams_add(41, 5, 12'h880, 8'h88);
++    for (int onu = 30; onu < 34; onu++)
++      upstream::streams_add(onu, 2, 16 * onu, 2 * onu - 50);
++    header_error_profile = 1;
++    size_profile = 1;
++    restart_lanes = '{0, 0};
++    confirm_lanes = '{0, 0};
++    start = 64;
++    for (int round = 0; round < 2; round++) begin
++      start = random_shifted_burst(frame, start, 2 * round);
++      presync_restart_burst(frame, start, round == 0 ? 3 : 13);
++      start = burst_next_start + 22;
++      start = random_shifted_burst(frame, start, 2 * round + 1);
++    end
++    header_error_profile = 0;
++
++    // Each rule must have met a header in both lanes
++    $display("run %s: restarting headers in lanes 0 and 1: %0d and %0d, confirming headers: %0d and %0d", test_name,
++             restart_lanes[0], restart_lanes[1], confirm_lanes[0], confirm_lanes[1]);
++    if (restart_lanes[0] == 0 || restart_lanes[1] == 0 || confirm_lanes[0] == 0 || confirm_lanes[1] == 0)
++      mismatch("the PRE-SYNC headers at bit offsets do not cover both lanes");
++    shape_expected[8'h88] = "FFFFFFFFFF";
++    shape_expected[8'h89] = "";
++    shape_expected[8'h8A] = "";
++    shape_expected[8'h8B] = "FFFFFFFFFF";
++    shape_expected[8'h8C] = "FFFF";
++    corrected_expected[41] = 24;
++    uncorrectable_expected[41] = 12;
++    phase_run("PRE-SYNC rules at bit offsets", 2000);
++    test_done("PRE-SYNC rules at bit offsets");
++  endtask
++
++  // Single allocation of error-free frames ending in a header that overruns in SYNC.
++  // The header starts in the given lane, and tail bytes of the allocation follow it.
++  function automatic void sync_overrun_burst(int frame, int start, int shift, int lane, int tail, int errors,
++                                             bit [2:0] pti);
++    int length;
++    int ahead;
++    int stream;
++    length = upstream::random_range(40, 100);
++    if (((start + length - 5 - tail + (shift + 7) / 8) & 1) != lane)
++      length++;
++    upstream::burst_open(frame, start, shift, 46, 8'h46, 8'd0, 24'd0);
++    void'(upstream::allocation_open(12'h900 + 12'(tail), 12'h000, length, 1'b0, 1'b0));
++
++    // Fill with fragments, then one whole frame on the fourth stream's port that ends exactly at the header
++    ahead = upstream::allocation_room() - 5 - tail;
++    while (ahead >= 52) begin
++      stream = onu_stream_first[46] + upstream::random_range(0, 2);
++      upstream::stream_fragment(stream, upstream::random_range(1, 40), 40'd0);
++      ahead = upstream::allocation_room() - 5 - tail;
++    end
++    if (ahead >= 6)
++      junk_frame(stream_port[onu_stream_first[46] + 3], ahead - 5, 40'd0);
++    ahead = upstream::allocation_room() - 5 - tail;
++    if (ahead != 0 || next_lane() != lane)
++      mismatch($sformatf("SYNC overrun burst: %0d bytes before the header, lane %0d, expected 0 and %0d", ahead,
++                         next_lane(), lane));
++    overrun_lanes[next_lane()]++;
++    overrun_header(stream_port[onu_stream_first[46] + tail % 3], pti, upstream::random_flips(errors));
++    random_to_end();
++    upstream::allocation_close();
++    upstream::burst_close();
++  endfunction
++
++  // Headers overrunning in SYNC at every bit offset, in both lanes, with 0 to 7 bytes after them, in random traffic
++  task automatic test_overrun_offsets();
++    int frame;
++    int start;
++    int tails [6] = '{0, 1, 2, 3, 4, 7};
++    int count;
++    $display("run %s: revision B, SYNC overruns at bit offsets in random traffic", test_name);
++    upstream::image_clear(3800, 1'b1);
++    frame = upstream::add_mark(0, 2'd1);
++    upstream::streams_clear();
++    upstream::streams_add(46, 4, 12'h900, 8'hA8);
++    for (int onu = 30; onu < 34; onu++)
++      upstream::streams_add(onu, 2, 16 * onu, 2 * onu - 50);
++    packet_min = 5;
++    packet_max = 160;
++    size_profile = 1;
++    overrun_lanes = '{0, 0};
++    start = 64;
++    count = 0;
++    for (int lane = 0; lane < 2; lane++)
++      for (int k = 0; k < 12; k++) begin
++        int shift;
++        shift = 1 + (7 * lane + k) % 14;
++        shift += shift / 8;
++        header_error_profile = 1;
++        start = random_shifted_burst(frame, start, count);
++        header_error_profile = 0;
++        sync_overrun_burst(frame, start, shift, lane, tails[k % 6], count % 3, count % 2 ? 3'b000 : 3'b001);
++        start = burst_next_start + 22;
++        count++;
++      end
++    $display("run %s: %0d SYNC overruns at bit offsets, %0d in lane 0 and %0d in lane 1", test_name, count,
++             overrun_lanes[0], overrun_lanes[1]);
++    corrected_expected[46] = 0;
++    uncorrectable_expected[46] = count;
++    overruns_expected = count;
++    phase_run("SYNC overruns at bit offsets", 2000);
++    test_done("SYNC overruns at bit offsets");
++  endtask
 diff -ruN a/tb/gtc_runs.svh b/tb/gtc_runs.svh
---- a/tb/gtc_runs.svh
-+++ b/tb/gtc_runs.svh
-@@ -99,6 +99,7 @@
+--- a/tb/gtc_runs.svh	2026-12-23 15:47:18.330145891 +0000
++++ b/tb/gtc_runs.svh	2026-12-23 15:47:18.335348390 +0000
+@@ -99,6 +99,8 @@
        burst++;
      end
      phase_run("hec", 2000);
 +    test_presync_restart();
++    test_presync_offsets();
    endtask
  
    // BIP, CRC, delimiter, Port-ID, PTI, grant and overrun errors
-@@ -923,4 +924,6 @@
+@@ -966,4 +968,7 @@
      test_m2();
      test_m6();
      test_m7();
 +    test_sync_overrun();
 +    test_presync_overrun();
++    test_overrun_offsets();
    endtask
 diff -ruN a/tb/gtc_upstream.svh b/tb/gtc_upstream.svh
---- a/tb/gtc_upstream.svh
-+++ b/tb/gtc_upstream.svh
+--- a/tb/gtc_upstream.svh	2026-12-23 15:47:18.330300511 +0000
++++ b/tb/gtc_upstream.svh	2026-12-23 15:47:18.334912302 +0000
 @@ -538,11 +538,23 @@
            delineate_uncorrectable++;
            state = HUNT;
@@ -373,8 +567,8 @@ diff -ruN a/tb/gtc_upstream.svh b/tb/gtc_upstream.svh
              if (position + 5 < length) begin
                delivered_first.push_back(position + 5);
 diff -ruN a/model/gtc_deframer_model.py b/model/gtc_deframer_model.py
---- a/model/gtc_deframer_model.py
-+++ b/model/gtc_deframer_model.py
+--- a/model/gtc_deframer_model.py	2026-12-23 15:47:18.369099435 +0000
++++ b/model/gtc_deframer_model.py	2026-12-23 15:47:18.373132651 +0000
 @@ -439,7 +439,11 @@
                  continue
              pli, port_id, pti = gem_fields(header)
@@ -407,8 +601,8 @@ diff -ruN a/model/gtc_deframer_model.py b/model/gtc_deframer_model.py
                  frames.append((port_id, pti, pli, payload[position + 5:], True))
                  return frames
 diff -ruN a/model/make_vectors.py b/model/make_vectors.py
---- a/model/make_vectors.py
-+++ b/model/make_vectors.py
+--- a/model/make_vectors.py	2026-12-23 15:47:18.369176319 +0000
++++ b/model/make_vectors.py	2026-12-23 15:47:18.373332606 +0000
 @@ -52,6 +52,12 @@
  FCS_FAULT_PORT = 0x103
  IDLE_LINE_BYTES = (15000, 15400)
@@ -516,8 +710,8 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
              grants=len(grants), frame_words=len(model.frame_words), good=good, bad=bad,
              dbru=len(model.dbru_reports), ploam=len(model.ploam_beats), reads=len(reads)))
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py
-+++ b/model/test_model.py
+--- a/model/test_model.py	2026-12-23 15:47:18.369484067 +0000
++++ b/model/test_model.py	2026-12-23 15:47:18.373397428 +0000
 @@ -71,6 +71,64 @@
      assert counters.hec_uncorrectable == 0
  
@@ -584,8 +778,8 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      """One burst of ONU 5 at byte 1000: PLOu, DBRu mode 0 and one GEM frame on Port-ID 0x010."""
      burst = bytes([0x00, 5, 0x21, 0x12, crc8(b"\x12")]) + gem_header(len(packet), 0x010, 1) + packet
 diff -ruN a/tests/cases/model/README.rst b/tests/cases/model/README.rst
---- a/tests/cases/model/README.rst
-+++ b/tests/cases/model/README.rst
+--- a/tests/cases/model/README.rst	2026-12-23 15:47:18.408821651 +0000
++++ b/tests/cases/model/README.rst	2026-12-23 15:47:18.415586992 +0000
 @@ -4,18 +4,19 @@
  Every file in this folder is generated by ``model/make_vectors.py``.
  Run ``make vectors`` to write them again, and do not edit them by hand.
@@ -624,8 +818,8 @@ diff -ruN a/tests/cases/model/README.rst b/tests/cases/model/README.rst
       - 11
       - expected DBRu reports
 diff -ruN a/tests/cases/model/frames.mem b/tests/cases/model/frames.mem
---- a/tests/cases/model/frames.mem
-+++ b/tests/cases/model/frames.mem
+--- a/tests/cases/model/frames.mem	2026-12-23 15:47:18.409003602 +0000
++++ b/tests/cases/model/frames.mem	2026-12-23 15:47:18.415642456 +0000
 @@ -67,9 +67,6 @@
  07027654848c722a7602
  0702190d304222ade86b
@@ -709,8 +903,8 @@ diff -ruN a/tests/cases/model/frames.mem b/tests/cases/model/frames.mem
  07fe77d20ef2bb1a8a8f
  07fe7ac0f599860224fe
 diff -ruN a/tests/cases/model/line.mem b/tests/cases/model/line.mem
---- a/tests/cases/model/line.mem
-+++ b/tests/cases/model/line.mem
+--- a/tests/cases/model/line.mem	2026-12-23 15:47:18.409120872 +0000
++++ b/tests/cases/model/line.mem	2026-12-23 15:47:18.415936027 +0000
 @@ -497,9 +497,9 @@
  822ad
  8e86b
@@ -755,8 +949,8 @@ diff -ruN a/tests/cases/model/line.mem b/tests/cases/model/line.mem
  869e6
  88d84
 diff -ruN a/tests/cases/model/reads.mem b/tests/cases/model/reads.mem
---- a/tests/cases/model/reads.mem
-+++ b/tests/cases/model/reads.mem
+--- a/tests/cases/model/reads.mem	2026-12-23 15:47:18.409342779 +0000
++++ b/tests/cases/model/reads.mem	2026-12-23 15:47:18.416229648 +0000
 @@ -2,7 +2,7 @@
  00100ab5983
  00200ffffff
@@ -792,55 +986,3 @@ diff -ruN a/tests/cases/model/reads.mem b/tests/cases/model/reads.mem
  a0f00000000
  a18e7000000
  a1901010000
---- a/tb/gtc_player.svh
-+++ b/tb/gtc_player.svh
-@@ -1,6 +1,7 @@
- // Model vector player
- 
--  localparam string MODEL_FOLDER = "tests/cases/model/";
-+  // The vectors may lie in a patched copy of the project: +model_folder= names its folder
-+  string model_folder = "tests/cases/model/";
-   localparam int MODEL_ENTRIES = 32768;
- 
-   bit [47:0] model_config [1024];
-@@ -13,9 +14,9 @@
- 
-   function automatic bit model_file_present(string name);
-     int handle;
--    handle = $fopen({MODEL_FOLDER, name}, "r");
-+    handle = $fopen({model_folder, name}, "r");
-     if (handle == 0) begin
--      mismatch($sformatf("model vector file %s%s is missing", MODEL_FOLDER, name));
-+      mismatch($sformatf("model vector file %s%s is missing", model_folder, name));
-       return 1'b0;
-     end
-     $fclose(handle);
-@@ -26,6 +27,7 @@
-   task automatic run_model();
-     bit present;
-     int count;
-+    void'($value$plusargs("model_folder=%s", model_folder));
-     present = 1'b1;
-     present &= model_file_present("config.mem");
-     present &= model_file_present("line.mem");
-@@ -45,13 +47,13 @@
-     foreach (model_dbru[i]) model_dbru[i] = {1'b1, 51'd0};
-     foreach (model_ploam[i]) model_ploam[i] = {1'b1, 35'd0};
-     foreach (model_reads[i]) model_reads[i] = {1'b1, 47'd0};
--    $readmemh({MODEL_FOLDER, "config.mem"}, model_config);
--    $readmemh({MODEL_FOLDER, "line.mem"}, model_line);
--    $readmemh({MODEL_FOLDER, "grants.mem"}, model_grants);
--    $readmemh({MODEL_FOLDER, "frames.mem"}, model_frames);
--    $readmemh({MODEL_FOLDER, "dbru.mem"}, model_dbru);
--    $readmemh({MODEL_FOLDER, "ploam.mem"}, model_ploam);
--    $readmemh({MODEL_FOLDER, "reads.mem"}, model_reads);
-+    $readmemh({model_folder, "config.mem"}, model_config);
-+    $readmemh({model_folder, "line.mem"}, model_line);
-+    $readmemh({model_folder, "grants.mem"}, model_grants);
-+    $readmemh({model_folder, "frames.mem"}, model_frames);
-+    $readmemh({model_folder, "dbru.mem"}, model_dbru);
-+    $readmemh({model_folder, "ploam.mem"}, model_ploam);
-+    $readmemh({model_folder, "reads.mem"}, model_reads);
- 
-     // Configuration
-     for (int i = 0; i < 1024 && !model_config[i][47]; i++)
