@@ -6,20 +6,26 @@ eco/eco2_rtl.patch. Every run then expects bit 12 of BURST_STATUS:
   - the receiver model sets it for a burst whose delimiter offset, as
     LAST_BURST reports it, is greater than +8, and every status check
     compares all 13 bits
-  - three directed phases at the end of run registers. Offsets of +8 and
+  - six directed phases at the end of run registers. Offsets of +8 and
     less, negative ones included, never set the bit. An offset of +9 sets it,
     later bursts leave it set, and a read clears it. In 160 bursts with
     offsets from -16 to +32 under back-to-back reads of BURST_STATUS, each of
     the 80 late delimiters must show in exactly one read, and the delays must
     cover a whole read period, so that an event in the cycle of a clearing
-    read is seen to be kept for the next read
+    read is seen to be kept for the next read. Single delimiters exactly
+    +8 and +9 bytes after the grant's start leave the bit clear and set it.
+    Then 72 bursts at +9, 101 line words apart, each get one read raised at
+    a chosen distance from their Ind word and one read well after it: every
+    event must show in exactly one of the two, reads after a single
+    threshold return it, and the distances must reach the cycles before, at
+    and after the event
   - the reference model sets bit 12 in revision B, model/test_model.py checks
     it, and tests/cases/model holds the vectors that model/make_vectors.py
     writes
 
 diff -ruN a/tb/gtc_directed.svh b/tb/gtc_directed.svh
---- a/tb/gtc_directed.svh
-+++ b/tb/gtc_directed.svh
+--- a/tb/gtc_directed.svh	2026-12-23 15:47:18.468335364 +0000
++++ b/tb/gtc_directed.svh	2026-12-23 15:47:18.473641078 +0000
 @@ -7,6 +7,7 @@
    int unprovisioned_expected = -1;
    int corrected_expected [int];
@@ -40,9 +46,9 @@ diff -ruN a/tb/gtc_directed.svh b/tb/gtc_directed.svh
      good_packets_expected.delete();
      corrected_expected.delete();
 diff -ruN a/tb/gtc_engine.svh b/tb/gtc_engine.svh
---- a/tb/gtc_engine.svh
-+++ b/tb/gtc_engine.svh
-@@ -532,7 +532,7 @@
+--- a/tb/gtc_engine.svh	2026-12-23 15:47:18.468987859 +0000
++++ b/tb/gtc_engine.svh	2026-12-23 15:47:18.474711185 +0000
+@@ -536,7 +536,7 @@
  
    // Status, counters and per-ONU counters against the model; reads clear them
    task automatic registers_check(bit with_drops);
@@ -51,7 +57,7 @@ diff -ruN a/tb/gtc_engine.svh b/tb/gtc_engine.svh
      bit [31:0] data;
      status = status_expected;
      if (with_drops) begin
-@@ -540,7 +540,7 @@
+@@ -544,7 +544,7 @@
        status[7] = dbru_missing > 0;
        status[8] = ploam_missing > 0;
      end
@@ -61,8 +67,8 @@ diff -ruN a/tb/gtc_engine.svh b/tb/gtc_engine.svh
      reg_expect(ADDR_MISSED, upstream::saturate(count_missed, 65535), "DELIM_MISSED");
      reg_expect(ADDR_RETIRED, upstream::saturate(count_retired, 65535), "GRANTS_RETIRED");
 diff -ruN a/tb/gtc_receiver.svh b/tb/gtc_receiver.svh
---- a/tb/gtc_receiver.svh
-+++ b/tb/gtc_receiver.svh
+--- a/tb/gtc_receiver.svh	2026-12-23 15:47:18.468409413 +0000
++++ b/tb/gtc_receiver.svh	2026-12-23 15:47:18.474175821 +0000
 @@ -49,10 +49,13 @@
    int count_unprovisioned;
    int count_nonuser;
@@ -79,17 +85,17 @@ diff -ruN a/tb/gtc_receiver.svh b/tb/gtc_receiver.svh
    bit [7:0] delineate_byte [$];
    int delineate_tag [$];
 diff -ruN a/tb/gtc_revision_b.svh b/tb/gtc_revision_b.svh
---- a/tb/gtc_revision_b.svh
-+++ b/tb/gtc_revision_b.svh
+--- a/tb/gtc_revision_b.svh	2026-12-23 15:47:18.468918599 +0000
++++ b/tb/gtc_revision_b.svh	2026-12-23 15:47:18.474512522 +0000
 @@ -1,4 +1,4 @@
 -// Directed tests of the revision B delineation rules
 +// Directed tests of the revision B rules
  
-   // Lane of the next burst byte, 0 for line_data[15:8], in a burst that starts on a byte boundary
-   function automatic int next_lane();
-@@ -235,3 +235,127 @@
-     context_state_expect(8'h9B, "PRE-SYNC overrun");
-     test_done("PRE-SYNC overrun");
+   // Lane of the next burst byte, 0 for line_data[15:8] of the aligned word.
+   // The aligner pairs the two bytes whose last bits lie in one line word, so a shifted burst takes its lane from there.
+@@ -369,3 +369,290 @@
+     phase_run("SYNC overruns at bit offsets", 2000);
+     test_done("SYNC overruns at bit offsets");
    endtask
 +
 +  // One short burst for each delimiter placement, given in bits from its grant's start, at random distances
@@ -215,29 +221,195 @@ diff -ruN a/tb/gtc_revision_b.svh b/tb/gtc_revision_b.svh
 +    background_mode = 0;
 +    test_done("BURST_STATUS bit 12");
 +  endtask
++
++  // Trials of the read against the bit 12 event: D is the time from the event's line word to the read request
++  real timing_distance [$];
++  bit [1:0] timing_outcome [$];
++
++  // One BURST_STATUS read per late delimiter at a chosen distance from its Ind word, then a read well after it.
++  // The request can only start on a clk_reg falling edge, so the bursts are 101 line words apart, which moves each
++  // one 1.14 ns against clk_reg, and the falling edge nearest the target is taken.
++  task automatic late_delimiter_timing();
++    real line_period;
++    real reg_period;
++    real line_reference;
++    real reg_reference;
++    real event_time;
++    real target;
++    real request;
++    real threshold;
++    int reference_cycle;
++    int tag;
++    bit [31:0] first;
++    bit [31:0] second;
++    line_period = 2.0 * line_half;
++    reg_period = 2.0 * reg_half;
++    timing_distance.delete();
++    timing_outcome.delete();
++    wait (phase_word > 0);
++    reference_cycle = line_cycle + 2;
++    wait (line_cycle == reference_cycle);
++    line_reference = $realtime;
++    @(negedge clk_reg);
++    reg_reference = $realtime;
++    threshold = 0.0;
++    foreach (late_delimiter_tag[trial]) begin
++      tag = phase_base + late_delimiter_tag[trial];
++      wait (line_cycle >= tag - 40);
++      event_time = line_reference + line_period * (tag - reference_cycle);
++
++      // First 18 trials from -240 ns to +100 ns in 20 ns steps, then three 20 ns bands around the threshold
++      if (trial < 18)
++        target = -240.0 + 20.0 * trial;
++      else
++        target = threshold - 30.0 + 20.0 * ((trial - 18) / 18) + 10.0;
++      request = reg_reference + reg_period * $ceil((event_time + target - reg_period / 2.0 - reg_reference) /
++                                                   reg_period);
++      #(request - 2.0 - $realtime);
++      reg_read_word(ADDR_STATUS, first);
++      timing_distance.push_back(reg_request_time - event_time);
++      wait (line_cycle >= tag + 40);
++      reg_read_word(ADDR_STATUS, second);
++      timing_outcome.push_back({first[12], second[12]});
++      if ((first & ~32'h1000) != 0 || (second & ~32'h1000) != 0)
++        mismatch($sformatf("BURST_STATUS reads %h and %h under clean traffic", first, second));
++      if (trial == 17)
++        threshold = timing_threshold();
++    end
++    timing_check();
++    status_expected[12] = 1'b0;
++  endtask
++
++  // Distance halfway between the latest read that missed the event and the earliest that returned it
++  function automatic real timing_threshold();
++    real latest_missed;
++    real earliest_seen;
++    latest_missed = -1.0e9;
++    earliest_seen = 1.0e9;
++    foreach (timing_outcome[i]) begin
++      if (timing_outcome[i] == 2'b01 && timing_distance[i] > latest_missed)
++        latest_missed = timing_distance[i];
++      if (timing_outcome[i] == 2'b10 && timing_distance[i] < earliest_seen)
++        earliest_seen = timing_distance[i];
++    end
++    if (latest_missed < -1.0e8 || earliest_seen > 1.0e8) begin
++      mismatch("BURST_STATUS reads around a late delimiter never both missed and returned bit 12");
++      return 0.0;
++    end
++    if (latest_missed > earliest_seen)
++      mismatch($sformatf("a read %0.2f ns after a late delimiter missed bit 12, one at %0.2f ns returned it",
++                         latest_missed, earliest_seen));
++    return (latest_missed + earliest_seen) / 2.0;
++  endfunction
++
++  // Every event shows in exactly one read, reads after the threshold return it, and the trials reach every cycle
++  // from one before the event to one after it
++  function automatic void timing_check();
++    real threshold;
++    real line_period;
++    real sorted [$];
++    real widest;
++    int cycle_count [int];
++    int cycle;
++    line_period = 2.0 * line_half;
++    foreach (timing_outcome[i])
++      if (timing_outcome[i] != 2'b10 && timing_outcome[i] != 2'b01)
++        mismatch($sformatf("a clearing read requested %0.2f ns after a late delimiter's Ind word gave bit 12 as %0d, then %0d",
++                           timing_distance[i], timing_outcome[i][1], timing_outcome[i][0]));
++    threshold = timing_threshold();
++
++    // Gaps between neighbouring distances must stay under half a line cycle near the threshold
++    foreach (timing_distance[i])
++      if (timing_distance[i] > threshold - 2.0 * line_period && timing_distance[i] < threshold + line_period)
++        sorted.push_back(timing_distance[i]);
++    sorted.sort();
++    widest = sorted.size() < 2 ? line_period : 0.0;
++    for (int i = 1; i < sorted.size(); i++)
++      if (sorted[i] - sorted[i - 1] > widest)
++        widest = sorted[i] - sorted[i - 1];
++    if (sorted.size() < 2 || sorted[0] > threshold - 1.5 * line_period || sorted[$] < threshold + 0.5 * line_period ||
++        widest > line_period / 2.0)
++      mismatch($sformatf("the reads near the threshold leave a gap of %0.2f ns", widest));
++
++    // The read cycle counted from the event's cycle: -1 before it, 0 in it, 1 after it
++    foreach (timing_distance[i]) begin
++      cycle = int'($floor((timing_distance[i] - threshold) / line_period)) + 1;
++      if (cycle >= -1 && cycle <= 1)
++        cycle_count[cycle] = cycle_count.exists(cycle) ? cycle_count[cycle] + 1 : 1;
++    end
++    $display("run %s: %0d timed reads, threshold %0.2f ns, widest gap %0.2f ns near it", test_name,
++             timing_distance.size(), threshold, widest);
++    $display("run %s: reads one cycle before the event %0d, in its cycle %0d, one cycle after it %0d", test_name,
++             cycle_count.exists(-1) ? cycle_count[-1] : 0, cycle_count.exists(0) ? cycle_count[0] : 0,
++             cycle_count.exists(1) ? cycle_count[1] : 0);
++    if (!cycle_count.exists(-1) || !cycle_count.exists(0) || !cycle_count.exists(1))
++      mismatch("the timed reads do not reach the cycles before, at and after the event");
++  endfunction
++
++  // BURST_STATUS bit 12 at exactly +8 and +9 bytes, then reads placed cycle by cycle around the event
++  task automatic test_late_delimiter_timing();
++    int frame;
++    int shifts [$];
++    $display("run %s: revision B, BURST_STATUS bit 12 at the threshold and at a clearing read", test_name);
++    upstream::streams_clear();
++    upstream::streams_add(44, 1, 12'h8E0, 8'hA0);
++
++    // Delimiters exactly eight and exactly nine bytes after the grant's start
++    upstream::image_clear(300, 1'b1);
++    frame = upstream::add_mark(0, 2'd3);
++    shifts = '{64};
++    offset_bursts(frame, shifts);
++    late_delimiters_expected = 0;
++    phase_run("delimiter exactly +8 bytes", 2000);
++    upstream::image_clear(300, 1'b1);
++    frame = upstream::add_mark(0, 2'd0);
++    shifts = '{72};
++    offset_bursts(frame, shifts);
++    late_delimiters_expected = 1;
++    phase_run("delimiter exactly +9 bytes", 2000);
++    reg_expect(ADDR_STATUS, 32'd0, "BURST_STATUS read again after a +9 delimiter");
++
++    // 72 bursts at +9, 101 line words apart
++    upstream::image_clear(7400, 1'b1);
++    frame = upstream::add_mark(0, 2'd1);
++    for (int k = 0; k < 72; k++) begin
++      upstream::burst_open(frame, 64 + 202 * k, 72, 44, 8'(k), 8'd0, 24'd0);
++      void'(upstream::allocation_open(12'h800 + 12'(k), 12'h000, 13, 1'b0, 1'b0));
++      upstream::allocation_close();
++      upstream::burst_close();
++    end
++    late_delimiters_expected = 72;
++    background_mode = 9;
++    phase_run("clearing reads around a late delimiter", 2000);
++    background_mode = 0;
++    test_done("BURST_STATUS bit 12 timing");
++  endtask
 diff -ruN a/tb/gtc_runs.svh b/tb/gtc_runs.svh
---- a/tb/gtc_runs.svh
-+++ b/tb/gtc_runs.svh
-@@ -420,6 +420,8 @@
+--- a/tb/gtc_runs.svh	2026-12-23 15:47:18.469156685 +0000
++++ b/tb/gtc_runs.svh	2026-12-23 15:47:18.474887386 +0000
+@@ -421,6 +421,10 @@
        short_frame_reads();
      end else if (background_mode == 7) begin
        map_write_toggles();
 +    end else if (background_mode == 8) begin
 +      late_delimiter_reads();
++    end else if (background_mode == 9) begin
++      late_delimiter_timing();
      end else if (background_mode == 3) begin
        line_wait(1800);
        line_reset(100.0);
-@@ -532,6 +534,7 @@
+@@ -533,6 +537,8 @@
      test_p6();
      test_m3();
      test_m4();
 +    test_late_delimiter();
++    test_late_delimiter_timing();
    endtask
  
    // Output stalls, short without loss and long with drops
 diff -ruN a/tb/gtc_upstream.svh b/tb/gtc_upstream.svh
---- a/tb/gtc_upstream.svh
-+++ b/tb/gtc_upstream.svh
+--- a/tb/gtc_upstream.svh	2026-12-23 15:47:18.468463294 +0000
++++ b/tb/gtc_upstream.svh	2026-12-23 15:47:18.474409730 +0000
 @@ -665,6 +665,7 @@
        int burst_dbru_crc;
        int burst_ploam_crc;
@@ -270,8 +442,8 @@ diff -ruN a/tb/gtc_upstream.svh b/tb/gtc_upstream.svh
            payload = length - 3;
          end else begin
 diff -ruN a/model/gtc_deframer_model.py b/model/gtc_deframer_model.py
---- a/model/gtc_deframer_model.py
-+++ b/model/gtc_deframer_model.py
+--- a/model/gtc_deframer_model.py	2026-12-23 15:47:18.510590572 +0000
++++ b/model/gtc_deframer_model.py	2026-12-23 15:47:18.516137498 +0000
 @@ -28,6 +28,7 @@
  UNPROVISIONED_PORT = 9
  GEM_OVERRUN = 10
@@ -290,8 +462,8 @@ diff -ruN a/model/gtc_deframer_model.py b/model/gtc_deframer_model.py
              self._event("bursts")
          elif name == "ploam":
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py
-+++ b/model/test_model.py
+--- a/model/test_model.py	2026-12-23 15:47:18.510907857 +0000
++++ b/model/test_model.py	2026-12-23 15:47:18.516323737 +0000
 @@ -129,11 +129,10 @@
      assert model.events["gem_overruns"] == 1
  
@@ -326,8 +498,8 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      packet = PACKET + ethernet_fcs(PACKET)
      model = run_single_burst(packet[:-1] + bytes([packet[-1] ^ 1]))
 diff -ruN a/tests/cases/model/reads.mem b/tests/cases/model/reads.mem
---- a/tests/cases/model/reads.mem
-+++ b/tests/cases/model/reads.mem
+--- a/tests/cases/model/reads.mem	2026-12-23 15:47:18.549000456 +0000
++++ b/tests/cases/model/reads.mem	2026-12-23 15:47:18.553987422 +0000
 @@ -2,7 +2,7 @@
  00100ab5983
  00200ffffff
