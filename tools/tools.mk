@@ -24,3 +24,31 @@ SIM4_GATES = $(SIM4) -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= --seed 1 
 
 # RTL four-state runs from an all-unknown start: $(call SIM4_RTL,TOP,FILES)
 SIM4_RTL = $(SIM4) --seed 1 --top $(1) $(2)
+
+
+# Mutants that no port shows: each patch in tests/cases/mutants/ changes one module of a copy of rtl/, named by the
+# first file it touches, and eqcheck proves the mutated module equal to the unchanged one at the module's ports.
+# MUTANT_EXPECTED_DIFFERENT lists the patches whose proof must fail, which shows that the proof sees a mutant.
+MUTANT_DIR := build/mutants
+MUTANT_PATCHES := $(wildcard tests/cases/mutants/*.patch)
+MUTANT_EXPECTED_DIFFERENT := tests/cases/mutants/reg_running_stuck.patch
+PROVE_MUTANT = tclsh tools/mutant_proof.tcl
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@failed=0; \
+	for patch in $(MUTANT_PATCHES); do \
+	    name=$$(basename $$patch .patch); \
+	    top=$$(sed -n 's#^+++ b/rtl/\(.*\)\.v$$#\1#p' $$patch | head -1); \
+	    rm -rf $(MUTANT_DIR)/$$name; mkdir -p $(MUTANT_DIR)/$$name/src; \
+	    cp -r rtl $(MUTANT_DIR)/$$name/src/; \
+	    patch -p1 -s -d $(MUTANT_DIR)/$$name/src < $$patch || exit 1; \
+	    echo "mutant $$name: proof of $$top against the RTL"; \
+	    if $(PROVE_MUTANT) $(MUTANT_DIR)/$$name/proof $$top $(SLOW_LIBERTY) rtl/*.v -- $(MUTANT_DIR)/$$name/src/rtl/*.v \
+	        > $(MUTANT_DIR)/$$name/proof.log 2>&1; then verdict=equal; else verdict=different; fi; \
+	    case " $(MUTANT_EXPECTED_DIFFERENT) " in *" $$patch "*) expected=different;; *) expected=equal;; esac; \
+	    grep -a 'Verdict' $(MUTANT_DIR)/$$name/proof.log | sed 's/.*Verdict/Verdict/' | cut -c1-160; \
+	    echo "mutant $$name: $$verdict, expected $$expected"; \
+	    if [ $$verdict != $$expected ]; then failed=1; fi; \
+	done; \
+	exit $$failed
