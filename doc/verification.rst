@@ -144,7 +144,10 @@ review rows that a phase answers.
      - rst_line_n alone in traffic with a read in flight, an access raised in
        the first clk_reg cycle after rst_line_n, and traffic after the sweep.
        After these phases, each reset alone and both together in each
-       clk_reg cycle of a read and a write, all at 100 ns.
+       clk_reg cycle of a read and a write, all at 100 ns. Then six reads
+       raised in the first clk_reg cycle after rst_reg_n, released 3 ns
+       after a rising edge, must each take at least four clk_reg cycles
+       (80 ns) more than the fastest of 13 reads with the domain running.
      - DR-3, R2-4
    * - resets
      - kept context word at rst_reg_n
@@ -291,11 +294,17 @@ branch also hunted after an overrun that confirms PRE-SYNC and did not count
 GEM_OVERRUNS), and ``model/test_model.py`` checks them. ``make vectors`` now
 writes revision B vectors (``--revision A`` writes the old ones) and adds a
 2-error header in pre-sync and a fragment that overruns in sync, so the model
-run meets both rules. The patch also adds three directed phases in
+run meets both rules. The patch also adds five directed phases in
 ``tb/gtc_revision_b.svh`` and prints the first 40 mismatches of every phase
 rather than of the whole run. ``eco2_tb.patch`` adds bit 12 to both models,
-so every status check compares 13 bits, adds three phases to the registers
+so every status check compares 13 bits, adds six phases to the registers
 run and regenerates the vectors.
+
+The lane of a byte is taken from the aligned word, which holds the two
+bytes whose last bits lie in one line word. In a burst at a nonzero bit
+offset the lane is therefore counted from the last bit of the byte. The
+phases at bit offsets count the lane of every header they aim at and fail
+when a rule has not met both lanes.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +332,23 @@ run and regenerates the vectors.
        and still counts in GEM_OVERRUNS.
      - alloc
      - overrun in PRE-SYNC
+   * - The PRE-SYNC rules of the first row in two bursts at bit offsets 3
+       and 5 (delimiter offsets 0 and +1), each between random bursts of
+       four other ONUs at random bit offsets with header errors. Six
+       restarting headers meet each lane, and two confirming ones with one
+       error meet each lane. The model must predict 24 corrected and 12
+       uncorrectable headers for ONU 41.
+     - hec
+     - PRE-SYNC rules at bit offsets
+   * - 24 bursts of ONU 46, each a random burst of another ONU at a random
+       bit offset first, then one allocation of error-free frames that ends
+       in a header overrunning in SYNC. The bit offsets run from 1 to 15
+       without 8, 12 headers start in each lane, with 0, 1 and 2 errors and
+       PTI 000 and 001, and the allocation ends 0, 1, 2, 3, 4 or 7 bytes
+       after the header. Each counts in hec_uncorrectable and GEM_OVERRUNS
+       and never in hec_corrected, and no word of it leaves.
+     - alloc
+     - SYNC overruns at bit offsets
    * - The same rules in random traffic with header errors, in the overruns
        of the errors and alloc runs and M7, and in the model's vectors
      - hec, errors, alloc, model
@@ -340,6 +366,23 @@ run and regenerates the vectors.
        the read period of 17.1 cycles.
      - registers
      - delimiter offsets under back-to-back reads
+   * - A single delimiter exactly 8 bytes after its grant's start leaves bit
+       12 clear, and one exactly 9 bytes after sets it, which the next read
+       clears
+     - registers
+     - delimiter exactly +8 bytes, delimiter exactly +9 bytes
+   * - 72 bursts with a +9 delimiter, 101 line words apart. Each gets one
+       BURST_STATUS read raised at a chosen distance D from the line word
+       of its Ind byte, and a second read 40 cycles after that word. Each
+       event must show in exactly one of the two reads, and every read
+       with D above a single threshold must return it. Because the bursts
+       are 101 line words apart, each moves 1.14 ns against clk_reg, so
+       the first 18 reads step D from -240 ns to +100 ns and find the
+       threshold, and the other 54 fill the 60 ns around it with gaps under
+       1.3 ns. The reads must reach the cycle before the event, the
+       event's own cycle and the cycle after it.
+     - registers
+     - clearing reads around a late delimiter
    * - Bit 12 in every status check, with the +32 delimiters of the errors run
      - all
      -
@@ -391,12 +434,158 @@ Without ECO 2 the bit 12 checks fail::
   run registers: BURST_STATUS bit 12 read set 0 times for 80 late delimiters
   run errors: register BURST_STATUS (004) reads 00000e3f, expected 00001e3f
 
+The phase of timed reads sees the port only, so it places a read relative
+to an event through the threshold that it finds. Reads with D in the line
+period below the threshold are made in the event's own cycle, and the
+interface description (Where requests meet) gives their outcome: the read
+returns bit 12 clear and the register holds the event for the next read.
+Reads in the period above the threshold are made in the cycle after the
+event and return it, and reads in the period below the event's own cycle
+are made in the cycle before it. The run prints how many reads fell in each
+of these cycles: 13 in the cycle before, 12 in the event's cycle and 12 in
+the cycle after, in both simulators. A design whose read in the event's
+cycle returned the event and cleared it would look at the ports like one
+whose event came a cycle earlier, so the check shows what the ports can
+show: no event is lost or reported twice in any of these cycles.
+
+Seen to fail
+^^^^^^^^^^^^
+
+Each new check was run once on a design that breaks its rule. The changed
+designs are scratch copies of the patched RTL and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Phase
+     - Design
+     - Result
+   * - PRE-SYNC rules at bit offsets
+     - revision A RTL under both patches
+     - 14 mismatches in the phase, the frames of the restarting headers
+       delivered (``unexpected frame word: ctx 138 sop 1 eop 1``)
+   * - SYNC overruns at bit offsets
+     - revision A RTL under both patches
+     - 180 mismatches in the phase (open simulator)
+   * - SYNC overruns at bit offsets
+     - revision B with gp_last no longer masked in the cycle of a withdrawn
+       overrun (mutant 22 of revision B)
+     - 47 mismatches in both simulators, for example ``frame word ctx 15
+       sop 1 eop 0 err 0 bytes 8 data 0000000000000000, expected ... data
+       dcb111ec949b89c8``
+   * - delimiter exactly +9 bytes
+     - revision A RTL under both patches
+     - ``BURST_STATUS (004) reads 00000000, expected 00001000``
+   * - clearing reads around a late delimiter
+     - revision B whose clearing read of BURST_STATUS drops a bit 12 event of
+       the same cycle
+     - In both simulators, the 11 reads from -9.62 ns to +1.78 ns, which
+       fall in the event's own cycle, give ``bit 12 as 0, then 0``
+   * - clearing reads around a late delimiter
+     - revision A RTL under both patches
+     - ``BURST_STATUS reads around a late delimiter never both missed and
+       returned bit 12``
+   * - resets, reads after rst_reg_n
+     - revision A with the first flop of the clk_reg reset synchronizer stuck
+       at 1 (mutant 18)
+     - ``a read raised right after rst_reg_n took 209.95 ns, at least 229.95
+       ns expected``, in each of six reads and in both simulators
+
+The revision A RTL under both patches was run in the open simulator only.
+Each changed design was a scratch copy made for that run: revision A with
+mutant 18 built as a second reset synchronizer module for ``u_reset_reg``,
+and revision B with ``gp_last_kept`` taken straight from ``gp_last``, or with
+the clearing read of BURST_STATUS loading the events of its cycle without
+bit 12.
+
+Bench results
+^^^^^^^^^^^^^
+
+With these tests all eleven runs pass on revision A with ``make bench`` and
+``make bench-4state``, and on ECO 1 and on revision B with their patches,
+with ``make eco-bench`` and with ``bench-4state`` in a copy of each patched
+source folder. In the open simulator the eleven runs take 10.8 s of CPU
+time on revision A, 13.2 s on ECO 1 and 17.8 s on revision B, where the
+registers run is the longest at 3.8 s.
+
 Not checked for revision B:
 
-- The cycle in which a clearing read meets a bit 12 event cannot be seen at
-  the ports. The check rests on the spread of the delays, and no design that
-  loses such an event was simulated, so that part has not been seen to fail.
-- The directed ECO 1 bursts start on a byte boundary. Overruns in SYNC at
-  other bit offsets come only from the alloc run's first phase.
-- The patches were not run on the revision B netlists, and coverage and
-  mutants were not measured for them.
+- The patches were not run on the revision B netlists, and coverage was not
+  measured for them.
+- Of sign-off, only the mutants check was run with these tests, once for
+  each revision. The gate-level runs and coverage were not repeated.
+
+Mutants
+-------
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic, for revision A from ``signoff/gtc_deframer.toml`` and for
+revision B from ``signoff/gtc_deframer_revb.toml``. Each survivor now has an
+answer. Two are caught by new tests, and the third is proved to change
+nothing at the ports of its module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mutant
+     - Change
+     - Answer
+   * - A 18, B 18
+     - ``u_reset_reg.stage1`` stuck at 1
+     - The clk_reg domain leaves reset one clk_reg cycle early, so the
+       first read after rst_reg_n takes 209.95 ns instead of 229.95 ns.
+       The resets run now requires at least the fastest read with the
+       domain running (149.95 ns) plus four clk_reg cycles, two for the
+       domain's own reset synchronizer and two for the clk_line reset
+       state that the same reset cleared. Caught by run resets.
+   * - B 22
+     - ``~ev_overrun_reject`` stuck at 1 in ``gp_last_kept``
+     - A header withdrawn for an overrun in SYNC still passes its last-byte
+       flag to the packer in the cycle after it is judged, which matters when
+       the allocation ends right behind the header. The packer then closes a
+       stray word, and the next frames come out wrong (``frame word ctx 15
+       sop 1 eop 0 err 0 bytes 8 data 0000000000000000``). The earlier
+       overrun phases, whose allocations run on for several bytes, did not
+       show it. Caught by run alloc, phase SYNC overruns at bit offsets,
+       whose allocations end 0 to 7 bytes after the header.
+   * - A 22, B 23
+     - ``u_reg_bridge.u_reg_reset_sync.stage2`` never reset
+     - The flop copies its first stage, which the clk_line reset clears, so
+       it is 0 from the first clk_line edge of any reset on. Until that
+       edge every flop that reads it is held by the same reset, and no
+       output reads it through logic alone. ``make mutant-proofs`` proves
+       the mutated ``reg_bridge`` equal to the unchanged one at its ports
+       (``tests/cases/mutants/reg_reset_sync_stage2_unreset.patch``, proof in
+       ``build/mutants/reg_reset_sync_stage2_unreset``), from four clk_line
+       cycles of reset after which the reset input is free, with
+       ``scan_en`` low. The same target finds ``reg_running_stuck.patch``,
+       which keeps the bridge out of every clk_reg reset, different, as it
+       must. ``reg_bridge.v``, ``sync_2ff.v`` and ``clock_gate.v`` are the
+       same in both revisions, so the proof holds for both.
+
+Sign-off's own proof leaves the last mutant undecided, and a proof over the
+whole design had no answer after 15 minutes, so sign-off still counts it as
+a survivor. The bars allow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Revision
+     - Before (run folder)
+     - After (run folder)
+     - Survivors after
+   * - A
+     - 28 of 30, 20 of 20 (``build/so_mut_a``)
+     - 29 of 30, 20 of 20 (``build/so_mut_a2``)
+     - 22, proved as above
+   * - B
+     - 27 of 30, 20 of 20 (``build/signoff_revb_2``)
+     - 29 of 30, 20 of 20 (``build/so_mut_b``)
+     - 23, proved as above
+
+Each count includes one mutant that hangs a run, which sign-off counts as
+caught. Mutant 105 in control logic is set aside by sign-off's own rule,
+without proof, and redrawn in both revisions.
