@@ -34,6 +34,7 @@ step scan-shift make -s scan-shift
 step scan-shift-bad-input make -s scan-shift-bad
 step reset-x-check make -s reset-x-check
 step reset-x-check-bad-input make -s reset-x-check-bad
+step mutant-proofs make -s mutant-proofs
 
 [ -z "$failed_steps" ] || echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"
