@@ -239,17 +239,10 @@ eco-signoff: eco1 revb $(ECO_DIR)/eco1/synth/gtc_deframer.v $(ECO_DIR)/revb/synt
 	signoff run signoff/gtc_deframer_revb.toml
 
 # Hand-off views of revision B
-REVB_HANDOFF_DIR := $(ECO_DIR)/revb/layout/handoff
-
-handoff-revb: $(REVB_FINAL)/gtc_deframer.gds flow/handoff.tcl
-	@mkdir -p $(REVB_HANDOFF_DIR) $(ECO_DIR)/revb/logs
-	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "revision B hand-off views of $$corner"; \
-	    env FLOW_DIR=$(ECO_DIR)/revb/layout VIEWS_DIR=$(VIEWS_DIR) HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl \
-	        > $(ECO_DIR)/revb/logs/handoff_$$corner.log 2>&1 || { tail -20 $(ECO_DIR)/revb/logs/handoff_$$corner.log; exit 1; }; \
-	done
-	@cp $(REVB_FINAL)/gtc_deframer.gds $(SDC_FILES) $(REVB_HANDOFF_DIR)/
-	@ls $(REVB_HANDOFF_DIR)
+handoff-revb: $(REVB_FINAL)/gtc_deframer.gds $(REVB_FINAL)/gtc_deframer.def flow/handoff.tcl flow/handoff_spef.tcl \
+    flow/handoff_sdc.tcl flow/handoff_read.tcl flow/handoff_check.tcl
+	$(call handoff_views,$(ECO_DIR)/revb/layout,$(ECO_DIR)/revb/logs,$(REVB_FINAL)/gtc_deframer.gds)
+	$(call handoff_readback,$(ECO_DIR)/revb/layout,$(ECO_DIR)/revb/logs)
 
 # Picture of the revision B layout
 doc/layout_revb.png: $(REVB_FINAL)/gtc_deframer.def flow/picture.tcl

@@ -247,16 +247,51 @@ equivalence-bad: $(FLOW_DIR)/bad/nand_to_nor.v
 # Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and constraints
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_THREADS := 4
+TIMER = sta -no_splash -exit
 
-handoff: $(FINAL_GDS) flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR) $(LOGS_DIR)
+# Hand-off views of a routed layout: $(call handoff_views,FLOW_DIR,LOGS_DIR,GDS)
+# Each corner gets its parasitics, timing view and constraints in sessions of its own.
+define handoff_views
+	@mkdir -p $(1)/handoff $(1)/handoff_check $(2)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "hand-off views of $$corner"; \
-	    env $(LAYOUT_ENV) HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(LOGS_DIR)/handoff_$$corner.log 2>&1 \
-	        || { tail -20 $(LOGS_DIR)/handoff_$$corner.log; exit 1; }; \
+	    env FLOW_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_CORNER=$$corner HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	        openroad -no_splash -exit flow/handoff_spef.tcl > $(2)/handoff_spef_$$corner.log 2>&1 \
+	        || { tail -20 $(2)/handoff_spef_$$corner.log; exit 1; }; \
+	    env FLOW_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_CORNER=$$corner HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	        $(LAYOUT) flow/handoff.tcl \
+	        > $(2)/handoff_$$corner.log 2>&1 || { tail -20 $(2)/handoff_$$corner.log; exit 1; }; \
+	    for mode in $(HANDOFF_MODES); do \
+	        env HANDOFF_DIR=$(1)/handoff HANDOFF_CHECK_DIR=$(1)/handoff_check HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	            $(TIMER) flow/handoff_sdc.tcl > $(2)/handoff_sdc_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(2)/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	        grep '^project constraints' $(2)/handoff_sdc_$${mode}_$$corner.log; \
+	    done; \
 	done
-	@cp $(FINAL_GDS) $(SDC_FILES) $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	@cp $(3) $(SDC_FILES) $(1)/handoff/
+endef
+
+# Read-back of the hand-off views in fresh timing sessions: $(call handoff_readback,FLOW_DIR,LOGS_DIR)
+define handoff_readback
+	@for corner in $(HANDOFF_CHECK_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        env HANDOFF_DIR=$(1)/handoff HANDOFF_CHECK_DIR=$(1)/handoff_check HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	            HANDOFF_SDC=$(1)/handoff/gtc_deframer_$${mode}_$$corner.sdc \
+	            $(TIMER) flow/handoff_check.tcl > $(2)/handoff_check_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(2)/handoff_check_$${mode}_$$corner.log; exit 1; }; \
+	        grep '^read-back\|^compared' $(2)/handoff_check_$${mode}_$$corner.log; \
+	    done; \
+	done
+	@ls $(1)/handoff
+endef
+
+handoff: $(FINAL_GDS) $(FINAL_DEF) flow/handoff.tcl flow/handoff_spef.tcl flow/handoff_sdc.tcl flow/handoff_read.tcl \
+    flow/handoff_check.tcl
+	$(call handoff_views,$(FLOW_DIR),$(LOGS_DIR),$(FINAL_GDS))
+	$(call handoff_readback,$(FLOW_DIR),$(LOGS_DIR))
 
 # The check must fail on a routed wire in the keep-out
 $(FLOW_DIR)/bad/wire_in_keepout.def: $(FINAL_DEF) tests/cases/check_floorplan/wire_in_keepout.sed

@@ -1,6 +1,7 @@
 # gtc_deframer hand-off views of one corner
 
 source flow/common.tcl
+set_thread_count $::env(HANDOFF_THREADS)
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
@@ -17,14 +18,12 @@ foreach master $sram_masters {
 read_db $build_dir/final/gtc_deframer.odb
 
 # Time the routed design with the functional constraints
-# One corner a session, so that the view gets that corner's clock-to-output and no other.
+# One corner a session, so that the view gets that corner's clock-to-output and no other. The parasitics are
+# the hand-off SPEF of the corner, which matches sign-off's extraction.
 set ::handoff_views 1
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
-set corner_rules [dict create ss_100C_1v60 $rc_rules_max tt_025C_1v80 $rc_rules_nom ff_n40C_1v95 $rc_rules_min]
-extract_parasitics -ext_model_file [dict get $corner_rules $corner]
-write_spef $handoff_dir/gtc_deframer_$corner.spef
+read_spef $handoff_dir/gtc_deframer_$corner.spef
 
 # Write the timing view, and the abstract once
 write_timing_model -library_name gtc_deframer_$corner $handoff_dir/gtc_deframer_$corner.lib
