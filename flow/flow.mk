@@ -42,7 +42,7 @@ define refresh_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route layout handoff route-signoff picture check-floorplan check-floorplan-bad early equivalence ci-flow ci-checks ci-checks-bad equivalence-bad FORCE
+.PHONY: synth floorplan place cts route layout handoff route-signoff picture check-floorplan check-floorplan-bad handoff-check-bad early equivalence ci-flow ci-checks ci-checks-bad equivalence-bad FORCE
 
 # SRAM views for the flow
 # The Liberty copy drops the 0.04 ns slew limit of the address and mask pins, which no cell meets, so that
@@ -292,6 +292,22 @@ handoff: $(FINAL_GDS) $(FINAL_DEF) flow/handoff.tcl flow/handoff_spef.tcl flow/h
     flow/handoff_check.tcl
 	$(call handoff_views,$(FLOW_DIR),$(LOGS_DIR),$(FINAL_GDS))
 	$(call handoff_readback,$(FLOW_DIR),$(LOGS_DIR))
+
+# The read-back must fail on a constraint that matches nothing, and on the project's own constraints, which
+# source the sign-off helper
+$(FLOW_DIR)/bad/unmatched_port.sdc: $(HANDOFF_DIR)/gtc_deframer_func_ss_100C_1v60.sdc tests/cases/handoff/unmatched_port.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/handoff/unmatched_port.sed $< > $@
+
+handoff-check-bad: $(FLOW_DIR)/bad/unmatched_port.sdc
+	@cp $(FLOW_DIR)/handoff_check/func_ss_100C_1v60_project.slack $(FLOW_DIR)/bad/
+	@for sdc in $< constraints/gtc_deframer_func.sdc; do \
+	    echo "read-back of $$sdc"; \
+	    if env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(FLOW_DIR)/bad HANDOFF_MODE=func HANDOFF_CORNER=ss_100C_1v60 \
+	        HANDOFF_SDC=$$sdc $(TIMER) flow/handoff_check.tcl > $(LOGS_DIR)/handoff_check_bad.log 2>&1; then \
+	        echo "read-back passed $$sdc"; exit 1; \
+	    else grep '^Error' $(LOGS_DIR)/handoff_check_bad.log; echo "read-back failed as expected"; fi; \
+	done
 
 # The check must fail on a routed wire in the keep-out
 $(FLOW_DIR)/bad/wire_in_keepout.def: $(FINAL_DEF) tests/cases/check_floorplan/wire_in_keepout.sed
