@@ -137,38 +137,208 @@ Power
 -----
 
 Sign-off counts 2.5 mW for each of the eight SRAMs on top of their Liberty power, and the grid is sized for about
-5.5 mW at each context macro and 4 mW at each other macro. The block is signed off with static IR drop within 3% per
-rail on its own grid, from its supply pins. In the chip the drops of the chip grid and the block grid add, so the 3%
-must be split between the levels. Tell the block owner the block's share, and the block's IR drop is checked again
-against it. The supply pins are VPWR and VGND, and the macros' vccd1 and vssd1 are joined to them inside.
+5.5 mW at each context macro and 4 mW at each other macro. The supply pins are VPWR and VGND, 62 met5 pin shapes
+each, and the macros' vccd1 and vssd1 are joined to them inside.
+
+The statement of work allows a static IR drop of 3% per rail, which is 54 mV at 1.80 V. In the chip the drops of
+the chip grid and the block grid add, so the 3% is shared between the levels. The block's share below is the drop
+that sign-off's ir check found inside the block, with each rail fed over the block's met5 pin shapes as ideal
+supplies. It is a static drop at the typical corner with the workload's power. Dynamic drop was not analysed. The SRAM power
+behind it rests on the macros' typical-only Liberty views and the 2.5 mW of the specification, so every figure
+here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 22 20
+
+   * - Rail
+     - Revision A (build/so_ir_a)
+     - Revision B (run signoff-revb-2)
+     - Left for the chip grid
+     - Worst point in the block
+   * - VPWR
+     - 0.0136% (0.244 mV)
+     - 0.0136% (0.244 mV)
+     - 2.986% (53.76 mV)
+     - input11002 at (11.5, 106.1) um
+   * - VGND
+     - 0.0219% (0.394 mV)
+     - 0.0219% (0.394 mV)
+     - 2.978% (53.61 mV)
+     - u_reassembly/u_context0/u_macro at (1695.4, 312.7) um
+
+Revision A's figures come from ``signoff run signoff/gtc_deframer.toml --only ir --out build/so_ir_a`` on its routed
+layout. Your chip grid must keep its own drop, from the bumps to the met5 pins of each deframer, within 2.978% on
+VGND and 2.986% on VPWR while all four deframers draw at once. Each one takes 49.4 mW on the workload at the
+typical corner (49.3 mW for revision A, run signoff-2), which is about 27.5 mA a rail, so the four take about
+110 mA. If the chip needs a larger share, give the block a fixed budget, and the block's drop is checked again
+against it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database into ``build/flow/handoff``. Revision A's views come
-from the layout of run route-6. Each corner's Liberty and SPEF are written in a session of their own, and the Liberty
-is written from constraints without the input driver, so that the timing model does not count the driver into every
-arc. The block's own static IR drop at sign-off was 0.39 mV per rail with its met5 pins as ideal feeds, which leaves
-nearly all of the 3% to the chip grid.
+``make handoff`` writes revision A's views into ``build/flow/handoff`` from the routed database of run route-6, and
+``make handoff-revb`` writes revision B's into ``build/eco/revb/layout/handoff``. Both revisions have the same file
+names. Each corner's SPEF, Liberty and SDC are written in sessions of their own, one corner a session, so no view
+mixes corners. The clock-to-output of frame_valid in revision A's Liberty views shows it: 4.99 ns at ss, 2.72 ns at
+tt and 1.78 ns at ff.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 13 27 35 25
 
    * - View
-     - Use
+     - Files
+     - Made by
+     - Read back with
    * - GDS
-     - Layout of the block with its macros merged
+     - ``gtc_deframer.gds``
+     - KLayout merge of the final DEF with the macros' GDS
+     - Sign-off's drc and lvs (runs signoff-2, signoff-revb-2)
    * - LEF
-     - Abstract with the pins, the obstructions and the supply pins
+     - ``gtc_deframer.lef``
+     - Abstract of the routed database, written in the slow-corner session
+     - Not read back
    * - Liberty
-     - Timing view of the block at each corner
+     - ``gtc_deframer_CORNER.lib`` for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - Timing model of the routed design with the func constraints, without the input driver, and that corner's
+       SPEF
+     - Not read back
    * - Netlist
-     - Verilog of the routed design, with scan chains and clock tree
+     - ``gtc_deframer.v``
+     - The routed design without tap and fill cells
+     - OpenSTA read-back
    * - SPEF
-     - Extracted parasitics of the routed design
+     - ``gtc_deframer_CORNER.spef`` for the three corners
+     - OpenROAD extraction of the final DEF with the corner's rules (max, nominal, min) and the kit's via
+       resistances
+     - OpenSTA read-back at ss and ff
    * - SDC
-     - Constraints for each mode, func and shift
+     - ``gtc_deframer_MODE_CORNER.sdc`` for func and shift at the three corners
+     - ``flow/handoff_sdc.tcl`` from the mode constraints on the routed design
+     - OpenSTA read-back at ss and ff (tt is written only)
+   * - Mode constraints
+     - ``gtc_deframer_common.sdc``, ``gtc_deframer_func.sdc``, ``gtc_deframer_shift.sdc``
+     - Copied as they are
+     - The project's own runs only
+
+The Liberty views are written without the input driver, so that the timing model does not count the driver into
+every arc. The layout tool's timing model leaves out exceptions given with ``-to``, which in the func constraints
+bound only paths between the clocks and into the synchronizers.
+
+Constraints
+~~~~~~~~~~~
+
+The mode constraints count every port budget from the mean clock arrival at the block's registers through
+procedures that the sign-off command supplies, and stop with a Tcl error when the synchronizers are missing, so your timer cannot read
+them. Use the hand-off SDC files instead. Each was written by OpenSTA's ``write_sdc`` after the mode constraints
+were read on the routed design with that corner's SPEF, and the budgets were then resolved to numbers by adding the
+clock arrival of the reference register (late for ``-max``, early for ``-min``). That arrival differs by corner
+(about 3.4 ns at ss and 1.4 ns at ff for clk_line), so each mode has one file a corner. Read the file of the corner
+that you time.
+
+Each file holds the clocks with their uncertainty, propagated, the case analysis of its mode, the port delays,
+loads and driving cells, the 5% derates and the SRAMs' 10%, the 0.5 ns slew limit and the crossing exceptions.
+Times are in ns and capacitances in pF (``set_units``). The SRAM derates name the kit's SRAM views by their library
+name (``sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib`` and its 32x256 twin), so read those views under that
+name.
+
+Read-back
+~~~~~~~~~
+
+Both make targets end by reading the netlist, the corner's SPEF, the kit's cell Liberty of that corner, the SRAMs'
+Liberty and each SDC back in a fresh OpenSTA session, for both modes at ss_100C_1v60 and ff_n40C_1v95. The
+read-back fails on any warning or error while the views and the SDC are read, because a name that matches nothing
+is only a warning to the timer, which then drops the constraint. It also fails on any command that is not plain
+SDC, and on any endpoint whose setup or hold slack differs by more than 1 ps from a session on the same views with
+the mode constraints. No endpoint differed, and the worst slacks equal sign-off's wherever sign-off recorded them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 16 17 17 17 17
+
+   * - Rev.
+     - Mode
+     - Corner
+     - Read-back setup
+     - Read-back hold
+     - Sign-off setup
+     - Sign-off hold
+   * - A
+     - func
+     - ss_100C_1v60
+     - +0.547
+     - +0.482
+     - +0.547
+     - not recorded
+   * - A
+     - shift
+     - ss_100C_1v60
+     - +7.667
+     - +0.482
+     - +7.67
+     - not recorded
+   * - A
+     - func
+     - ff_n40C_1v95
+     - +1.794
+     - +0.104
+     - not recorded
+     - +0.104 (worst)
+   * - A
+     - shift
+     - ff_n40C_1v95
+     - +10.948
+     - +0.104
+     - not recorded
+     - +0.104 (worst)
+   * - B
+     - func
+     - ss_100C_1v60
+     - +0.199
+     - +0.484
+     - +0.199
+     - +0.484
+   * - B
+     - shift
+     - ss_100C_1v60
+     - +7.661
+     - +0.484
+     - +7.661
+     - +0.484
+   * - B
+     - func
+     - ff_n40C_1v95
+     - +1.794
+     - +0.104
+     - +1.794
+     - +0.104
+   * - B
+     - shift
+     - ff_n40C_1v95
+     - +10.946
+     - +0.104
+     - +10.946
+     - +0.104
+
+All figures are in ns. Revision A's read-back figures come from ``make handoff`` and revision B's from
+``make handoff-revb``, both at commit 66f5554 (logs ``handoff_check_MODE_CORNER.log`` under ``build/flow/logs`` and
+``build/eco/revb/logs``). Sign-off's figures come from run signoff-2 for revision A, which recorded setup in each
+mode at ss and only the worst hold (+0.104 ns, at ff), and from run signoff-revb-2 for revision B. The tt corner
+was not read back.
+
+``make handoff-check-bad`` shows the read-back failing. It renames frame_ready in revision A's func SDC at ss
+(``tests/cases/handoff/unmatched_port.sed``) and also feeds the mode constraints themselves, and it passes only if
+both reads fail:
+
+::
+
+    read-back of build/flow/bad/unmatched_port.sdc
+    Error: handoff_check.tcl, 41 reading the views and build/flow/bad/unmatched_port.sdc gave 3 messages, first: Warning 366: unmatched_port.sdc line 16, port 'frame_ready_late' not found.
+    read-back failed as expected
+    read-back of constraints/gtc_deframer_func.sdc
+    Error: handoff_check.tcl, 27 constraints/gtc_deframer_func.sdc: source is no plain SDC command of this hand-off
+    read-back failed as expected
 
 Revisions
 ---------
