@@ -21,6 +21,7 @@ help:
 	@echo "make early          sign-off's early checks on the placed design"
 	@echo "make equivalence    equivalence of the placed netlist with the RTL"
 	@echo "make layout         clock trees, repair, routing, fill and GDS"
+	@echo "make routed-timing  timing of the routed layout on the extraction and sessions that sign-off uses"
 	@echo "make handoff        GDS, LEF, Liberty and SPEF per corner, netlist and constraints"
 	@echo "make eco1, make revb  ECO 1 on the revision A layout, ECO 2 on ECO 1 (revision B)"
 	@echo "make eco-bench      testbench runs on the patched sources of both ECOs"

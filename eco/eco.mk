@@ -94,7 +94,6 @@ define run_eco
 	    echo "$(1): routing left violations"; exit 1; fi
 	@$(GLOBAL_ROUTE_OVERFLOW) $(ECO_DIR)/$(1)/logs/$(2).log | sed 's/^/note, global route: /' || true
 	@grep -a -E '^(edits|scan|timing|placement|routing|router violations|antenna|fill|netlist):? ' $(ECO_DIR)/$(1)/logs/$(2).log
-	@cat $(ECO_DIR)/$(1)/layout/final_timing.rpt
 endef
 
 # Merge an ECO's GDS as for revision A: $(call merge_eco_gds,FINAL_FOLDER,LOG)
@@ -122,7 +121,10 @@ $(ECO_KEYS)/eco1.gds.key: $(ECO1_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRA
 $(ECO1_FINAL)/gtc_deframer.gds: $(ECO_KEYS)/eco1.gds.key
 	$(call merge_eco_gds,$(ECO1_FINAL),$(ECO_DIR)/eco1/logs/gds.log)
 
-eco1: $(ECO1_FINAL)/gtc_deframer.gds
+$(ECO_DIR)/eco1/layout/routed_timing.rpt: $(ECO1_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(call routed_timing,$(ECO_DIR)/eco1/layout,$(ECO_DIR)/eco1/logs)
+
+eco1: $(ECO1_FINAL)/gtc_deframer.gds $(ECO_DIR)/eco1/layout/routed_timing.rpt
 
 # ECO 2 on the ECO 1 layout, which gives revision B
 $(ECO_KEYS)/revb.key: $(ECO1_FINAL)/gtc_deframer.def eco/eco2.tcl $(ECO2_EDITS) $(ECO_LAYOUT_SCRIPTS) FORCE
@@ -139,7 +141,10 @@ $(ECO_KEYS)/revb.gds.key: $(REVB_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRA
 $(REVB_FINAL)/gtc_deframer.gds: $(ECO_KEYS)/revb.gds.key
 	$(call merge_eco_gds,$(REVB_FINAL),$(ECO_DIR)/revb/logs/gds.log)
 
-revb: $(REVB_FINAL)/gtc_deframer.gds
+$(ECO_DIR)/revb/layout/routed_timing.rpt: $(REVB_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(call routed_timing,$(ECO_DIR)/revb/layout,$(ECO_DIR)/revb/logs)
+
+revb: $(REVB_FINAL)/gtc_deframer.gds $(ECO_DIR)/revb/layout/routed_timing.rpt
 
 # Equivalence of an ECO's netlist with its patched RTL: $(call prove_eco,NAME,NETLIST,FOLDER)
 prove_eco = $(PROVE_EQUAL) $(3) $(2) $(ECO_DIR)/$(1)/synth/stages $(SLOW_LIBERTY) $(SRAM_LIBERTY) \

@@ -42,7 +42,7 @@ define refresh_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route layout handoff route-signoff picture check-floorplan check-floorplan-bad early equivalence ci-flow ci-checks ci-checks-bad equivalence-bad FORCE
+.PHONY: synth floorplan place cts route layout routed-timing handoff route-signoff picture check-floorplan check-floorplan-bad early equivalence ci-flow ci-checks ci-checks-bad equivalence-bad FORCE
 
 # SRAM views for the flow
 # The Liberty copy drops the 0.04 ns slew limit of the address and mask pins, which no cell meets, so that
@@ -160,7 +160,7 @@ $(KEYS_DIR)/final.key: $(FLOW_DIR)/detail_route.def flow/final.tcl scripts/clock
 
 $(FINAL_DIR)/gtc_deframer.odb $(FINAL_DEF) $(FINAL_DIR)/gtc_deframer.v &: $(KEYS_DIR)/final.key | $(FLOW_DIR)/detail_route.odb
 	$(call run_stage,final)
-	@cat $(FLOW_DIR)/final_clock.rpt $(FLOW_DIR)/final_timing.rpt
+	@cat $(FLOW_DIR)/final_clock.rpt
 
 # GDS: the routed DEF merged with the layouts of the kit's cells and the SRAMs
 $(KEYS_DIR)/gds.key: $(FINAL_DEF) flow/merge_gds.py $(SRAM_LEF) FORCE
@@ -173,7 +173,27 @@ $(FINAL_GDS): $(KEYS_DIR)/gds.key
 	    || { tail -20 $(LOGS_DIR)/gds.log; exit 1; }
 	@tail -3 $(LOGS_DIR)/gds.log
 
-layout: $(FINAL_GDS)
+# Routed timing of a layout, one session for each mode and corner: $(call routed_timing,LAYOUT_FOLDER,LOG_FOLDER)
+# The functional sessions extract the wires, which the shift sessions then read.
+ROUTED_CORNERS := ss_100C_1v60 ff_n40C_1v95
+define routed_timing
+	@mkdir -p $(2)
+	@for mode in func shift; do for corner in $(ROUTED_CORNERS); do \
+	    echo "routed timing of $(1): $$mode at $$corner"; \
+	    env FLOW_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR) ROUTED_MODE=$$mode ROUTED_CORNER=$$corner \
+	        openroad -no_splash -threads $(TOOL_THREADS) -exit flow/routed_timing.tcl > $(2)/routed_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(2)/routed_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(foreach mode,func shift,$(foreach corner,$(ROUTED_CORNERS),$(1)/routed_$(mode)_$(corner).rpt)) > $(1)/routed_timing.rpt
+	@cat $(1)/routed_timing.rpt
+endef
+
+$(FLOW_DIR)/routed_timing.rpt: $(FINAL_DEF) flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(SRAM_LIBERTY) $(SRAM_LEF)
+	$(call routed_timing,$(FLOW_DIR),$(LOGS_DIR))
+
+routed-timing: $(FLOW_DIR)/routed_timing.rpt
+
+layout: $(FINAL_GDS) $(FLOW_DIR)/routed_timing.rpt
 
 # Short sign-off between layouts
 route-signoff: $(FINAL_GDS)
