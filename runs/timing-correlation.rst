@@ -12,9 +12,10 @@ Both tools time the same cells with the same constraints. The derates (5% on cel
 views), the uncertainty, the propagated clocks with their reconvergence credit, the buf_4 input driver, the
 20 fF output load and the port budgets counted from the mean clock arrival all came out the same on the worst
 path. The difference lies in the parasitics. The flow extracted with the router's own extractor, and sign-off
-with OpenRCX. Both read the kit's maximum rules (rules.openrcx.sky130A.max.calibre), but the router's extractor
-also counts coupling to the pin shapes of neighbouring cells and gave about 0.5 fF more on a typical net: over
-the whole ECO 1 layout 359.1 pF against 337.3 pF (+6.5%), with the median net 19% heavier. Sign-off also gives
+with OpenRCX. Both read the kit's maximum rules (rules.openrcx.sky130A.max.calibre), but the router's SPEF also
+holds couplings to the output pins of neighbouring cells (dbru_data[0], for one, couples to two of them), which
+OpenRCX leaves out. It gave about 0.5 fF more on a typical net: over the whole ECO 1 layout 359.1 pF against
+337.3 pF (+6.5%), with the median net 19% heavier. Sign-off also gives
 every cut layer a resistance, which the technology LEF lacks.
 
 Each factor was isolated on gp_valid[0] by crossing the two SPEF files with the two timers in sessions that read
@@ -85,7 +86,8 @@ The change is report only. flow/final.tcl, the flow's stages and their scripts a
 the same revision A database, DEF, netlist and GDS (build/flow/final). The routed timing writes its own SPEF files
 into routed/ beside each layout.
 
-On ECO 1's layout of eco1-8 the new reports agree with sign-off to the picosecond in every scene:
+On ECO 1's layout of eco1-8 the new reports agree with sign-off to the picosecond in every scene, so a closure
+decision taken on them holds at sign-off without a margin for the extraction:
 
 ==================== ================ ================ ======================
 Scene                flow before      flow after       sign-off
@@ -141,6 +143,11 @@ signoff-eco1-1. The ECO's margin is set by revision A logic: remaining[11] takes
 that now drives the decision into two more gates. Resizing remap14926 would give gp_valid[0] +0.19 ns, but it
 is a start cell, and remaining[11] would then hold the block at about +0.21 ns, so it was not tried.
 
+After the rebuild, `make eco-equivalence` passed on both netlists, and sign-off's slack and electrical checks
+passed on both layouts: so_eco1_only with setup +0.19934 ns and hold +0.10376 ns, so_revb_only with +0.19934 and
++0.10372 ns. Revision B's DEF is identical to that of signoff-revb-2. Sign-off's frozen check on ECO 1
+(so_eco1_frozen) passed and counts 140 cells added, none moved, resized or removed.
+
 Not checked
 -----------
 
@@ -150,5 +157,8 @@ Not checked
   were not correlated.
 - The typical corner is not in the routed timing. Sign-off times it too (signoff-eco1-1: +1.428 ns setup,
   +0.209 ns hold).
+- The finishing stage of the ECOs still aims its repair 0.5 ns past zero on the placement estimate. That margin
+  was set against the router's extraction, which read the routed ECO wires about 0.26 ns slower than sign-off,
+  and was left as it is.
 - `make routed-timing` itself was not run on revision A, only its four sessions by hand, so that no stage of
   revision A could start again.
