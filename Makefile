@@ -51,8 +51,9 @@ ci-early: $(FLOW_DIR)/scan_stitch.def
 
 # Every result from a clean checkout: layout to GDS, hand-off views, the project's own checks, then sign-off,
 # first of revision A, then of both ECOs on top of it
-signoff: layout handoff scan-shift reset-x-check
+signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) -s check-floorplan CHECK_DEF=$(FINAL_DEF)
+	$(MAKE) -s handoff-check-bad mutant-proofs
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
 	$(MAKE) eco-signoff
