@@ -19,6 +19,7 @@ gtc_deframer-eco1,bench_cycles,8954
 gtc_deframer-eco1,bench_line_words_per_cycle,1
 gtc_deframer-eco1,bench_payload_latency_cycles,12
 gtc_deframer-eco1,cell_area_um2,333788
+gtc_deframer-eco1,cells_changed,140
 gtc_deframer-eco1,core_area_um2,4.23059e+06
 gtc_deframer-eco1,die_area_um2,4.31988e+06
 gtc_deframer-eco1,excepted_endpoints,1456
@@ -35,6 +36,7 @@ gtc_deframer-revb,bench_cycles,8954
 gtc_deframer-revb,bench_line_words_per_cycle,1
 gtc_deframer-revb,bench_payload_latency_cycles,12
 gtc_deframer-revb,cell_area_um2,333910
+gtc_deframer-revb,cells_changed,11
 gtc_deframer-revb,core_area_um2,4.23059e+06
 gtc_deframer-revb,die_area_um2,4.31988e+06
 gtc_deframer-revb,excepted_endpoints,1458
