@@ -152,8 +152,8 @@ here is an estimate.
    :widths: 14 22 22 22 20
 
    * - Rail
-     - Revision A (build/so_ir_a)
-     - Revision B (run signoff-revb-2)
+     - Revision A (run release-1.0-a)
+     - Revision B (run release-1.0-revb)
      - Left for the chip grid
      - Worst point in the block
    * - VPWR
@@ -167,10 +167,10 @@ here is an estimate.
      - 2.978% (53.61 mV)
      - u_reassembly/u_context0/u_macro at (1695.4, 312.7) um
 
-Revision A's figures come from ``signoff run signoff/gtc_deframer.toml --only ir --out build/so_ir_a`` on its routed
-layout. Your chip grid must keep its own drop, from the bumps to the met5 pins of each deframer, within 2.978% on
-VGND and 2.986% on VPWR while all four deframers draw at once. Each one takes 49.4 mW on the workload at the
-typical corner (49.3 mW for revision A, run signoff-2), which is about 27.5 mA a rail, so the four take about
+Both runs are whole sign-off runs of the clean build of release 1.0 (runs/release-1.0.rst). Your chip grid must
+keep its own drop, from the bumps to the met5 pins of each deframer, within 2.978% on VGND and 2.986% on VPWR
+while all four deframers draw at once. Each one takes 49.4 mW on the workload at the
+typical corner (49.3 mW for revision A, run release-1.0-a), which is about 27.5 mA a rail, so the four take about
 110 mA. If the chip needs a larger share, give the block a fixed budget, and the block's drop is checked again
 against it.
 
@@ -194,7 +194,7 @@ tt and 1.78 ns at ff.
    * - GDS
      - ``gtc_deframer.gds``
      - KLayout merge of the final DEF with the macros' GDS
-     - Sign-off's drc and lvs (runs signoff-2, signoff-revb-2)
+     - Sign-off's drc and lvs (runs release-1.0-a, release-1.0-eco1, release-1.0-revb)
    * - LEF
      - ``gtc_deframer.lef``
      - Abstract of the routed database, written in the slow-corner session
@@ -270,28 +270,28 @@ the mode constraints. No endpoint differed, and the worst slacks equal sign-off'
      - +0.547
      - +0.482
      - +0.547
-     - not recorded
+     - +0.482
    * - A
      - shift
      - ss_100C_1v60
      - +7.667
      - +0.482
-     - +7.67
-     - not recorded
+     - +7.667
+     - +0.482
    * - A
      - func
      - ff_n40C_1v95
      - +1.794
      - +0.104
-     - not recorded
-     - +0.104 (worst)
+     - +1.794
+     - +0.104
    * - A
      - shift
      - ff_n40C_1v95
      - +10.948
      - +0.104
-     - not recorded
-     - +0.104 (worst)
+     - +10.948
+     - +0.104
    * - B
      - func
      - ss_100C_1v60
@@ -321,11 +321,9 @@ the mode constraints. No endpoint differed, and the worst slacks equal sign-off'
      - +10.946
      - +0.104
 
-All figures are in ns. Revision A's read-back figures come from ``make handoff`` and revision B's from
-``make handoff-revb``, both at commit 66f5554 (logs ``handoff_check_MODE_CORNER.log`` under ``build/flow/logs`` and
-``build/eco/revb/logs``). Sign-off's figures come from run signoff-2 for revision A, which recorded setup in each
-mode at ss and only the worst hold (+0.104 ns, at ff), and from run signoff-revb-2 for revision B. The tt corner
-was not read back.
+All figures are in ns. The read-back figures come from ``make handoff`` and ``make handoff-revb`` in the clean build
+of release 1.0 (commit 02f0d62), and sign-off's from that build's runs release-1.0-a and release-1.0-revb
+(runs/release-1.0.rst). The tt corner was not read back.
 
 ``make handoff-check-bad`` shows the read-back failing. It renames frame_ready in revision A's func SDC at ss
 (``tests/cases/handoff/unmatched_port.sed``) and also feeds the mode constraints themselves, and it passes only if

@@ -574,16 +574,16 @@ a survivor. The bars allow it.
    :widths: 16 28 28 28
 
    * - Revision
-     - Before (run folder)
-     - After (run folder)
+     - Before (run)
+     - After (run)
      - Survivors after
    * - A
-     - 28 of 30, 20 of 20 (``build/so_mut_a``)
-     - 29 of 30, 20 of 20 (``build/so_mut_a2``)
+     - 28 of 30, 20 of 20 (signoff-2)
+     - 29 of 30, 20 of 20 (release-1.0-a)
      - 22, proved as above
    * - B
-     - 27 of 30, 20 of 20 (``build/signoff_revb_2``)
-     - 29 of 30, 20 of 20 (``build/so_mut_b``)
+     - 27 of 30, 20 of 20 (signoff-revb-2)
+     - 29 of 30, 20 of 20 (release-1.0-revb-release)
      - 23, proved as above
 
 Each count includes one mutant that hangs a run, which sign-off counts as

@@ -9,75 +9,109 @@ the packet buffer. It is a flat sky130hd block (sky130A) with eight SRAM macros,
 
 ![Routed layout](doc/layout.png)
 
-The picture is made by `make picture` from the routed layout of run route-6 (commit c83061a): the northwest keep-out
-for the SerDes PLL, the four Port-ID map macros in the north row, the counter and context macros in the south row.
+The picture is made by `make picture` from the routed layout of run route-6 (commit c83061a), which the clean build
+of release 1.0 gives again byte for byte. It shows the northwest keep-out for the SerDes PLL, the four Port-ID map
+macros in the north row, and the counter and context macros in the south row.
+
+## Release 1.0
+
+Release 1.0 is commit 2c2f5e7, tagged `v1.0`. A fresh clone of commit 02f0d62, which differs from it only in two
+rows of runs/signoff.csv, ran `make signoff` from an empty build folder. It rebuilt revision A, ECO 1 and revision
+B, and the scan shift, reset X, floorplan, equivalence, hand-off read-back and mutant-proof scripts passed. Revision
+A's whole sign-off gave **SIGNOFF PASS** (run release-1.0-a). ECO 1's passed every check but the record, which
+lacked the new cells_changed figure of the ECO goals (run release-1.0-eco1), so make stopped before revision B's.
+With those rows written into the record from the runs' reports (commit 2c2f5e7), every configuration was run again
+on the same build under the release bars: ECO 1 **SIGNOFF PASS** (release-1.0-eco1-release), revision B **SIGNOFF
+PASS** (release-1.0-revb-release) and revision A **SIGNOFF PASS** (release-1.0-a-release).
+[runs/release-1.0.rst](runs/release-1.0.rst) gives every verdict, the main figures against
+[runs/signoff.csv](runs/signoff.csv), the wall times and what was not run. CI passed on commit 02f0d62 (14 steps
+passed, 0 failed, in 1,767 s). Commits after 2c2f5e7 change only documents and run records.
 
 ## Status
 
-Revision A is signed off: the whole sign-off run on the routed layout of commit c83061a (run signoff-2) ended in
-**SIGNOFF PASS**, in both modes (func, shift) at the three corners, with DRC and LVS clean. `make signoff` from a
-clean clone of commit b61b1cd rebuilt the same layout and passed again, its figures within 2% of the record (run
-signoff-clean-1). The RTL is frozen at commit 39cee23.
+Closed:
+- Revision A, ECO 1 and revision B are signed off: every check of sign-off passes in both modes (func, shift) at
+  ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with DRC and LVS clean, under the limits of the specification,
+  including the corrected planned size and the outline goal of 4,320,000 um2. Revision B's whole run on the clean
+  build was made under the release bars only.
+- Each ECO adds at most 200 cells and moves, resizes or removes none (ECO 1: 140 cells, ECO 2: 11), keeps the
+  macros, pins, outline, power grid and clock tree, and is proved equal to its patched RTL.
+- The flow's own routed timing (`make routed-timing`, and the ECO builds) equals sign-off's on every layout. It used
+  to read 0.26 to 0.30 ns low at ss because of the router's own extraction (runs/timing-correlation.rst).
+- The hand-off views include a plain SDC per mode and corner, and the read-back of netlist, SPEF, SRAM Liberty and
+  SDC gives sign-off's worst slacks (doc/integration.rst).
 
-Revision B adds two functional changes after the freeze, each a script on the routed database with its RTL and
-testbench changes as patches in [eco/](eco): ECO 1 (delineation rules) on revision A's layout and ECO 2 (BURST_STATUS
-bit 12) on ECO 1's. Both keep the macros, pins, outline, power grid and clock tree, and each is proved equal to its
-patched RTL. The whole sign-off of ECO 1 ended in **SIGNOFF PASS** (run signoff-eco1-1, commit c19e310). The whole
-sign-off of revision B passed all 30 checks but `record` on its first run (signoff-revb-1, commit 2b4717c), which
-needed the configuration's first figures, and ended in **SIGNOFF PASS** on the same layout with `--record` (run
-signoff-revb-2, commit 3403950); see [runs/signoff-eco.rst](runs/signoff-eco.rst). Revision B is signed off.
-
-One target of the plan is missed and stays open in `signoff/pending`: the block is 41% under its planned size of
-about 34,000 cells, at the largest queue depth the specification allows. Nothing was added to reach the figure.
+Open:
+- One mutant survives sign-off's draw in both revisions (29 of 30 caught; the bar is 26): the second flop of the
+  clk_reg reset synchronizer in the register bridge without its reset. `make mutant-proofs` proves it equal at the
+  bridge's ports from four reset cycles. A proof over the whole block gave no answer, so sign-off counts it.
+- ECO 1 leaves +0.199 ns of setup slack, against +0.547 ns for revision A, at gp_valid[0] and remaining[11]. Both
+  paths are held by revision A cells, which the ECO must not move or resize. Sizing ECO 1's own cells gained 5 ps and
+  broke a slew limit (run eco1-9).
+- ECO 1's edits anchor on four revision A cell and net names. A rebuild that changes revision A's netlist stops the
+  ECO script with an error until they are found again.
+- Power and IR drop rest on the SRAMs' typical-only views and are estimates. IR drop is static, with the block's met5
+  pins as ideal feeds.
+- Sign-off's check of the final netlist against the RTL rests on random simulation for 70 of its 17,444 compare
+  points. The units are not fenced.
+- The hand-off LEF, Liberty views and the tt corner are written but not read back. The flow's reports before
+  routing still use the router's estimates.
+- The routed-timing reports are redone when their inputs are newer, not when their content
+  changes, unlike the flow's stages.
 
 ## Targets and results
 
-Figures come from run signoff-2 (commit c83061a, recorded in runs/signoff.csv) unless another run is named. Power and
-IR drop rest on the SRAMs' typical views and the 2.5 mW per macro of the specification, so they are estimates.
-Sign-off's check of the final netlist against the RTL rests on random simulation for 70 of its 17,444 compare points;
-the rest, and the equivalence with the synthesized netlist, are proved.
+Figures come from run release-1.0-a (commit 02f0d62, clean clone) unless another run is named. They equal those of
+run signoff-2 and runs/signoff.csv.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| line words taken per cycle (workload) | 1.0 | 1.000 | signoff-2 bench |
-| payload latency, worst byte (workload) | 12 cycles | 12 | signoff-2 bench |
-| bench runs on RTL and both netlists | all pass | 11 of 11, gate simulation 22 of 22 | signoff-2 |
-| line / branch coverage | 90% / 90% | 99.8% / 98.9% | signoff-2 |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff-2 |
-| clk_line setup, func, ss_100C_1v60 | >= 0 | +0.547 ns | signoff-2 |
-| hold, ff_n40C_1v95 | >= 0 | +0.104 ns | signoff-2 |
-| setup, shift (40 ns), ss_100C_1v60 | >= 0 | +7.67 ns | signoff-2 |
-| port budgets, port register skew | per interface | met, 0.286 ns | signoff-2 |
-| clk_line insertion delay / register skew (ss) | | 3.40 ns / 0.50 ns | signoff-2, scripts/clock_report.tcl |
-| static IR drop per rail | 3% | 0.022% (0.39 mV, feeds at the block's met5 pins) | signoff-2 |
-| power (workload, tt_025C_1v80) | | 49.3 mW, of which SRAMs 34.9 mW | signoff-2 |
-| DRC, LVS, antennas, router violations | none | none | signoff-2 |
+| line words taken per cycle (workload) | 1.0 | 1.000 | release-1.0-a bench |
+| payload latency, worst byte (workload) | 12 cycles | 12 | release-1.0-a bench |
+| bench runs on RTL and both netlists | all pass | 11 of 11, gate simulation 22 of 22 | release-1.0-a |
+| line / branch coverage | 90% / 90% | 99.8% / 98.9% | release-1.0-a |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | release-1.0-a |
+| clk_line setup, func, ss_100C_1v60 | >= 0 | +0.547 ns | release-1.0-a |
+| hold, ff_n40C_1v95 | >= 0 | +0.104 ns | release-1.0-a |
+| setup, shift (40 ns), ss_100C_1v60 | >= 0 | +7.67 ns | release-1.0-a |
+| port budgets, port register skew | per interface | met | release-1.0-a |
+| clk_line insertion delay (ss) | | 3.40 ns | release-1.0-a |
+| static IR drop per rail | 3% | 0.022% (0.39 mV, feeds at the block's met5 pins) | release-1.0-a |
+| power (workload, tt_025C_1v80) | | 49.3 mW, of which SRAMs 34.9 mW | release-1.0-a |
+| DRC, LVS, antennas, router violations | none | none | release-1.0-a |
+| die outline | about 3:2, at most 4,320,000 um2 | 2545.18 x 1697.28 um (1.500), 4,319,883 um2 | release-1.0-a |
 | starting utilization | 45% | 45.0% | make check-floorplan |
-| final utilization (same measure) | | 47.0% | make check-floorplan on the final DEF |
-| die outline | about 3:2 | 2545.18 x 1697.28 um (1.500) | signoff-2 |
 | keep-out, northwest, a sixth of the width | no cell, wire or strap | 425.7 um square, empty | make check-floorplan on the final DEF |
 | pin sides, macro orientation and clearances, routing layers | as planned | met | make check-floorplan on the final DEF |
 | scan chains | 8 balanced on clk_line, 1 on clk_reg | 692 or 693 flops each, 86 on clk_reg; patterns shift through all nine | make scan-shift |
 | control outputs after reset | never unknown | none unknown | make reset-x-check |
-| size | about 34,000 cells | 20,033 logic cells at DBRU_DEPTH 40 (open) | signoff-2, runs/dbru-depth.rst |
+| size | about 34,000 cells in the statement of work; about 20,200 in the corrected plan, at most 40,400 | 20,045 synthesized cells at DBRU_DEPTH 40 | release-1.0-a, runs/unit-cells-1.rst |
+
+The block is about 41% under the statement of work's estimate of 34,000 cells, at the largest queue depth that the
+specification allows, because every unit's planning estimate was high: the units come to 20,290 cells kept as
+modules against 32,000 estimated (runs/unit-cells-1.rst). Nothing was added or removed to move the count, and the
+specification's planned size is now 20,200 cells.
 
 ## Revision B
 
-Figures come from run signoff-revb-1 (commit 2b4717c) and the ECO layout run recorded in runs/eco1-layout.rst.
-The picture doc/layout_revb.png (`make picture-revb`) shows the revision B layout; it differs from revision A by
-the ECOs' 151 cells, in the delineator and the register file.
+Revision B adds two functional changes after the RTL freeze, each a script on the routed database with its RTL and
+testbench changes as patches in [eco/](eco): ECO 1 (delineation rules) on revision A's layout and ECO 2 (BURST_STATUS
+bit 12) on ECO 1's. Figures come from runs release-1.0-eco1-release and release-1.0-revb-release, on the clean
+build of commit 02f0d62.
+The picture doc/layout_revb.png (`make picture-revb`) shows the revision B layout, which differs from revision A by
+the ECOs' 151 cells in the delineator and the register file.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells added by each ECO | at most 200 | ECO 1: 140 (17 flip-flops), ECO 2: 11 (1 flip-flop); none moved or removed | signoff-eco1-1, signoff-revb-1 frozen |
-| macros, pins, outline, clock tree | unchanged | unchanged except the new flip-flops on existing leaves | signoff-revb-1 frozen |
-| equivalence with the patched RTL | proved | proved, both ECOs | make eco-equivalence |
-| bench runs, RTL and netlists | all pass | 11 of 11, gate simulation 22 of 22 | signoff-revb-1 |
-| coverage, mutants | as revision A | 99.8% / 99.0%, 27 of 30 and 20 of 20 | signoff-revb-1 |
-| clk_line setup, func, ss_100C_1v60 | >= 0 | +0.199 ns (the flow's own timing: -0.063 ns) | signoff-revb-1 |
-| hold, ff_n40C_1v95 | >= 0 | +0.104 ns | signoff-revb-1 |
-| clk_line register skew (ss) | | 0.52 ns | scripts/clock_report.tcl on revision B |
-| DRC, LVS, antennas, slew | none | none | signoff-revb-1 |
+| cells added by each ECO | at most 200 | ECO 1: 140 (17 flip-flops), ECO 2: 11 (1 flip-flop) | release-1.0-eco1-release, release-1.0-revb-release goals and frozen |
+| cells added, moved, resized and removed | at most 200 | ECO 1: 140, ECO 2: 11 | release-1.0-eco1-release, release-1.0-revb-release goals |
+| macros, pins, outline, clock tree | unchanged | unchanged except the new flip-flops on existing leaves | release-1.0-eco1-release, release-1.0-revb-release frozen |
+| equivalence with the patched RTL | proved | proved, both ECOs | make eco-equivalence in the clean build |
+| bench runs, RTL and netlists | all pass | 11 of 11, gate simulation 22 of 22 | release-1.0-revb-release |
+| coverage, mutants | as revision A | 99.8% / 99.0%, 29 of 30 and 20 of 20 | release-1.0-revb-release |
+| clk_line setup, func, ss_100C_1v60 | >= 0 | +0.199 ns (the flow's routed timing: +0.199 ns) | release-1.0-revb-release |
+| hold, ff_n40C_1v95 | >= 0 | +0.104 ns | release-1.0-revb-release |
+| DRC, LVS, antennas, slew | none | none | release-1.0-revb-release |
 | scan chains | balanced | 695 flops on each of chains 0 to 7, 86 on clk_reg; patterns shift through all nine | make revb-checks |
 
 ## Building
@@ -91,11 +125,14 @@ committed files into `build/`, which you may make a link to a folder outside the
 |---|---|
 | `make ci` | the test command: what CI runs, closing with a count of passed and failed steps |
 | `make signoff` | layout to GDS, hand-off views, the project's own checks, then the whole sign-off, of revision A and then of both ECOs |
+| `make release-signoff` | after `make signoff`, the whole sign-off of each configuration under the release bars, in build/signoff_release |
 | `make bench`, `make bench-4state` | every testbench run on the RTL, in Verilator and in the four-state simulator |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `make place`, `make layout` | synthesis; placement; clock trees, repair, routing, fill and GDS |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and constraints, in build/flow/handoff |
-| `make check-floorplan`, `make scan-shift`, `make reset-x-check`, `make equivalence` | the project's own checks |
+| `make routed-timing` | timing of the routed layout on the extraction that sign-off uses, one mode and corner a session |
+| `make unit-cells` | cells of each unit of the plan, with the units kept as modules |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, a plain SDC per mode and corner, each read back at ss and ff, in build/flow/handoff |
+| `make check-floorplan`, `make scan-shift`, `make reset-x-check`, `make equivalence`, `make mutant-proofs`, `make handoff-check-bad` | the project's own checks |
 | `make eco1`, `make revb`, `make eco-bench`, `make eco-equivalence`, `make revb-checks` | revision B: layouts, bench, equivalence and checks |
 | `make handoff-revb`, `make eco-signoff` | revision B hand-off views; the whole sign-off of both ECOs |
 
