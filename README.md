@@ -58,7 +58,7 @@ Open:
   routing still use the router's estimates.
 - The bad-input run of the equivalence check (`make equivalence-bad`, in CI) counts any failed proof as the
   expected failure, a time-out included, where it should require a proof of difference. On a CI rerun of commit
-  2c2f5e7 that proof ran for over 20 minutes, and that CI run did not end within the session.
+  2c2f5e7 that proof ran for 35 minutes before the run was stopped, so CI on the tag itself is not on record.
 - The routed-timing reports are redone when their inputs are newer, not when their content
   changes, unlike the flow's stages.
 
