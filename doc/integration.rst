@@ -153,7 +153,7 @@ here is an estimate.
 
    * - Rail
      - Revision A (run release-1.0-a)
-     - Revision B (run release-1.0-revb)
+     - Revision B (run release-1.0-revb-release)
      - Left for the chip grid
      - Worst point in the block
    * - VPWR
@@ -194,7 +194,7 @@ tt and 1.78 ns at ff.
    * - GDS
      - ``gtc_deframer.gds``
      - KLayout merge of the final DEF with the macros' GDS
-     - Sign-off's drc and lvs (runs release-1.0-a, release-1.0-eco1, release-1.0-revb)
+     - Sign-off's drc and lvs (runs release-1.0-a, release-1.0-eco1, release-1.0-revb-release)
    * - LEF
      - ``gtc_deframer.lef``
      - Abstract of the routed database, written in the slow-corner session
@@ -322,8 +322,8 @@ the mode constraints. No endpoint differed, and the worst slacks equal sign-off'
      - +0.104
 
 All figures are in ns. The read-back figures come from ``make handoff`` and ``make handoff-revb`` in the clean build
-of release 1.0 (commit 02f0d62), and sign-off's from that build's runs release-1.0-a and release-1.0-revb
-(runs/release-1.0.rst). The tt corner was not read back.
+of release 1.0 (commit 02f0d62), and sign-off's from that build's runs release-1.0-a and
+release-1.0-revb-release (runs/release-1.0.rst). The tt corner was not read back.
 
 ``make handoff-check-bad`` shows the read-back failing. It renames frame_ready in revision A's func SDC at ss
 (``tests/cases/handoff/unmatched_port.sed``) and also feeds the mode constraints themselves, and it passes only if

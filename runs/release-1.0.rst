@@ -25,11 +25,12 @@ Every script passed. The command took 5,715 s from the empty folder to the end o
 Run release-1.0-eco1 passed every check but record, which found the figure cells_changed missing from
 runs/signoff.csv. That figure is the formula goal that the ECO configurations gained in this release, and it had
 never been recorded. ``make signoff`` stops at the first failing configuration, so revision B's normal run did not
-start. A run under the release bars cannot write the record, and another normal run of each ECO with ``--record``
+start. A first try to run both ECOs with ``--release --record`` stopped at once with ``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``. Another normal run of each ECO with ``--record``
 would have taken over an hour, so the two rows were written into runs/signoff.csv from the reports (140 from
 release-1.0-eco1, 11 from signoff-revb-2 on the same revision B layout) in commit 2c2f5e7, which changes nothing
 else. The clean clone was moved to that commit, and each configuration was then run under the release bars on the
-same build (``make release-signoff``, in build/signoff_release).
+same build with the commands of ``make release-signoff``, one at a time, into build/signoff_release.
 
 Before those runs, ``make -B picture picture-revb`` in the clean clone rebuilt both layouts from synthesis on. Every
 input that sign-off had hashed in release-1.0-a and release-1.0-eco1 came out byte for byte the same, and both
