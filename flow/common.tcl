@@ -1,6 +1,9 @@
 # gtc_deframer layout session set-up
 
 source flow/config.tcl
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+    source $::env(FLOW_CONFIG)
+}
 set_thread_count $thread_count
 
 # Read the timing views

@@ -16,22 +16,31 @@ set shift_sdc constraints/gtc_deframer_shift.sdc
 set thread_count 8
 
 # Floorplan
+# An empty die_sites or die_rows sizes the die from the utilization and aspect ratio.
 set site unithd
 set utilization 0.45
 set aspect_ratio 1.5
+set die_sites ""
+set die_rows ""
 set core_margin_x [expr {22 * 0.46}]
 set core_margin_y [expr {4 * 2.72}]
 set keepout_share [expr {1.0 / 6.0}]
+set keepout_min 425.68
+set die_area_max ""
+set die_width_range {}
 set macro_clearance 14.0
 set macro_channel 60.0
 set channel_mouth 20.0
 set south_strip 100.0
-set grant_pocket_min 55.0
+set counter_side west
+set counter_orient R0
+set grant_pocket_min 65.0
 set sram_row_pitch 6.9
 set sram_top_offset 0.8
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_corner_clearance 5.0
+set pin_order_def ""
 
 # Taps and power grid
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1

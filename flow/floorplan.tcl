@@ -57,6 +57,12 @@ set site_width 0.46
 set row_height 2.72
 set site_count [expr {int(ceil(($high - 2 * $core_margin_x) / $site_width))}]
 set row_count [expr {int(ceil(($high / $aspect_ratio - 2 * $core_margin_y) / $row_height))}]
+
+# Take a fixed outline where the configuration gives one
+if {$die_sites ne "" && $die_rows ne ""} {
+    set site_count $die_sites
+    set row_count $die_rows
+}
 set core_width [expr {$site_count * $site_width}]
 set core_height [expr {$row_count * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -74,7 +80,7 @@ puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $c
 # Keep-out for the SerDes PLL
 # Its lower edge goes through the middle of a row. An edge on a row boundary clips that boundary's met1 rail
 # under the keep-out's obstructions and cuts the taps below it off the grid, so the square grows by up to a row.
-set keepout_side [expr {ceil($die_width * $keepout_share * 100) / 100}]
+set keepout_side [expr {max(ceil($die_width * $keepout_share * 100) / 100, $keepout_min)}]
 set keepout_row [expr {floor(($die_height - $keepout_side - $core_margin_y - $row_height / 2) / $row_height)}]
 set keepout_bottom [expr {$core_margin_y + ($keepout_row + 0.5) * $row_height}]
 set keepout_side [expr {$die_height - $keepout_bottom}]
@@ -115,10 +121,10 @@ proc sram_y_above {bottom height} {
     set grid_top [expr {ceil(($bottom + $height - $::sram_top_offset) / $::sram_row_pitch) * $::sram_row_pitch + $::sram_top_offset}]
     expr {$grid_top - $height}
 }
-proc place_sram {inst x y} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+proc place_sram {inst x y {orient R0}} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
-    puts [format "placed %s at %.2f %.2f R0" [$inst getName] $x $y]
+    puts [format "placed %s at %.2f %.2f %s" [$inst getName] $x $y $orient]
 }
 
 # North row: the four map macros, placed from the east
@@ -163,11 +169,23 @@ if {[llength $counters] != 2 || [llength $contexts] != 2} {
 set word_width [microns [[[lindex $counters 0] getMaster] getWidth]]
 set word_height [microns [[[lindex $counters 0] getMaster] getHeight]]
 set south_y [sram_y_above [expr {$core_bottom + $south_strip}] $word_height]
+
+# Counters at the west end, or packed against the contexts at the east end
+# Mirrored counters face their port-0 pins north, so they can sit one clearance off the core edge.
+if {$counter_orient eq "MX"} {
+    set counter_y [sram_y_above [expr {$core_bottom + $macro_clearance}] $word_height]
+} else {
+    set counter_y $south_y
+}
+if {$counter_side eq "east"} {
+    set x [expr {$core_right - $macro_channel - 4 * $word_width - 3 * $macro_channel}]
+} else {
+    set x [expr {$core_left + $macro_channel}]
+}
 set south_boxes {}
-set x [expr {$core_left + $macro_channel}]
 foreach inst $counters {
-    place_sram $inst $x $south_y
-    lappend south_boxes [list $x $south_y [expr {$x + $word_width}] [expr {$south_y + $word_height}]]
+    place_sram $inst $x $counter_y $counter_orient
+    lappend south_boxes [list $x $counter_y [expr {$x + $word_width}] [expr {$counter_y + $word_height}]]
     set x [expr {$x + $word_width + $macro_channel}]
 }
 set counters_right [expr {$x - $macro_channel}]
@@ -175,14 +193,17 @@ set x [expr {$core_right - $macro_channel - 2 * $word_width - $macro_channel}]
 if {$x - $counters_right < $macro_channel} {
     error [format "south row leaves %.1f um between counters and contexts" [expr {$x - $counters_right}]]
 }
+set context_boxes {}
 foreach inst $contexts {
     place_sram $inst $x $south_y
     lappend south_boxes [list $x $south_y [expr {$x + $word_width}] [expr {$south_y + $word_height}]]
+    lappend context_boxes [lindex $south_boxes end]
     set x [expr {$x + $word_width + $macro_channel}]
 }
 
 # Soft blockages over the channels
 # The placer fills the channels between SRAMs with logic, and global routing then overflows at their mouths.
+# A gap wider than a channel is left to the placer.
 proc block_channel {x1 y1 x2 y2} {
     set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
     $blockage setSoft
@@ -190,11 +211,27 @@ proc block_channel {x1 y1 x2 y2} {
 foreach box [lrange $north_boxes 1 end] previous [lrange $north_boxes 0 end-1] {
     block_channel [lindex $previous 2] $north_y [lindex $box 0] [lindex $box 3]
 }
-set south_top [expr {$south_y + $word_height}]
-block_channel $core_left $south_y [lindex $south_boxes 0 0] $south_top
-block_channel [lindex $south_boxes 0 2] $south_y [lindex $south_boxes 1 0] $south_top
-block_channel [lindex $south_boxes 2 2] $south_y [lindex $south_boxes 3 0] $south_top
-block_channel [lindex $south_boxes 3 2] $south_y $core_right $south_top
+set south_gaps [list [list $core_left 0 $core_left 0 {*}[lindex $south_boxes 0]]]
+foreach box [lrange $south_boxes 1 end] previous [lrange $south_boxes 0 end-1] {
+    lappend south_gaps [list {*}$previous {*}$box]
+}
+lappend south_gaps [list {*}[lindex $south_boxes end] $core_right 0 $core_right 0]
+proc gap_span {gap} {
+    lassign $gap left_x1 left_y1 left_x2 left_y2 right_x1 right_y1 right_x2 right_y2
+    if {$left_x1 == $left_x2} {
+        return [list $left_x2 $right_y1 $right_x1 $right_y2]
+    }
+    if {$right_x1 == $right_x2} {
+        return [list $left_x2 $left_y1 $right_x1 $left_y2]
+    }
+    list $left_x2 [expr {min($left_y1, $right_y1)}] $right_x1 [expr {max($left_y2, $right_y2)}]
+}
+foreach gap $south_gaps {
+    lassign [gap_span $gap] x1 y1 x2 y2
+    if {$x2 - $x1 <= $macro_channel + 0.01} {
+        block_channel $x1 $y1 $x2 $y2
+    }
+}
 
 # Keep the channel mouths clear beyond the rows' inner edges
 # The wires of a channel turn into the spine at its mouth, beside the macros' corner pins, and cells placed
@@ -202,23 +239,100 @@ block_channel [lindex $south_boxes 3 2] $south_y $core_right $south_top
 foreach box [lrange $north_boxes 1 end] previous [lrange $north_boxes 0 end-1] {
     block_channel [lindex $previous 2] [expr {$north_y - $channel_mouth}] [lindex $box 0] $north_y
 }
-block_channel $core_left $south_top [lindex $south_boxes 0 0] [expr {$south_top + $channel_mouth}]
-foreach box [lrange $south_boxes 1 end] previous [lrange $south_boxes 0 end-1] {
-    block_channel [lindex $previous 2] $south_top [lindex $box 0] [expr {$south_top + $channel_mouth}]
+foreach gap $south_gaps {
+    lassign [gap_span $gap] x1 y1 x2 y2
+    set edge_gap [expr {$x1 == $core_left || $x2 == $core_right}]
+    if {!$edge_gap || $x2 - $x1 <= $macro_channel + 0.01} {
+        block_channel $x1 $y2 $x2 [expr {$y2 + $channel_mouth}]
+    }
 }
-block_channel [lindex $south_boxes 3 2] $south_top $core_right [expr {$south_top + $channel_mouth}]
+set south_top [expr {$south_y + $word_height}]
 
 # Thin the cells in front of the context macros' lookup pins
 # Port 1 of each context macro sends its 32 read-data wires north into the spine. A full band of cells above
 # them left global routing one track over capacity there (route-6), so that band gets a soft blockage like the
 # channel mouths.
-foreach box [lrange $south_boxes 2 3] {
+foreach box $context_boxes {
     set band [odb::dbBlockage_create [ord::get_db_block] [dbu [lindex $box 0]] [dbu $south_top] \
         [dbu [lindex $box 2]] [dbu [expr {$south_top + $channel_mouth}]]]
     $band setSoft
 }
 
 # Pins by interface and edge
+# A derivative keeps the pin order of the layout that it replaces. An edge's pins keep their places where
+# the new region holds them, and are shrunk into it where it is shorter, each on the next free track. The
+# south region is the whole edge, since the scan pins follow the chains' ends in the reference layout.
+proc reference_pins {def_path} {
+    set stream [open $def_path]
+    set text [read $stream]
+    close $stream
+    if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> width height]} {
+        error "$def_path has no die area"
+    }
+    set first [string first "\nPINS " $text]
+    set last [string first "\nEND PINS" $text]
+    if {$first < 0 || $last < 0} {
+        error "$def_path has no pins"
+    }
+    set pins [dict create west {} north {} east {} south {}]
+    foreach entry [lrange [split [string map [list "\n    - " \x01] [string range $text $first $last]] \x01] 1 end] {
+        if {[string match "*+ SPECIAL*" $entry]} {
+            continue
+        }
+        if {![regexp {^(\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} \
+            $entry -> name layer x1 y1 x2 y2 x y]} {
+            error "$def_path: cannot read pin entry [string range $entry 0 60]"
+        }
+        set distances [list [list west $x] [list east [expr {$width - $x}]] [list south $y] [list north [expr {$height - $y}]]]
+        set edge [lindex [lsort -integer -index 1 $distances] 0 0]
+        set along [expr {$edge in {west east} ? $y : $x}]
+        dict lappend pins $edge [list $name $layer $along [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    }
+    return $pins
+}
+proc place_pins_in_order {def_path regions} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach {edge pins} [reference_pins $def_path] {
+        if {![llength $pins]} {
+            continue
+        }
+        set pins [lsort -integer -index 2 $pins]
+        set reference_low [lindex $pins 0 2]
+        set reference_high [lindex $pins end 2]
+        lassign [dict get $regions $edge] low high
+        set low [dbu $low]
+        set high [dbu $high]
+        set span [expr {min($reference_high - $reference_low, $high - $low)}]
+        set start [expr {min(max($reference_low, $low), $high - $span)}]
+        set layer [[ord::get_db_tech] findLayer [lindex $pins 0 1]]
+        set grid [$block findTrackGrid $layer]
+        set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+        set tracks [lmap track $tracks {expr {$track >= $low && $track <= $high ? $track : [continue]}}]
+        set next 0
+        foreach pin $pins {
+            lassign $pin name layer_name along width height
+            set share [expr {$reference_high > $reference_low ? double($along - $reference_low) / ($reference_high - $reference_low) : 0.5}]
+            set wanted [expr {$start + $share * $span}]
+            while {$next < [llength $tracks] - 1 && [lindex $tracks $next] < $wanted} {
+                incr next
+            }
+            if {$next >= [llength $tracks]} {
+                error "no free track for pin $name on the $edge edge"
+            }
+            set position [lindex $tracks $next]
+            incr next
+            switch $edge {
+                west {set location [list 0 $position]}
+                east {set location [list [$die xMax] $position]}
+                south {set location [list $position 0]}
+                north {set location [list $position [$die yMax]]}
+            }
+            place_pin -pin_name $name -layer $layer_name -location [lmap value $location {microns $value}] \
+                -pin_size [list [microns $width] [microns $height]] -force_to_die_boundary
+        }
+    }
+}
 proc port_names {patterns} {
     lsort -unique [lmap port [get_ports $patterns] {get_name $port}]
 }
@@ -236,7 +350,13 @@ set_io_pin_constraint -pin_names [port_names {frame_* dbru_* ploam_*}] \
     -region [format "right:%.2f-%.2f" $east_bottom $east_top]
 set_io_pin_constraint -pin_names [port_names {reg_* test_mode scan_* clk_reg rst_reg_n}] \
     -region [format "bottom:%.2f-%.2f" $pin_corner_clearance $south_right]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_order_def eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    place_pins_in_order $pin_order_def [dict create \
+        west [list $pin_corner_clearance $west_top] north [list $north_left_pin $north_right_pin] \
+        east [list $east_bottom $east_top] south [list $pin_corner_clearance [expr {$die_width - $pin_corner_clearance}]]]
+}
 
 # Record the plan
 set free_area [expr {$core_width * $core_height - ($keepout_side - $core_margin_x) * ($keepout_side - $core_margin_y)}]

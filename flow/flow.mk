@@ -17,7 +17,10 @@ SRAM_LIBERTY := $(SRAM_MASTERS:%=$(VIEWS_DIR)/%.lib)
 SRAM_LEF := $(SRAM_MASTERS:%=$(VIEWS_DIR)/%.lef)
 FUNC_SDC := constraints/gtc_deframer_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS := flow/common.tcl flow/config.tcl
+FLOW_CONFIG ?=
+PIN_ORDER_DEF ?=
+export FLOW_CONFIG PIN_ORDER_DEF
+FLOW_SCRIPTS := flow/common.tcl flow/config.tcl $(FLOW_CONFIG)
 
 # RTL sources: the design description's list once it exists
 DESIGN_JSON ?= design.json
@@ -57,10 +60,12 @@ $(VIEWS_DIR)/%.lef: $(SRAM_VIEWS)/lef/%.lef
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
 # Synthesis
-$(KEYS_DIR)/synth.key: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
+SYNTH_KEY := $(KEYS_DIR)/synth.key
+
+$(SYNTH_KEY): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
 	$(call refresh_key,$(SYNTHESIZE) $(RTL_FILES))
 
-$(NETLIST): $(KEYS_DIR)/synth.key
+$(NETLIST): $(SYNTH_KEY)
 	@mkdir -p $(LOGS_DIR)
 	@echo "stage synth"
 	@$(SYNTHESIZE) $(SYNTH_DIR) $(FUNC_SDC) $(SLOW_LIBERTY) $(SRAM_LIBERTY) \
@@ -80,7 +85,7 @@ unit-cells: $(SRAM_LIBERTY) $(SRAM_LEF)
 	@cat $(FLOW_DIR)/unit_cells/unit_cells.rpt
 
 # Floorplan, taps and grid, scan replacement
-$(KEYS_DIR)/floorplan.key: $(NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS) $(SRAM_LEF) FORCE
+$(KEYS_DIR)/floorplan.key: $(NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS) $(SRAM_LEF) $(PIN_ORDER_DEF) FORCE
 	$(call refresh_key,$(LAYOUT))
 
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(KEYS_DIR)/floorplan.key

@@ -76,6 +76,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
+# Write without time stamps, so that a rebuild gives the same file
 os.makedirs(os.path.dirname(gds_path), exist_ok=True)
-layout.write(gds_path)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_path, options)
 print(f"wrote {gds_path}: {len(placed_cells)} cell masters, {len(replaced)} from the kit")

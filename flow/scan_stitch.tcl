@@ -121,8 +121,11 @@ proc stitch_chain {index chain} {
 
 # Move a chain's scan pins under its ends
 # The chains' flip-flops are known only now, and a scan output far from its chain's last flip-flop misses the
-# output budget; the pins stay on the south edge.
+# output budget; the pins stay on the south edge. A layout that keeps another's pin order keeps its pins.
 proc place_chain_pins {index chain} {
+    if {$::pin_order_def ne ""} {
+        return
+    }
     place_south_pin "scan_in\[$index\]" [lindex $chain 0 1]
     place_south_pin "scan_out\[$index\]" [lindex $chain end 1]
 }

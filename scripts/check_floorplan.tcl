@@ -1,6 +1,9 @@
 # gtc_deframer floorplan and scan check
 
 source flow/config.tcl
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+    source $::env(FLOW_CONFIG)
+}
 set failures 0
 
 proc fail {text} {
@@ -45,8 +48,26 @@ if {abs($ratio - $aspect_ratio) > 0.02} {
     pass [format "die aspect %.3f" $ratio]
 }
 
+# Outline window of a fixed outline
+if {$die_area_max ne ""} {
+    set die_area [expr {$die_width * $die_height}]
+    if {$die_area > $die_area_max} {
+        fail [format "die area %.0f um2, more than %.0f" $die_area $die_area_max]
+    } else {
+        pass [format "die area %.0f um2" $die_area]
+    }
+}
+if {[llength $die_width_range]} {
+    lassign $die_width_range width_low width_high
+    if {$die_width < $width_low || $die_width > $width_high} {
+        fail [format "die width %.2f um, outside %.0f to %.0f um" $die_width $width_low $width_high]
+    } else {
+        pass [format "die width %.2f um" $die_width]
+    }
+}
+
 # Keep-out box from the die width
-set keepout_side [expr {$die_width * $keepout_share}]
+set keepout_side [expr {max($die_width * $keepout_share, $keepout_min)}]
 set keepout [list 0 [expr {$die_height - $keepout_side}] $keepout_side $die_height]
 proc overlaps_keepout {x1 y1 x2 y2} {
     lassign $::keepout kx1 ky1 kx2 ky2
@@ -206,6 +227,42 @@ if {!$wrong} {
     pass "$checked ports on their planned edges"
 }
 
+# Pin order of the layout that this one replaces
+if {$pin_order_def ne ""} {
+    set reference [dict create]
+    set stream [open $pin_order_def]
+    set text [read $stream]
+    close $stream
+    regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> reference_width reference_height
+    set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    foreach {-> name x y} [regexp -all -inline {\n    - (\S+) \+ NET [^\n]*USE SIGNAL[^;]*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $section] {
+        set distances [list [list west $x] [list east [expr {$reference_width - $x}]] \
+            [list south $y] [list north [expr {$reference_height - $y}]]]
+        set edge [lindex [lsort -integer -index 1 $distances] 0 0]
+        dict lappend reference $edge [list $name [expr {$edge in {west east} ? $y : $x}]]
+    }
+    set here [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lassign [pin_edge $bterm] edge x y
+        dict lappend here $edge [list [$bterm getName] [expr {$edge in {west east} ? $y : $x}]]
+    }
+    set misordered 0
+    foreach edge {west north east south} {
+        set expected [lmap pin [lsort -real -index 1 [dict get $reference $edge]] {lindex $pin 0}]
+        set found [lmap pin [lsort -real -index 1 [dict get $here $edge]] {lindex $pin 0}]
+        if {$expected ne $found} {
+            fail "pins of the $edge edge not in the order of [file tail $pin_order_def]"
+            incr misordered
+        }
+    }
+    if {!$misordered} {
+        pass "pins in the order of [file tail $pin_order_def] on every edge"
+    }
+}
+
 # Macros: orientation, grid, clearance on faces with pins, channels
 set macros {}
 foreach inst [$block getInsts] {
@@ -270,6 +327,21 @@ foreach inst $macros {
 }
 if {!$macro_faults} {
     pass "[llength $macros] macros R0, on grid, clear of the core edge and a channel apart"
+}
+
+# Grant pocket between the keep-out and the north row
+set north_left $die_width
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[um [$box yMax]] > $die_height - $keepout_side} {
+        set north_left [expr {min($north_left, [um [$box xMin]])}]
+    }
+}
+set pocket [expr {$north_left - $keepout_side}]
+if {$pocket < $grant_pocket_min - 0.005} {
+    fail [format "grant pocket %.2f um, less than %.2f" $pocket $grant_pocket_min]
+} else {
+    pass [format "grant pocket %.2f um" $pocket]
 }
 
 # Follow a clock pin back to its port through buffers and clock gates
