@@ -38,6 +38,7 @@ include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/compact.mk
 
 SIGNOFF_CONFIG := signoff/gtc_deframer.toml
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/gtc_deframer_eco1.toml signoff/gtc_deframer_revb.toml

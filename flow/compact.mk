@@ -1,0 +1,97 @@
+# gtc_deframer_compact: revision A's netlist in the compact outline
+
+COMPACT_DIR := build/compact
+COMPACT_CONFIG := flow/compact.tcl
+COMPACT_FINAL := $(COMPACT_DIR)/final
+COMPACT_PIN_ORDER := $(FINAL_DEF)
+
+# The flow's own stages, run in the compact's folder on revision A's synthesis
+COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) FLOW_CONFIG=$(COMPACT_CONFIG) \
+    SYNTH_DIR=$(SYNTH_DIR) SYNTH_KEY=$(SYNTH_KEY) VIEWS_DIR=$(VIEWS_DIR) PIN_ORDER_DEF=$(COMPACT_PIN_ORDER)
+
+.PHONY: compact-floorplan compact-place compact-cts compact-global-route compact-layout compact-routed-timing \
+    compact-picture
+
+compact-floorplan: $(NETLIST) $(COMPACT_PIN_ORDER)
+	$(COMPACT_MAKE) floorplan
+
+compact-place: $(NETLIST) $(COMPACT_PIN_ORDER)
+	$(COMPACT_MAKE) place
+
+compact-cts: $(NETLIST) $(COMPACT_PIN_ORDER)
+	$(COMPACT_MAKE) cts
+
+compact-global-route: $(NETLIST) $(COMPACT_PIN_ORDER)
+	$(COMPACT_MAKE) $(COMPACT_DIR)/global_route.def
+
+compact-layout: $(NETLIST) $(COMPACT_PIN_ORDER)
+	$(COMPACT_MAKE) layout
+
+compact-routed-timing: $(NETLIST) $(COMPACT_PIN_ORDER)
+	$(COMPACT_MAKE) routed-timing
+
+# Picture for the README
+doc/layout_compact.png: $(COMPACT_FINAL)/gtc_deframer.def flow/picture.tcl
+	@mkdir -p $(@D) $(COMPACT_DIR)/logs
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(COMPACT_DIR))/runtime FLOW_DIR=$(COMPACT_DIR) \
+	    VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(NETLIST) FLOW_CONFIG=$(COMPACT_CONFIG) \
+	    PICTURE_DEF=$< PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(COMPACT_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(COMPACT_DIR)/logs/picture.log; exit 1; }
+
+compact-picture: doc/layout_compact.png
+
+# Floorplan and scan check with the compact's rules on its final layout
+COMPACT_CHECK_ENV = FLOW_DIR=$(COMPACT_DIR) VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(NETLIST) FLOW_CONFIG=$(COMPACT_CONFIG) \
+    START_DEF=$(COMPACT_DIR)/scan.def PIN_ORDER_DEF=$(COMPACT_PIN_ORDER)
+
+.PHONY: compact-check-floorplan compact-check-floorplan-bad
+compact-check-floorplan: $(COMPACT_FINAL)/gtc_deframer.def $(COMPACT_DIR)/scan.def
+	@mkdir -p $(COMPACT_DIR)/logs
+	@env $(COMPACT_CHECK_ENV) PLACED_DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(COMPACT_DIR)/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|chain|die|floorplan|utilization)' $(COMPACT_DIR)/logs/check_floorplan.log; exit $$status
+
+# The check must fail on a die outside the outline window, a grant pocket that is too narrow and a pin out of order
+COMPACT_BAD_CASES := compact_wide_die compact_pocket compact_pin_order
+
+$(COMPACT_DIR)/bad/%.def: $(COMPACT_FINAL)/gtc_deframer.def tests/cases/check_floorplan/%.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/check_floorplan/$*.sed $< > $@
+
+compact-check-floorplan-bad: $(COMPACT_BAD_CASES:%=$(COMPACT_DIR)/bad/%.def) $(COMPACT_DIR)/scan.def
+	@for case in $(COMPACT_BAD_CASES); do \
+	    if env $(COMPACT_CHECK_ENV) PLACED_DEF=$(COMPACT_DIR)/bad/$$case.def openroad -no_splash -exit \
+	        scripts/check_floorplan.tcl > $(COMPACT_DIR)/logs/check_floorplan_$$case.log 2>&1; then \
+	        echo "floorplan check passed $$case"; exit 1; \
+	    else grep FAIL $(COMPACT_DIR)/logs/check_floorplan_$$case.log; echo "floorplan check failed $$case as expected"; fi; \
+	done
+
+# Crossing demand at cuts through both macro rows, in revision A's global route and the compact's, with the
+# tracks of each
+CROSSING_CUTS := 800 1640
+
+define route_crossings
+	@mkdir -p $(dir $(3))
+	@env FLOW_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR) CROSSING_DB=$(2) CROSSING_CUTS="$(CROSSING_CUTS)" CROSSING_REPORT=$(3) \
+	    $(LAYOUT) scripts/route_crossings.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+	@cat $(3)
+endef
+
+.PHONY: compact-crossings compact-congestion
+compact-crossings: $(FLOW_DIR)/global_route.odb $(COMPACT_DIR)/global_route.odb scripts/route_crossings.tcl
+	@echo "revision A"
+	$(call route_crossings,$(FLOW_DIR),$(FLOW_DIR)/global_route.odb,$(COMPACT_DIR)/crossings/revision_a.rpt)
+	@echo "compact"
+	$(call route_crossings,$(COMPACT_DIR),$(COMPACT_DIR)/global_route.odb,$(COMPACT_DIR)/crossings/compact.rpt)
+
+# Congestion map of a global route: demand over tracks at each routing cell
+$(COMPACT_DIR)/congestion.csv: $(COMPACT_DIR)/global_route.odb scripts/congestion_map.tcl
+	@env FLOW_DIR=$(COMPACT_DIR) VIEWS_DIR=$(VIEWS_DIR) FLOW_CONFIG=$(COMPACT_CONFIG) CONGESTION_DB=$< CONGESTION_CSV=$@ \
+	    $(LAYOUT) scripts/congestion_map.tcl > $(COMPACT_DIR)/logs/congestion_map.log 2>&1 \
+	    || { tail -20 $(COMPACT_DIR)/logs/congestion_map.log; exit 1; }
+	@grep '^congestion map' $(COMPACT_DIR)/logs/congestion_map.log
+
+runs/compact-congestion.png: $(COMPACT_DIR)/congestion.csv scripts/congestion_map.py
+	python3 scripts/congestion_map.py $< $@
+
+compact-congestion: runs/compact-congestion.png
