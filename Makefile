@@ -29,6 +29,9 @@ help:
 	@echo "make revb-checks    scan shift, reset X and floorplan checks of revision B"
 	@echo "make handoff-revb   hand-off views of revision B"
 	@echo "make eco-signoff    the whole sign-off of both ECOs"
+	@echo "make compact-layout  the compact derivative's layout, on revision A's synthesis"
+	@echo "make compact-checks  floorplan, scan shift and reset X checks of the compact"
+	@echo "make compact-crossings  horizontal crossings of cuts through both macro rows, revision A and compact"
 	@echo "make signoff        everything from a clean checkout, then the whole sign-off"
 	@echo "make release-signoff  the whole sign-off of each configuration under the release bars"
 	@echo "make ci             what CI runs"
@@ -41,7 +44,8 @@ include eco/eco.mk
 include flow/compact.mk
 
 SIGNOFF_CONFIG := signoff/gtc_deframer.toml
-SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/gtc_deframer_eco1.toml signoff/gtc_deframer_revb.toml
+COMPACT_SIGNOFF_CONFIG := signoff/gtc_deframer_compact.toml
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/gtc_deframer_eco1.toml signoff/gtc_deframer_revb.toml $(COMPACT_SIGNOFF_CONFIG)
 
 # Sign-off's function checks on the sources
 ci-signoff:
@@ -51,13 +55,16 @@ ci-early: $(FLOW_DIR)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Every result from a clean checkout: layout to GDS, hand-off views, the project's own checks, then sign-off,
-# first of revision A, then of both ECOs on top of it
+# first of revision A, then of both ECOs on top of it, then of the compact
 signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) -s check-floorplan CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) -s handoff-check-bad mutant-proofs
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
 	$(MAKE) eco-signoff
+	$(MAKE) compact-layout compact-routed-timing
+	$(MAKE) -s compact-checks compact-handoff
+	signoff run $(COMPACT_SIGNOFF_CONFIG)
 
 # The release bars, once make signoff has built everything: each configuration in a folder of its own, so that the
 # normal runs' reports stay

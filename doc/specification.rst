@@ -507,6 +507,67 @@ share comes from the workload run's activity at the first routed layout.
 The clk_line tree is rooted at the west edge and balances the SRAM clock pins with the flip-flops. The clk_reg tree
 serves only the southwest corner.
 
+Compact derivative floorplan
+----------------------------
+
+gtc_deframer_compact is revision A's netlist, constraints and function in a smaller outline for the next chip's
+slot, at most 3,300,000 um2 of die. Its parameters are in flow/compact.tcl, and the flow's own floorplan, grid,
+pin and check scripts take them. The outline is fixed at 5,532 sites by 465 rows, the largest 2:1 outline under the
+limit after rounding to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Quantity
+     - Compact
+     - Revision A
+   * - Die
+     - 2,564.96 x 1,286.56 um, 3,299,975 um2
+     - 2,545.18 x 1,697.28 um
+   * - Starting utilization, by the measure above
+     - 60.0%
+     - 45.0%
+   * - Keep-out side, W/6 and never less than 425.68 um, grown to mid-row
+     - 428.40 um
+     - 425.68 um
+   * - North row, y
+     - 810 to 1,257 um
+     - 1,224 to 1,671 um
+   * - South row and strip, y
+     - 114 to 511 um, over the 100 um strip
+     - the same
+   * - Band between the rows
+     - 299 um
+     - 713 um
+   * - Grant pocket
+     - 111.2 um (65 um needed: 55 um of pins and two 5 um clearances)
+     - 94.2 um
+   * - East pin region
+     - 516 to 805 um, a pitch of 1.75 um
+     - 516 to 1,219 um
+
+The macro rows are revision A's. For them the die width must lie in a window of about 2,516 um to 2,565 um (1.92:1
+to 2:1 at the area limit); a narrower die leaves the north row less than the 65 um grant pocket. With the height
+cut to 1,287 um, horizontal routing across the die passes only in the band, the 100 um strip under the south row
+and the clearance above the north row, since the macros block met1 to met4. At cuts through both rows the compact
+offers 650 met3 and 1,302 met1 tracks, against 1,254 and 2,509 in revision A. Revision A's global route crossed
+its busiest cut with 449 met3 and 591 met1 wires, 69% and 45% of the compact's tracks there, so the rows and the
+strip were kept. Mirroring the counters onto the south edge, or moving them east beside the contexts, each
+overflowed global routing, and the rows of revision A did not (runs/compact-floorplan.rst).
+
+The front end is not fenced. It settles in the column between u_counters1 and u_context0, x from 1,090 um to
+1,475 um, from the core's south edge to the north row: 0.31 mm2, in which the cells of the final layout fill 52% of
+the area and 519 of the front end's 743 registers lie. In revision A the same column is 0.44 mm2 at 31%. The region
+below the keep-out holds no front-end register in either layout. The header loop's placed slack is +0.82 ns in the
+compact against +1.04 ns in revision A.
+
+Every pin keeps its edge and its place in revision A's order. The west and east pins are shrunk into their shorter
+regions, the north pins keep their spacing in the pocket, and the south pins keep revision A's places, which the
+scan pins took from revision A's chain ends. The compact's chains are stitched on its own placement and end wherever
+their flip-flops lie, so a scan pin can be up to a few hundred micrometres from its chain's end, within the shift
+budgets. The power grid, tap pitch and layers are revision A's.
+
 Revision B changes
 ------------------
 

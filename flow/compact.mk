@@ -95,3 +95,20 @@ runs/compact-congestion.png: $(COMPACT_DIR)/congestion.csv scripts/congestion_ma
 	python3 scripts/congestion_map.py $< $@
 
 compact-congestion: runs/compact-congestion.png
+
+# Scan shift through the compact's own chains on its final netlist, and reset X on the RTL that it shares
+COMPACT_CHECKS_DIR := $(COMPACT_DIR)/checks
+
+.PHONY: compact-scan-shift compact-reset-x-check compact-checks
+compact-scan-shift: $(COMPACT_FINAL)/gtc_deframer.v $(TB_SRAMS)
+	@mkdir -p $(COMPACT_CHECKS_DIR)
+	@cp $(COMPACT_FINAL)/gtc_deframer.v $(COMPACT_CHECKS_DIR)/gtc_deframer.v
+	@cp $(COMPACT_DIR)/logs/scan_stitch.log $(COMPACT_CHECKS_DIR)/chains.rpt
+	@scripts/scan_shift.sh $(COMPACT_CHECKS_DIR)/gtc_deframer.v $(COMPACT_CHECKS_DIR)/chains.rpt \
+	    $(COMPACT_CHECKS_DIR)/scan_shift.log \
+	    $(call SIM4_GATES,scan_shift_tb,$(CELL_MODELS) $(TB_SRAMS) $(COMPACT_CHECKS_DIR)/gtc_deframer.v scripts/scan_shift.sv)
+
+compact-reset-x-check: $(TB_SRAMS)
+	@$(call reset_x_check,$(COMPACT_CHECKS_DIR)/reset_x_check.log,$(RESET_X_SOURCES))
+
+compact-checks: compact-check-floorplan compact-check-floorplan-bad compact-scan-shift compact-reset-x-check

@@ -29,3 +29,7 @@ release-1.0-eco1,2026-12-23,02f0d62,signoff,0.199,0.000,0.104,0,0,333788,31469,s
 release-1.0-eco1-release,2026-12-23,2c2f5e7,signoff,0.199,0.000,0.104,0,0,333788,31469,same build under the release bars: ECO 1 SIGNOFF PASS (31 checks)
 release-1.0-revb-release,2026-12-23,2c2f5e7,signoff,0.199,0.000,0.104,0,0,333910,31480,same build under the release bars: revision B SIGNOFF PASS (31 checks)
 release-1.0-a-release,2026-12-23,2c2f5e7,signoff,0.547,0.000,0.104,0,0,332169,31329,same build under the release bars: revision A SIGNOFF PASS (30 checks)
+compact-candidate-1,2026-12-24,ec75167 (work tree),global_route,0.399,0.000,0.150,0,,,,compact outline; counters west R0 (revision A's rows); placed +0.141 ns; routes with no overflow; runs/compact-floorplan.rst
+compact-candidate-2,2026-12-24,ec75167 (work tree),global_route,0.500,0.000,0.150,2,,,,compact outline; counters mirrored 14 um off the south edge; placed -0.450 ns; 2 gcell edges over by 2 tracks
+compact-candidate-3,2026-12-24,ec75167 (work tree),global_route,0.514,0.000,0.150,1,,,,compact outline; counters east beside the contexts; placed -0.021 ns; 1 gcell edge over by 1 track
+compact-route-1,2026-12-24,b1449bb,routed,0.301,0.000,0.109,0,0,,,candidate 1 with revision A's pin order; flow's routed timing; floorplan check passes
