@@ -32,7 +32,7 @@ help:
 	@echo "make compact-layout  the compact derivative's layout, on revision A's synthesis"
 	@echo "make compact-checks  floorplan, scan shift and reset X checks of the compact"
 	@echo "make compact-crossings  horizontal crossings of cuts through both macro rows, revision A and compact"
-	@echo "make signoff        everything from a clean checkout, then the whole sign-off"
+	@echo "make signoff        everything from a clean checkout, then make release-signoff"
 	@echo "make release-signoff  the whole sign-off of each configuration under the release bars"
 	@echo "make ci             what CI runs"
 
@@ -54,20 +54,19 @@ ci-signoff:
 ci-early: $(FLOW_DIR)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# Every result from a clean checkout: layout to GDS, hand-off views, the project's own checks, then sign-off,
-# first of revision A, then of both ECOs on top of it, then of the compact
+# Every result from a clean checkout: revision A, both ECOs on top of it and the compact, each laid out to GDS
+# with its hand-off views and the project's own checks, then the whole sign-off of every configuration under
+# the release bars
 signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) -s check-floorplan CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) -s handoff-check-bad mutant-proofs
-	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
-	$(MAKE) eco-signoff
 	$(MAKE) compact-layout compact-routed-timing
 	$(MAKE) -s compact-checks compact-handoff
-	signoff run $(COMPACT_SIGNOFF_CONFIG)
+	$(MAKE) release-signoff
 
-# The release bars, once make signoff has built everything: each configuration in a folder of its own, so that the
-# normal runs' reports stay
+# The release bars, once everything is built: each configuration in a folder of its own, so that the normal
+# runs' reports stay, and every configuration to its verdict whatever the one before gave
 release-signoff:
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run $$config --release --out build/signoff_release/$$(basename $$config .toml) || status=1; \
