@@ -13,7 +13,12 @@ LAYOUT = laypnr -threads $(TOOL_THREADS) -no_splash -exit
 GLOBAL_ROUTE_OVERFLOW = grep -h 'GRT-9010'
 
 # Equivalence: gatesyn writes the reference, eqcheck proves the netlist against it
-PROVE_EQUAL = tclsh tools/eqcheck.tcl
+# tools/eqcheck.tcl exits 0 on a proof of equality, 1 on a proof of difference with a counterexample, and 2 on
+# every other end: a time-out, a crash, a refused input or a report that it cannot read.
+PROVE_EQUAL = tclsh tools/eqcheck.tcl -threads $(TOOL_THREADS) -budget 3600
+
+# A planted difference shows within a minute, so its proof gets five minutes and ends without a verdict after that
+PROVE_EQUAL_SHORT = tclsh tools/eqcheck.tcl -threads 4 -budget 300
 
 # Four-state simulation: Poppy
 SIM4 = poppy sim --timescale 1ns/1ps --threads 2 --build-threads 2
