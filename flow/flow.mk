@@ -262,17 +262,26 @@ ci-checks-bad: $(FLOW_DIR)/scan_stitch.odb
 	    echo "flow checks passed broken constraints"; exit 1; \
 	else grep FAIL $(LOGS_DIR)/ci_checks_bad.log; echo "flow checks failed as expected"; fi
 
-# The equivalence check must fail on a netlist with one gate changed
-$(FLOW_DIR)/bad/nand_to_nor.v: $(FLOW_DIR)/stitched.v tests/cases/equivalence/nand_to_nor.sed
-	@mkdir -p $(@D)
-	sed -f tests/cases/equivalence/nand_to_nor.sed $< > $@
+# The equivalence check must prove a planted change different
+# Only a proof of difference with a counterexample passes. A proof of equality, a time-out, a crash or any other
+# end without a verdict fails, and so does a case whose edit no longer matches the netlist.
+EQUIVALENCE_BAD_CASE ?= tests/cases/equivalence/frame_valid_inverted.sed
+EQUIVALENCE_BAD_NETLIST := $(FLOW_DIR)/bad/$(notdir $(basename $(EQUIVALENCE_BAD_CASE))).v
 
-equivalence-bad: $(FLOW_DIR)/bad/nand_to_nor.v
+$(EQUIVALENCE_BAD_NETLIST): $(FLOW_DIR)/stitched.v $(EQUIVALENCE_BAD_CASE)
+	@mkdir -p $(@D)
+	sed -f $(EQUIVALENCE_BAD_CASE) $< > $@
+
+equivalence-bad: $(EQUIVALENCE_BAD_NETLIST)
 	@mkdir -p $(LOGS_DIR)
-	@if $(PROVE_EQUAL) $(FLOW_DIR)/equivalence_bad $< $(SYNTH_DIR)/stages $(SLOW_LIBERTY) $(SRAM_LIBERTY) -- $(RTL_FILES) \
-	    > $(LOGS_DIR)/equivalence_bad.log 2>&1; then \
-	    echo "equivalence passed a changed gate"; exit 1; \
-	else grep -E 'Verdict|equivalence' $(LOGS_DIR)/equivalence_bad.log | cut -c1-200; echo "equivalence failed as expected"; fi
+	@$(PROVE_EQUAL_SHORT) $(FLOW_DIR)/equivalence_bad $< $(SYNTH_DIR)/stages $(SLOW_LIBERTY) $(SRAM_LIBERTY) -- $(RTL_FILES) \
+	    > $(LOGS_DIR)/equivalence_bad.log 2>&1; status=$$?; \
+	grep -E '^(proving|counterexample|equivalence)' $(LOGS_DIR)/equivalence_bad.log | cut -c1-200; \
+	case $$status in \
+	    1) echo "equivalence failed as expected, with a counterexample";; \
+	    0) echo "equivalence passed the netlist of $(EQUIVALENCE_BAD_CASE)"; exit 1;; \
+	    *) echo "equivalence gave no verdict on the netlist of $(EQUIVALENCE_BAD_CASE)"; exit 1;; \
+	esac
 
 # Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and constraints
 HANDOFF_DIR := $(FLOW_DIR)/handoff
