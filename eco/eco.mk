@@ -121,7 +121,12 @@ $(ECO_KEYS)/eco1.gds.key: $(ECO1_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRA
 $(ECO1_FINAL)/gtc_deframer.gds: $(ECO_KEYS)/eco1.gds.key
 	$(call merge_eco_gds,$(ECO1_FINAL),$(ECO_DIR)/eco1/logs/gds.log)
 
-$(ECO_DIR)/eco1/layout/routed_timing.rpt: $(ECO1_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(ECO_KEYS)/eco1.routed_timing.key: $(ECO1_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
+    $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
+	@mkdir -p $(@D)
+	$(call refresh_key,openroad)
+
+$(ECO_DIR)/eco1/layout/routed_timing.rpt: $(ECO_KEYS)/eco1.routed_timing.key
 	$(call routed_timing,$(ECO_DIR)/eco1/layout,$(ECO_DIR)/eco1/logs)
 
 eco1: $(ECO1_FINAL)/gtc_deframer.gds $(ECO_DIR)/eco1/layout/routed_timing.rpt
@@ -141,7 +146,12 @@ $(ECO_KEYS)/revb.gds.key: $(REVB_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRA
 $(REVB_FINAL)/gtc_deframer.gds: $(ECO_KEYS)/revb.gds.key
 	$(call merge_eco_gds,$(REVB_FINAL),$(ECO_DIR)/revb/logs/gds.log)
 
-$(ECO_DIR)/revb/layout/routed_timing.rpt: $(REVB_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(ECO_KEYS)/revb.routed_timing.key: $(REVB_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
+    $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
+	@mkdir -p $(@D)
+	$(call refresh_key,openroad)
+
+$(ECO_DIR)/revb/layout/routed_timing.rpt: $(ECO_KEYS)/revb.routed_timing.key
 	$(call routed_timing,$(ECO_DIR)/revb/layout,$(ECO_DIR)/revb/logs)
 
 revb: $(REVB_FINAL)/gtc_deframer.gds $(ECO_DIR)/revb/layout/routed_timing.rpt

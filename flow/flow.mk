@@ -198,7 +198,10 @@ define routed_timing
 	@cat $(1)/routed_timing.rpt
 endef
 
-$(FLOW_DIR)/routed_timing.rpt: $(FINAL_DEF) flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(SRAM_LIBERTY) $(SRAM_LEF)
+$(KEYS_DIR)/routed_timing.key: $(FINAL_DEF) flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
+	$(call refresh_key,openroad)
+
+$(FLOW_DIR)/routed_timing.rpt: $(KEYS_DIR)/routed_timing.key
 	$(call routed_timing,$(FLOW_DIR),$(LOGS_DIR))
 
 routed-timing: $(FLOW_DIR)/routed_timing.rpt
