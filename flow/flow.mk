@@ -36,10 +36,12 @@ endef
 
 # Refresh a stage key when the content of its inputs changed
 # Stages depend on keys, not on the inputs' dates, so a rebuild restarts from the first stage whose inputs changed.
+# The new key is written under the shell's process number, because CI runs several make calls side by side that
+# refresh the same keys.
 define refresh_key
 	@mkdir -p $(KEYS_DIR)
-	@{ cat $(filter-out FORCE,$^) | sha256sum; echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.$$$$; { cat $(filter-out FORCE,$^) | sha256sum; echo '$(1)'; } > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 .PHONY: synth floorplan place cts route layout routed-timing handoff route-signoff picture check-floorplan check-floorplan-bad handoff-check-bad early equivalence ci-flow ci-checks ci-checks-bad equivalence-bad FORCE
