@@ -29,3 +29,4 @@ release-1.0-eco1,2026-12-23,02f0d62,signoff,0.199,0.000,0.104,0,0,333788,31469,s
 release-1.0-eco1-release,2026-12-23,2c2f5e7,signoff,0.199,0.000,0.104,0,0,333788,31469,same build under the release bars: ECO 1 SIGNOFF PASS (31 checks)
 release-1.0-revb-release,2026-12-23,2c2f5e7,signoff,0.199,0.000,0.104,0,0,333910,31480,same build under the release bars: revision B SIGNOFF PASS (31 checks)
 release-1.0-a-release,2026-12-23,2c2f5e7,signoff,0.547,0.000,0.104,0,0,332169,31329,same build under the release bars: revision A SIGNOFF PASS (30 checks)
+ci-1,2026-12-24,3df829f,global_place,,,,,,,,make ci from a clean clone on eight cores: 14 of 14 steps pass in 165 s (release 1.0: 1767 s); equivalence bad input proved different in 38 s; runs/ci-1.rst

@@ -40,6 +40,11 @@ Closed:
   to read 0.26 to 0.30 ns low at ss because of the router's own extraction (runs/timing-correlation.rst).
 - The hand-off views include a plain SDC per mode and corner, and the read-back of netlist, SPEF, SRAM Liberty and
   SDC gives sign-off's worst slacks (doc/integration.rst).
+- CI passes its 14 steps in 165 s on eight cores (commit 3df829f, run ci-1), against 1,767 s at release 1.0. The
+  steps run in three lanes side by side, and the equivalence bad-input run passes only on a proof of difference
+  with a counterexample, which takes under a minute ([runs/ci-1.rst](runs/ci-1.rst)).
+- The routed-timing reports are redone when the content of their inputs changes, as the flow's stages are, and no
+  longer when a file is only touched.
 
 Open:
 - One mutant survives sign-off's draw in both revisions (29 of 30 caught; the bar is 26): the second flop of the
@@ -56,11 +61,10 @@ Open:
   points. The units are not fenced.
 - The hand-off LEF, Liberty views and the tt corner are written but not read back. The flow's reports before
   routing still use the router's estimates.
-- The bad-input run of the equivalence check (`make equivalence-bad`, in CI) counts any failed proof as the
-  expected failure, a time-out included, where it should require a proof of difference. On a CI rerun of commit
-  2c2f5e7 that proof ran for 35 minutes before the run was stopped, so CI on the tag itself is not on record.
-- The routed-timing reports are redone when their inputs are newer, not when their content
-  changes, unlike the flow's stages.
+- CI on the tag itself is not on record: on a rerun of commit 2c2f5e7 the equivalence bad-input proof ran for 35
+  minutes before the run was stopped.
+- `make eco-equivalence-bad`, which neither CI nor `make signoff` runs, still counts any failed proof as the
+  expected failure.
 
 ## Targets and results
 
@@ -126,7 +130,7 @@ committed files into `build/`, which you may make a link to a folder outside the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs, closing with a count of passed and failed steps |
+| `make ci` | the test command: what CI runs, in three lanes side by side, closing with each step's result and time and a count of passed and failed steps |
 | `make signoff` | layout to GDS, hand-off views, the project's own checks, then the whole sign-off, of revision A and then of both ECOs |
 | `make release-signoff` | after `make signoff`, the whole sign-off of each configuration under the release bars, in build/signoff_release |
 | `make bench`, `make bench-4state` | every testbench run on the RTL, in Verilator and in the four-state simulator |
