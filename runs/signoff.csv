@@ -49,3 +49,19 @@ gtc_deframer-revb,setup_slack_ns,0.199344
 gtc_deframer-revb,synth_cells,20478
 gtc_deframer-revb,timed_endpoints,30771
 gtc_deframer-revb,wire_length_um,1.79194e+06
+gtc_deframer_compact,bench_cycles,8954
+gtc_deframer_compact,bench_line_words_per_cycle,1
+gtc_deframer_compact,bench_payload_latency_cycles,12
+gtc_deframer_compact,cell_area_um2,335020
+gtc_deframer_compact,core_area_um2,3.21856e+06
+gtc_deframer_compact,die_area_um2,3.29997e+06
+gtc_deframer_compact,excepted_endpoints,1446
+gtc_deframer_compact,exceptions,13
+gtc_deframer_compact,hold_slack_ns,0.108874
+gtc_deframer_compact,max_delays_ns,12.86
+gtc_deframer_compact,period_ns,12.86
+gtc_deframer_compact,power_mw,49.3981
+gtc_deframer_compact,setup_slack_ns,0.301471
+gtc_deframer_compact,synth_cells,20045
+gtc_deframer_compact,timed_endpoints,30669
+gtc_deframer_compact,wire_length_um,1.79853e+06
