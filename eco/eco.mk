@@ -244,8 +244,7 @@ eco-signoff: eco1 revb $(ECO_DIR)/eco1/synth/gtc_deframer.v $(ECO_DIR)/revb/synt
 	signoff run signoff/gtc_deframer_revb.toml
 
 # Hand-off views of revision B
-handoff-revb: $(REVB_FINAL)/gtc_deframer.gds $(REVB_FINAL)/gtc_deframer.def flow/handoff.tcl flow/handoff_spef.tcl \
-    flow/handoff_sdc.tcl flow/handoff_read.tcl flow/handoff_check.tcl
+handoff-revb: $(REVB_FINAL)/gtc_deframer.gds $(REVB_FINAL)/gtc_deframer.def $(HANDOFF_SCRIPTS)
 	$(call handoff_views,$(ECO_DIR)/revb/layout,$(ECO_DIR)/revb/logs,$(REVB_FINAL)/gtc_deframer.gds)
 	$(call handoff_readback,$(ECO_DIR)/revb/layout,$(ECO_DIR)/revb/logs)
 

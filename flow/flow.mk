@@ -280,6 +280,7 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
+HANDOFF_SCRIPTS := $(wildcard flow/handoff*.tcl)
 TIMER = sta -no_splash -exit
 
 # Hand-off views of a routed layout: $(call handoff_views,FLOW_DIR,LOGS_DIR,GDS)
@@ -301,6 +302,8 @@ define handoff_views
 	        grep '^project constraints' $(2)/handoff_sdc_$${mode}_$$corner.log; \
 	    done; \
 	done
+	@tclsh flow/handoff_lef.tcl $(1)/handoff_check/gtc_deframer_written.lef $(1)/final/gtc_deframer.def \
+	    $(1)/handoff/gtc_deframer.lef
 	@cp $(3) $(SDC_FILES) $(1)/handoff/
 endef
 
@@ -318,8 +321,7 @@ define handoff_readback
 	@ls $(1)/handoff
 endef
 
-handoff: $(FINAL_GDS) $(FINAL_DEF) flow/handoff.tcl flow/handoff_spef.tcl flow/handoff_sdc.tcl flow/handoff_read.tcl \
-    flow/handoff_check.tcl
+handoff: $(FINAL_GDS) $(FINAL_DEF) $(HANDOFF_SCRIPTS)
 	$(call handoff_views,$(FLOW_DIR),$(LOGS_DIR),$(FINAL_GDS))
 	$(call handoff_readback,$(FLOW_DIR),$(LOGS_DIR))
 

@@ -4,7 +4,8 @@ source flow/common.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $build_dir/handoff
-file mkdir $handoff_dir
+set check_dir $build_dir/handoff_check
+file mkdir $handoff_dir $check_dir
 
 # Read the corner's views and the final database
 set corner_liberty [dict create \
@@ -26,9 +27,11 @@ read_sdc $func_sdc
 read_spef $handoff_dir/gtc_deframer_$corner.spef
 
 # Write the timing view, and the abstract once
+# The abstract blocks the whole die on every layer, keep-out included. The flow cuts the keep-out out of it
+# afterwards and hands that copy off.
 write_timing_model -library_name gtc_deframer_$corner $handoff_dir/gtc_deframer_$corner.lib
 if {$corner eq $slow_corner} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/gtc_deframer.lef
+    write_abstract_lef -bloat_occupied_layers $check_dir/gtc_deframer_written.lef
     write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $handoff_dir/gtc_deframer.v
 }
 puts "wrote hand-off views of $corner"
