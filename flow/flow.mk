@@ -42,7 +42,7 @@ define refresh_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route layout routed-timing handoff route-signoff picture check-floorplan check-floorplan-bad handoff-check-bad early equivalence ci-flow ci-checks ci-checks-bad equivalence-bad FORCE
+.PHONY: synth floorplan place cts route layout routed-timing handoff route-signoff picture check-floorplan check-floorplan-bad handoff-check-bad handoff-lef-bad early equivalence ci-flow ci-checks ci-checks-bad equivalence-bad FORCE
 
 # SRAM views for the flow
 # The Liberty copy drops the 0.04 ns slew limit of the address and mask pins, which no cell meets, so that
@@ -318,8 +318,15 @@ define handoff_readback
 	        grep '^read-back\|^compared' $(2)/handoff_check_$${mode}_$$corner.log; \
 	    done; \
 	done
+	@$(call handoff_lef_check,$(1),$(1)/handoff/gtc_deframer.lef,$(1)/handoff_check) > $(2)/handoff_lef_check.log 2>&1 \
+	    || { tail -20 $(2)/handoff_lef_check.log; exit 1; }
+	@grep '^keep-out\|^pins\|^obstructions' $(2)/handoff_lef_check.log
 	@ls $(1)/handoff
 endef
+
+# Read-back of an abstract against its layout: $(call handoff_lef_check,FLOW_DIR,LEF,CHECK_DIR)
+handoff_lef_check = env FLOW_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_LEF=$(2) HANDOFF_CHECK_DIR=$(3) \
+    openroad -no_splash -exit flow/handoff_lef_check.tcl
 
 handoff: $(FINAL_GDS) $(FINAL_DEF) $(HANDOFF_SCRIPTS)
 	$(call handoff_views,$(FLOW_DIR),$(LOGS_DIR),$(FINAL_GDS))
@@ -331,7 +338,7 @@ $(FLOW_DIR)/bad/unmatched_port.sdc: $(HANDOFF_DIR)/gtc_deframer_func_ss_100C_1v6
 	@mkdir -p $(@D)
 	sed -f tests/cases/handoff/unmatched_port.sed $< > $@
 
-handoff-check-bad: $(FLOW_DIR)/bad/unmatched_port.sdc
+handoff-check-bad: $(FLOW_DIR)/bad/unmatched_port.sdc handoff-lef-bad
 	@cp $(FLOW_DIR)/handoff_check/func_ss_100C_1v60_project.slack $(FLOW_DIR)/bad/
 	@for sdc in $< constraints/gtc_deframer_func.sdc; do \
 	    echo "read-back of $$sdc"; \
@@ -339,6 +346,25 @@ handoff-check-bad: $(FLOW_DIR)/bad/unmatched_port.sdc
 	        HANDOFF_SDC=$$sdc $(TIMER) flow/handoff_check.tcl > $(LOGS_DIR)/handoff_check_bad.log 2>&1; then \
 	        echo "read-back passed $$sdc"; exit 1; \
 	    else grep '^Error' $(LOGS_DIR)/handoff_check_bad.log; echo "read-back failed as expected"; fi; \
+	done
+
+# The abstract's read-back must fail on the abstract as the layout tool writes it, with every layer blocked over
+# the whole die, and on a pin moved off its place in the layout
+$(FLOW_DIR)/bad/full_die.lef: $(HANDOFF_DIR)/gtc_deframer.lef tests/cases/handoff/full_die_obstruction.awk
+	@mkdir -p $(@D)
+	awk -f tests/cases/handoff/full_die_obstruction.awk $< > $@
+
+$(FLOW_DIR)/bad/moved_pin.lef: $(HANDOFF_DIR)/gtc_deframer.lef tests/cases/handoff/moved_pin.awk
+	@mkdir -p $(@D)
+	awk -f tests/cases/handoff/moved_pin.awk $< > $@
+	@if cmp -s $< $@; then echo "no frame_ready pin moved in $@"; rm $@; exit 1; fi
+
+handoff-lef-bad: $(FLOW_DIR)/bad/full_die.lef $(FLOW_DIR)/bad/moved_pin.lef
+	@for lef in $^; do \
+	    echo "abstract read-back of $$lef"; \
+	    if $(call handoff_lef_check,$(FLOW_DIR),$$lef,$(FLOW_DIR)/bad) > $(LOGS_DIR)/handoff_lef_bad.log 2>&1; then \
+	        echo "abstract read-back passed $$lef"; exit 1; \
+	    else grep '^Error' $(LOGS_DIR)/handoff_lef_bad.log; echo "abstract read-back failed as expected"; fi; \
 	done
 
 # The check must fail on a routed wire in the keep-out
