@@ -42,7 +42,7 @@ define refresh_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route layout routed-timing handoff route-signoff picture check-floorplan check-floorplan-bad handoff-check-bad handoff-lef-bad early equivalence ci-flow ci-checks ci-checks-bad equivalence-bad FORCE
+.PHONY: synth floorplan place cts route layout routed-timing handoff route-signoff picture check-floorplan check-floorplan-bad handoff-check-bad handoff-lef-bad handoff-model-bad early equivalence ci-flow ci-checks ci-checks-bad equivalence-bad FORCE
 
 # SRAM views for the flow
 # The Liberty copy drops the 0.04 ns slew limit of the address and mask pins, which no cell meets, so that
@@ -283,6 +283,10 @@ HANDOFF_THREADS := 4
 HANDOFF_SCRIPTS := $(wildcard flow/handoff*.tcl)
 TIMER = sta -no_splash -exit
 
+# Largest difference between a port's slack through the timing model and flat, in ns
+# Twice the largest seen on revision A and B at ss_100C_1v60 (0.0092 ns).
+HANDOFF_MODEL_TOLERANCE := 0.020
+
 # Hand-off views of a routed layout: $(call handoff_views,FLOW_DIR,LOGS_DIR,GDS)
 # Each corner gets its parasitics, timing view and constraints in sessions of its own.
 define handoff_views
@@ -317,6 +321,11 @@ define handoff_readback
 	            || { tail -20 $(2)/handoff_check_$${mode}_$$corner.log; exit 1; }; \
 	        grep '^read-back\|^compared' $(2)/handoff_check_$${mode}_$$corner.log; \
 	    done; \
+	    env HANDOFF_CHECK_DIR=$(1)/handoff_check HANDOFF_CORNER=$$corner HANDOFF_MODEL=$(1)/handoff/gtc_deframer_$$corner.lib \
+	        HANDOFF_SDC=$(1)/handoff/gtc_deframer_func_$$corner.sdc HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
+	        $(TIMER) flow/handoff_model_check.tcl > $(2)/handoff_model_$$corner.log 2>&1 \
+	        || { tail -20 $(2)/handoff_model_$$corner.log; exit 1; }; \
+	    grep '^model' $(2)/handoff_model_$$corner.log; \
 	done
 	@$(call handoff_lef_check,$(1),$(1)/handoff/gtc_deframer.lef,$(1)/handoff_check) > $(2)/handoff_lef_check.log 2>&1 \
 	    || { tail -20 $(2)/handoff_lef_check.log; exit 1; }
@@ -338,7 +347,7 @@ $(FLOW_DIR)/bad/unmatched_port.sdc: $(HANDOFF_DIR)/gtc_deframer_func_ss_100C_1v6
 	@mkdir -p $(@D)
 	sed -f tests/cases/handoff/unmatched_port.sed $< > $@
 
-handoff-check-bad: $(FLOW_DIR)/bad/unmatched_port.sdc handoff-lef-bad
+handoff-check-bad: $(FLOW_DIR)/bad/unmatched_port.sdc handoff-lef-bad handoff-model-bad
 	@cp $(FLOW_DIR)/handoff_check/func_ss_100C_1v60_project.slack $(FLOW_DIR)/bad/
 	@for sdc in $< constraints/gtc_deframer_func.sdc; do \
 	    echo "read-back of $$sdc"; \
@@ -366,6 +375,21 @@ handoff-lef-bad: $(FLOW_DIR)/bad/full_die.lef $(FLOW_DIR)/bad/moved_pin.lef
 	        echo "abstract read-back passed $$lef"; exit 1; \
 	    else grep '^Error' $(LOGS_DIR)/handoff_lef_bad.log; echo "abstract read-back failed as expected"; fi; \
 	done
+
+# The timing model's read-back must fail on a model whose setup table of line_valid promises 0.1 ns too much
+$(FLOW_DIR)/bad/altered_arc_ss_100C_1v60.lib: $(HANDOFF_DIR)/gtc_deframer_ss_100C_1v60.lib tests/cases/handoff/altered_arc.awk
+	@mkdir -p $(@D)
+	awk -f tests/cases/handoff/altered_arc.awk $< > $@
+	@if cmp -s $< $@; then echo "no setup table of line_valid altered in $@"; rm $@; exit 1; fi
+
+handoff-model-bad: $(FLOW_DIR)/bad/altered_arc_ss_100C_1v60.lib
+	@cp $(FLOW_DIR)/handoff_check/func_ss_100C_1v60_ports.slack $(FLOW_DIR)/bad/
+	@echo "model read-back of $<"
+	@if env HANDOFF_CHECK_DIR=$(FLOW_DIR)/bad HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODEL=$< \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/gtc_deframer_func_ss_100C_1v60.sdc HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
+	    $(TIMER) flow/handoff_model_check.tcl > $(LOGS_DIR)/handoff_model_bad.log 2>&1; then \
+	    echo "model read-back passed $<"; exit 1; \
+	else grep '^Error' $(LOGS_DIR)/handoff_model_bad.log; echo "model read-back failed as expected"; fi
 
 # The check must fail on a routed wire in the keep-out
 $(FLOW_DIR)/bad/wire_in_keepout.def: $(FINAL_DEF) tests/cases/check_floorplan/wire_in_keepout.sed

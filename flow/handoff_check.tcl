@@ -78,3 +78,10 @@ dict for {pin slacks} $expected {
 }
 puts [format "compared %d endpoints with the project's constraints: largest difference %.4f ns" \
     [dict size $expected] $largest]
+
+# Write every port's slacks for the read-back of the timing model, which holds the func mode only
+if {$mode eq "func"} {
+    source flow/handoff_ports.tcl
+    write_port_slacks $check_dir/${mode}_${corner}_ports.slack
+    puts "wrote the slacks of [llength [get_ports *]] ports"
+}
