@@ -22,7 +22,7 @@ help:
 	@echo "make equivalence    equivalence of the placed netlist with the RTL"
 	@echo "make layout         clock trees, repair, routing, fill and GDS"
 	@echo "make routed-timing  timing of the routed layout on the extraction and sessions that sign-off uses"
-	@echo "make handoff        GDS, LEF, Liberty and SPEF per corner, netlist and constraints"
+	@echo "make handoff        GDS, LEF, Liberty and SPEF per corner, netlist and constraints, each read back"
 	@echo "make eco1, make revb  ECO 1 on the revision A layout, ECO 2 on ECO 1 (revision B)"
 	@echo "make eco-bench      testbench runs on the patched sources of both ECOs"
 	@echo "make eco-equivalence  equivalence of each ECO's netlist with its patched RTL"

@@ -197,13 +197,14 @@ tt and 1.78 ns at ff.
      - Sign-off's drc and lvs (runs release-1.0-a, release-1.0-eco1, release-1.0-revb-release)
    * - LEF
      - ``gtc_deframer.lef``
-     - Abstract of the routed database, written in the slow-corner session
-     - Not read back
+     - Abstract of the routed database, written in the slow-corner session, with the keep-out cut out of every
+       layer by ``flow/handoff_lef.tcl``
+     - OpenROAD, against the final DEF
    * - Liberty
      - ``gtc_deframer_CORNER.lib`` for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
      - Timing model of the routed design with the func constraints, without the input driver, and that corner's
        SPEF
-     - Not read back
+     - OpenSTA, port by port against flat timing at ss and ff (tt is written only)
    * - Netlist
      - ``gtc_deframer.v``
      - The routed design without tap and fill cells
@@ -226,6 +227,68 @@ The Liberty views are written without the input driver, so that the timing model
 every arc. The layout tool's timing model leaves out exceptions given with ``-to``, which in the func constraints
 bound only paths between the clocks and into the synchronizers.
 
+Abstract
+~~~~~~~~
+
+The abstract has the die's size, 2,545.18 um by 1,697.28 um, and the shape of an L. The northwest keep-out,
+from (0, 1,271.6) to (425.68, 1,697.28) um, is free on every layer, so you can place the SerDes PLL there and route
+to it. The rest of the die is covered by obstructions on every layer that the block uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Statement
+     - Contents
+   * - ``SIZE``
+     - 2545.18 BY 1697.28, the whole die, because LEF gives a block one rectangle
+   * - ``OBS``, for nwell, pwell, li1 and met1 to met5
+     - Two rectangles on each layer, (0, 0) to (2,545.18, 1,271.6) below the keep-out and (425.68, 1,271.6) to
+       (2,545.18, 1,697.28) east of it
+   * - ``OBS``, ``LAYER OVERLAP``
+     - The same two rectangles, the block's outline, last among the obstructions
+   * - ``PIN``
+     - 348 pins with 470 shapes, on met2 (south and north edges), met3 (west and east edges) and met5 (VPWR and
+       VGND, 62 straps each)
+
+The layout tool writes the abstract with every used layer blocked over the whole die, keep-out included.
+``flow/handoff_lef.tcl`` takes the keep-out from the final DEF, where it is the layer blockage at the die's
+northwest corner, cuts it out of every obstruction and adds the outline. The kit's technology LEF defines no
+OVERLAP layer. Add one (``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``) to your technology LEF if your tools should
+see the L. Without it, OpenROAD drops only the outline, with one warning (ODB-0176), and keeps every other
+obstruction, because the outline comes last. A tool that ignores the outline sees the block as its whole
+rectangle and may report the PLL as overlapping it. Keep the usual spacing between the PLL and the keep-out's
+edges, because the block's obstructions reach up to them.
+
+Timing model
+~~~~~~~~~~~~
+
+Each Liberty view is one cell with tables over the clock pin's slew and the data pin's slew or the output load.
+An input has setup and hold tables against its clock. An output has a clock-to-output table in two timing groups,
+the late one plain and the early one with an ``sdf_cond``. Make sure that your timer reads both, because hold at
+the outputs needs the early one. Each clock pin has its insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path``), its pulse width and a minimum period.
+
+The setup and hold tables already hold the block's 5% derates, and the clock-to-output tables hold none. Time the
+view under the derates of the hand-off SDC (``set_timing_derate -early 0.95`` and ``-late 1.05``), which then
+reach the clock-to-output arcs, and set no ``-cell_check`` derate on the block. With the derates left off at both
+levels, the setup slack of an input through the view read up to 0.39 ns lower than flat timing (frame_ready at ss,
+revision A), while the outputs kept within 9 ps.
+
+The view leaves out:
+
+- the paths between the block's own registers, except as the minimum period of each clock (12.3135 ns for clk_line
+  at ss, within 1 ps of the period less the flat slack of 0.547 ns)
+- shift mode, because the view is written with the func constraints. scan_en and test_mode are held at 0, so no
+  arc starts at them. Time shift with the netlist, the SPEF and the shift SDC.
+- the bounds of the resets, which ignore clock latency. The reset arcs count from the clock pin, latency included.
+- the exceptions given with ``-to``, as above
+- the resistance of the port nets, which each pin carries only as a capacitance
+- crosstalk, which neither the view nor the block's sign-off analyses
+- power and leakage
+- a view of its own for the SRAMs at ss and ff. Their typical views with a 10% derate stand in, so the arcs
+  through them are estimates.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -246,12 +309,20 @@ name.
 Read-back
 ~~~~~~~~~
 
-Both make targets end by reading the netlist, the corner's SPEF, the kit's cell Liberty of that corner, the SRAMs'
-Liberty and each SDC back in a fresh OpenSTA session, for both modes at ss_100C_1v60 and ff_n40C_1v95. The
-read-back fails on any warning or error while the views and the SDC are read, because a name that matches nothing
-is only a warning to the timer, which then drops the constraint. It also fails on any command that is not plain
-SDC, and on any endpoint whose setup or hold slack differs by more than 1 ps from a session on the same views with
-the mode constraints. No endpoint differed, and the worst slacks equal sign-off's wherever sign-off recorded them.
+Both make targets end by reading the views back in fresh sessions: the netlist, SPEF and SDC in OpenSTA, the timing
+models in OpenSTA against that flat timing, and the abstract in OpenROAD against the final DEF. Each read-back stops
+the target when it fails. The scripts take the layout folder as their only input (``FLOW_DIR``), so they serve
+revision A (``build/flow``), revision B (``build/eco/revb/layout``) and any later layout folder alike.
+
+Netlist, SPEF and constraints
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The netlist, the corner's SPEF, the kit's cell Liberty of that corner, the SRAMs' Liberty and each SDC are read
+for both modes at ss_100C_1v60 and ff_n40C_1v95. The read-back fails on any warning or error while the views and
+the SDC are read, because a name that matches nothing is only a warning to the timer, which then drops the
+constraint. It also fails on any command that is not plain SDC, and on any endpoint whose setup or hold slack
+differs by more than 1 ps from a session on the same views with the mode constraints. No endpoint differed, and the
+worst slacks equal sign-off's wherever sign-off recorded them.
 
 .. list-table::
    :header-rows: 1
@@ -323,14 +394,93 @@ the mode constraints. No endpoint differed, and the worst slacks equal sign-off'
 
 All figures are in ns. The read-back figures come from ``make handoff`` and ``make handoff-revb`` in the clean build
 of release 1.0 (commit 02f0d62), and sign-off's from that build's runs release-1.0-a and
-release-1.0-revb-release (runs/release-1.0.rst). The tt corner was not read back.
+release-1.0-revb-release (runs/release-1.0.rst). Run handoff-views-1 (commit 1804d0f) gave the same figures. The tt
+corner was not read back.
 
-``make handoff-check-bad`` shows the read-back failing. It renames frame_ready in revision A's func SDC at ss
-(``tests/cases/handoff/unmatched_port.sed``) and also feeds the mode constraints themselves, and it passes only if
-both reads fail:
+Abstract against the layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``flow/handoff_lef_check.tcl`` reads the final DEF and then the abstract, with a run-time copy of the kit's
+technology LEF that defines the OVERLAP layer, and fails on any message of the reading. It takes the keep-out from
+the layout, as the box at the die's northwest corner that is blocked on every routing layer, and compares it with
+``floorplan.rpt`` where the layout folder has one (revision A does, revision B's ECO folder does not). It then
+fails unless:
+
+- every pin of the layout is in the abstract, and no other, with the same direction, use, layers and shapes in the
+  same place
+- no pin shape and no obstruction enters the keep-out, on any layer
+- the outline and the obstructions of every routing layer (li1 and met1 to met5) cover exactly the die less the
+  keep-out
+- the outline comes last among the obstructions
+
+In run handoff-views-1 both revisions passed, with the keep-out at (0, 1,271.6) to (425.68, 1,697.28) um, equal to
+revision A's floorplan record, 348 pins and 470 pin shapes matched, and an L of 4,138,680 um2.
+
+Timing models against flat timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The func read-back session also writes the worst setup and hold slack of every port, for a rising and a falling
+edge at the port. ``flow/handoff_model_check.tcl`` then wraps the corner's timing model in a netlist with the same
+ports, applies the commands of the hand-off SDC that bind to ports and clocks (clocks, uncertainty, port delays,
+loads, drivers, case analysis and derates), and times every port through the model. A port's setup slack
+measures its input setup or its late clock-to-output, and its hold slack its input hold or its early
+clock-to-output. The read-back fails when a port is timed on one side only, or when any slack differs from the
+flat one by more than 0.020 ns (``HANDOFF_MODEL_TOLERANCE``). It leaves out the clock ports, whose slack is that of
+the inner paths, and the resets, whose bound ignores clock latency.
+
+The tolerance is twice the largest difference measured (9.2 ps at ss). Most of that difference sits in the model's
+tables. At their own index points (a clock slew of 0 and the table's load), frame_data[48] read 6.2 ps later
+through the model than flat, of which 1.7 ps is the layout tool's flat timing of that path against OpenSTA's.
+Interpolation between the clock-slew points (0, 0.224 and 0.499 ns), at the 0.088 ns that the buf_4 driver gives,
+adds about 2 ps. The error grows with the length of the arc, to about 0.2% of a clock-to-output delay, which is
+why ff reads closer than ss. A layout whose port paths are somewhat longer therefore stays within the tolerance,
+while a table that is 20 ps off fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Slack
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Input setup
+     - +0.0022 (line_data[14] fall)
+     - +0.0006 (line_data[0] fall)
+   * - Input hold
+     - -0.0040 (line_frame_number[1] fall)
+     - -0.0007 (line_frame_number[1] fall)
+   * - Output setup
+     - -0.0092 (dbru_data[27] fall)
+     - -0.0028 (dbru_valid fall)
+   * - Output hold
+     - +0.0029 (frame_data[56] fall)
+     - -0.0016 (dbru_data[27] rise)
+
+The table gives the worst difference of the model's slack from the flat one in ns, at the port named, over 1,332
+slacks of 342 ports at each corner. A negative figure means that the model is pessimistic. They come from run
+handoff-views-1, and revision B gave the same figures to the picosecond, except -0.0015 ns for the output hold at
+ff.
+
+Bad inputs
+^^^^^^^^^^
+
+``make handoff-check-bad`` shows each read-back failing on revision A's views, and passes only if every read fails.
+It renames frame_ready in the func SDC at ss (``tests/cases/handoff/unmatched_port.sed``) and also feeds the mode
+constraints themselves. It rebuilds the abstract as the layout tool writes it, with every layer blocked over the
+whole die (``full_die_obstruction.awk``), and moves the frame_ready pin by 1 um (``moved_pin.awk``). It lowers the
+rising setup table of line_valid in the ss model by 0.1 ns (``altered_arc.awk``). In run handoff-views-1:
 
 ::
 
+    abstract read-back of build/flow/bad/full_die.lef
+    Error: handoff_lef_check.tcl, 205 obstruction nwell (0.000 0.000) (2545.180 1697.280) enters the keep-out
+    abstract read-back failed as expected
+    abstract read-back of build/flow/bad/moved_pin.lef
+    Error: handoff_lef_check.tcl, 165 pin frame_ready of the abstract lacks the layout's shape met3 (2544.380 559.150) (2545.180 559.450)
+    abstract read-back failed as expected
+    model read-back of build/flow/bad/altered_arc_ss_100C_1v60.lib
+    Error: handoff_model_check.tcl, 151 1 port slacks differ by more than 0.020 ns or are timed on one side only, first: line_valid setup rise: slack 4.4028 from the model against 4.3010 flat
+    model read-back failed as expected
     read-back of build/flow/bad/unmatched_port.sdc
     Error: handoff_check.tcl, 41 reading the views and build/flow/bad/unmatched_port.sdc gave 3 messages, first: Warning 366: unmatched_port.sdc line 16, port 'frame_ready_late' not found.
     read-back failed as expected

@@ -40,6 +40,8 @@ Closed:
   to read 0.26 to 0.30 ns low at ss because of the router's own extraction (runs/timing-correlation.rst).
 - The hand-off views include a plain SDC per mode and corner, and the read-back of netlist, SPEF, SRAM Liberty and
   SDC gives sign-off's worst slacks (doc/integration.rst).
+- The hand-off LEF is an L that leaves the PLL keep-out free on every layer, and its pins match the final DEF. The
+  Liberty views give every port's slack within 9.2 ps of flat timing at ss and ff (runs/handoff-views-1.rst).
 
 Open:
 - One mutant survives sign-off's draw in both revisions (29 of 30 caught; the bar is 26): the second flop of the
@@ -54,8 +56,8 @@ Open:
   pins as ideal feeds.
 - Sign-off's check of the final netlist against the RTL rests on random simulation for 70 of its 17,444 compare
   points. The units are not fenced.
-- The hand-off LEF, Liberty views and the tt corner are written but not read back. The flow's reports before
-  routing still use the router's estimates.
+- The hand-off views of the tt corner are written but not read back, and the Liberty views hold the func mode
+  only. The flow's reports before routing still use the router's estimates.
 - The bad-input run of the equivalence check (`make equivalence-bad`, in CI) counts any failed proof as the
   expected failure, a time-out included, where it should require a proof of difference. On a CI rerun of commit
   2c2f5e7 that proof ran for 35 minutes before the run was stopped, so CI on the tag itself is not on record.
