@@ -81,6 +81,13 @@ if {[llength $messages]} {
 }
 puts "read $model_path with the port constraints of $sdc_path"
 
+# Check that the model has exactly the block's ports
+set model_ports [lsort [lmap pin [get_pins u_block/*] {get_property $pin lib_pin_name}]]
+set block_ports [lsort [dict keys $flat]]
+if {$model_ports ne $block_ports} {
+    error "the model has [llength $model_ports] pins and the netlist [llength $block_ports] ports, or their names differ"
+}
+
 # Leave out the clock ports and the ports that a path exception names
 # A clock port's slack is that of the block's inner paths, which the model holds only as a minimum period. The
 # exceptions on ports bound the resets without clock latency, and the model's arcs already hold that latency.
