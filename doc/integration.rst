@@ -394,7 +394,7 @@ worst slacks equal sign-off's wherever sign-off recorded them.
 
 All figures are in ns. The read-back figures come from ``make handoff`` and ``make handoff-revb`` in the clean build
 of release 1.0 (commit 02f0d62), and sign-off's from that build's runs release-1.0-a and
-release-1.0-revb-release (runs/release-1.0.rst). Run handoff-views-1 (commit 1804d0f) gave the same figures. The tt
+release-1.0-revb-release (runs/release-1.0.rst). Run handoff-views-1 (commit b809824) gave the same figures. The tt
 corner was not read back.
 
 Abstract against the layout
@@ -479,7 +479,7 @@ rising setup table of line_valid in the ss model by 0.1 ns (``altered_arc.awk``)
     Error: handoff_lef_check.tcl, 165 pin frame_ready of the abstract lacks the layout's shape met3 (2544.380 559.150) (2545.180 559.450)
     abstract read-back failed as expected
     model read-back of build/flow/bad/altered_arc_ss_100C_1v60.lib
-    Error: handoff_model_check.tcl, 151 1 port slacks differ by more than 0.020 ns or are timed on one side only, first: line_valid setup rise: slack 4.4028 from the model against 4.3010 flat
+    Error: handoff_model_check.tcl, 158 1 port slacks differ by more than 0.020 ns or are timed on one side only, first: line_valid setup rise: slack 4.4028 from the model against 4.3010 flat
     model read-back failed as expected
     read-back of build/flow/bad/unmatched_port.sdc
     Error: handoff_check.tcl, 41 reading the views and build/flow/bad/unmatched_port.sdc gave 3 messages, first: Warning 366: unmatched_port.sdc line 16, port 'frame_ready_late' not found.

@@ -1,7 +1,7 @@
 handoff-views-1: an abstract that leaves the keep-out free, and the read-back of the abstract and timing models
 ================================================================================================================
 
-``make handoff`` and ``make handoff-revb`` ran on commit 1804d0f, on revision A's routed layout and on revision B's,
+``make handoff`` and ``make handoff-revb`` ran on commit b809824, on revision A's routed layout and on revision B's,
 rebuilt by ``make revb``. Both layouts' routed timing equals release 1.0's. ``make handoff-check-bad`` followed.
 
 Cause
@@ -64,9 +64,9 @@ outputs agreed, so the setup and hold tables hold the block's derates and the cl
 the clock slew and the output load on the tables' index points, frame_data[48] still read 6.2 ps later through
 the model, of which 1.7 ps is the layout tool's own flat timing of that path against OpenSTA's.
 
-Wall times, four threads: ``make handoff`` 3 min 48 s and ``make handoff-revb`` 3 min 48 s, of which the new steps
+Wall times, four threads: ``make handoff`` 3 min 26 s and ``make handoff-revb`` 3 min 47 s, of which the new steps
 take about 40 s (the port slacks of the two func sessions about 18 s each, the keep-out cut 1.5 s, the abstract's
-read-back 3 s, each model's 1 s). ``make handoff-check-bad`` took 15 s.
+read-back 3 s, each model's 1 s). ``make handoff-check-bad`` took 17 s.
 
 Not checked: the tt views, the model in shift mode, the clock and reset ports of the model, and a layout with
 another die, since the compact derivative has no layout yet.

@@ -29,4 +29,4 @@ release-1.0-eco1,2026-12-23,02f0d62,signoff,0.199,0.000,0.104,0,0,333788,31469,s
 release-1.0-eco1-release,2026-12-23,2c2f5e7,signoff,0.199,0.000,0.104,0,0,333788,31469,same build under the release bars: ECO 1 SIGNOFF PASS (31 checks)
 release-1.0-revb-release,2026-12-23,2c2f5e7,signoff,0.199,0.000,0.104,0,0,333910,31480,same build under the release bars: revision B SIGNOFF PASS (31 checks)
 release-1.0-a-release,2026-12-23,2c2f5e7,signoff,0.547,0.000,0.104,0,0,332169,31329,same build under the release bars: revision A SIGNOFF PASS (30 checks)
-handoff-views-1,2026-12-23,1804d0f,handoff,0.547,0.000,0.104,,,,,L-shaped abstract with the keep-out free read back against the final DEF; Liberty models within 9.2 ps (ss) and 2.8 ps (ff) of flat port timing on revisions A and B; runs/handoff-views-1.rst
+handoff-views-1,2026-12-23,b809824,handoff,0.547,0.000,0.104,,,,,L-shaped abstract with the keep-out free read back against the final DEF; Liberty models within 9.2 ps (ss) and 2.8 ps (ff) of flat port timing on revisions A and B; runs/handoff-views-1.rst
