@@ -419,14 +419,14 @@ revision A's floorplan record, 348 pins and 470 pin shapes matched, and an L of 
 Timing models against flat timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The func read-back session also writes the worst setup and hold slack of every port, for a rising and a falling
-edge at the port. ``flow/handoff_model_check.tcl`` then wraps the corner's timing model in a netlist with the same
-ports, applies the commands of the hand-off SDC that bind to ports and clocks (clocks, uncertainty, port delays,
-loads, drivers, case analysis and derates), and times every port through the model. A port's setup slack
-measures its input setup or its late clock-to-output, and its hold slack its input hold or its early
-clock-to-output. The read-back fails when a port is timed on one side only, or when any slack differs from the
-flat one by more than 0.020 ns (``HANDOFF_MODEL_TOLERANCE``). It leaves out the clock ports, whose slack is that of
-the inner paths, and the resets, whose bound ignores clock latency.
+The func read-back session also writes the worst setup and hold slack of every port, for a rising and a falling edge
+at the port. ``flow/handoff_model_check.tcl`` then wraps the corner's timing model in a netlist with the same ports,
+applies the commands of the hand-off SDC that bind to ports and clocks (clocks, uncertainty, port delays, loads,
+drivers, case analysis and derates), and times every port through the model. A port's setup slack measures its input
+setup or its late clock-to-output, and its hold slack its input hold or its early clock-to-output. The read-back
+fails when the model's pins differ from the netlist's ports, when a port is timed on one side only, or when any
+slack differs from the flat one by more than 0.020 ns (``HANDOFF_MODEL_TOLERANCE``). It leaves out the clock ports,
+whose slack is that of the inner paths, and the resets, whose bound ignores clock latency.
 
 The tolerance is twice the largest difference measured (9.2 ps at ss). Most of that difference sits in the model's
 tables. At their own index points (a clock slew of 0 and the table's load), frame_data[48] read 6.2 ps later
