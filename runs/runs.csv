@@ -34,3 +34,4 @@ compact-candidate-2,2026-12-24,ec75167 (work tree),global_route,0.500,0.000,0.15
 compact-candidate-3,2026-12-24,ec75167 (work tree),global_route,0.514,0.000,0.150,1,,,,compact outline; counters east beside the contexts; placed -0.021 ns; 1 gcell edge over by 1 track
 compact-route-1,2026-12-24,b1449bb,routed,0.301,0.000,0.109,0,0,,,candidate 1 with revision A's pin order; flow's routed timing; floorplan check passes
 ci-1,2026-12-24,3df829f,global_place,,,,,,,,make ci from a clean clone on eight cores: 14 of 14 steps pass in 165 s (release 1.0: 1767 s); equivalence bad input proved different in 38 s; runs/ci-1.rst
+handoff-views-1,2026-12-23,b809824,handoff,0.547,0.000,0.104,,,,,L-shaped abstract with the keep-out free read back against the final DEF; Liberty models within 9.2 ps (ss) and 2.8 ps (ff) of flat port timing on revisions A and B; runs/handoff-views-1.rst

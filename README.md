@@ -45,6 +45,8 @@ Closed:
   with a counterexample, which takes under a minute ([runs/ci-1.rst](runs/ci-1.rst)).
 - The routed-timing reports are redone when the content of their inputs changes, as the flow's stages are, and no
   longer when a file is only touched.
+- The hand-off LEF is an L that leaves the PLL keep-out free on every layer, and its pins match the final DEF. The
+  Liberty views give every port's slack within 9.2 ps of flat timing at ss and ff (runs/handoff-views-1.rst).
 
 Open:
 - One mutant survives sign-off's draw in both revisions (29 of 30 caught; the bar is 26): the second flop of the
@@ -59,10 +61,8 @@ Open:
   pins as ideal feeds.
 - Sign-off's check of the final netlist against the RTL rests on random simulation for 70 of its 17,444 compare
   points. The units are not fenced.
-- The hand-off LEF, Liberty views and the tt corner are written but not read back. The flow's reports before
-  routing still use the router's estimates.
-- CI on the tag itself is not on record: on a rerun of commit 2c2f5e7 the equivalence bad-input proof ran for 35
-  minutes before the run was stopped.
+- The hand-off views of the tt corner are written but not read back, and the Liberty views hold the func mode
+  only. The flow's reports before routing still use the router's estimates.
 - `make eco-equivalence-bad`, which neither CI nor `make signoff` runs, still counts any failed proof as the
   expected failure.
 
