@@ -112,3 +112,9 @@ compact-reset-x-check: $(TB_SRAMS)
 	@$(call reset_x_check,$(COMPACT_CHECKS_DIR)/reset_x_check.log,$(RESET_X_SOURCES))
 
 compact-checks: compact-check-floorplan compact-check-floorplan-bad compact-scan-shift compact-reset-x-check
+
+# Hand-off views of the compact, with their read-backs
+.PHONY: compact-handoff
+compact-handoff: $(COMPACT_FINAL)/gtc_deframer.gds $(COMPACT_FINAL)/gtc_deframer.def $(HANDOFF_SCRIPTS)
+	$(call handoff_views,$(COMPACT_DIR),$(COMPACT_DIR)/logs,$(COMPACT_FINAL)/gtc_deframer.gds)
+	$(call handoff_readback,$(COMPACT_DIR),$(COMPACT_DIR)/logs)
