@@ -6,6 +6,10 @@ nothing with each other. Each one keeps a square keep-out at its northwest corne
 with no cells, routing or straps of the block, and you place that port's SerDes PLL there. The ports, fields and
 registers are specified in the interface description, and the clocks, resets and floorplan in the specification.
 
+For a smaller slot, gtc_deframer_compact carries revision A's function, ports, pin order, constraints and port
+budgets in a die of 2,564.96 um by 1,286.56 um (3,299,975 um2) instead of 2,545.18 um by 1,697.28 um. Its keep-out
+is 428.40 um on a side. Everything below holds for it unless a figure of its own is given.
+
 Clocks and resets
 -----------------
 
@@ -149,27 +153,31 @@ here is an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 22 22 20
+   :widths: 12 22 22 22 22
 
    * - Rail
      - Revision A (run release-1.0-a)
      - Revision B (run release-1.0-revb-release)
+     - Compact (run signoff-compact-1)
      - Left for the chip grid
-     - Worst point in the block
    * - VPWR
      - 0.0136% (0.244 mV)
      - 0.0136% (0.244 mV)
-     - 2.986% (53.76 mV)
-     - input11002 at (11.5, 106.1) um
+     - 0.0158% (0.285 mV)
+     - 2.984% (53.72 mV)
    * - VGND
      - 0.0219% (0.394 mV)
      - 0.0219% (0.394 mV)
+     - 0.0219% (0.394 mV)
      - 2.978% (53.61 mV)
-     - u_reassembly/u_context0/u_macro at (1695.4, 312.7) um
 
-Both runs are whole sign-off runs of the clean build of release 1.0 (runs/release-1.0.rst). Your chip grid must
-keep its own drop, from the bumps to the met5 pins of each deframer, within 2.978% on VGND and 2.986% on VPWR
-while all four deframers draw at once. Each one takes 49.4 mW on the workload at the
+The revision A and B runs are whole sign-off runs of the clean build of release 1.0 (runs/release-1.0.rst), and
+the compact's is its first whole sign-off (runs/signoff-compact-1.rst). The worst point on VGND is at
+u_reassembly/u_context0/u_macro in every layout, and on VPWR at an input buffer at the south-west corner in
+revisions A and B and at u_reassembly/u_portid_map0/u_macro in the compact. The "left" column holds for all three
+layouts: your chip grid must keep its own drop, from the bumps to the met5 pins of each deframer, within 2.978% on
+VGND and 2.984% on VPWR while all four deframers draw at once. The compact has 47 met5 pin shapes on VGND and 46 on
+VPWR, against 62 each in revisions A and B. Each one takes 49.4 mW on the workload at the
 typical corner (49.3 mW for revision A, run release-1.0-a), which is about 27.5 mA a rail, so the four take about
 110 mA. If the chip needs a larger share, give the block a fixed budget, and the block's drop is checked again
 against it.
@@ -178,8 +186,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes revision A's views into ``build/flow/handoff`` from the routed database of run route-6, and
-``make handoff-revb`` writes revision B's into ``build/eco/revb/layout/handoff``. Both revisions have the same file
-names. Each corner's SPEF, Liberty and SDC are written in sessions of their own, one corner a session, so no view
+``make handoff-revb`` writes revision B's into ``build/eco/revb/layout/handoff``, and ``make compact-handoff`` the
+compact's into ``build/compact/handoff``. All three have the same file names. Each corner's SPEF, Liberty and SDC are written in sessions of their own, one corner a session, so no view
 mixes corners. The clock-to-output of frame_valid in revision A's Liberty views shows it: 4.99 ns at ss, 2.72 ns at
 tt and 1.78 ns at ff.
 
@@ -414,7 +422,10 @@ fails unless:
 - the outline comes last among the obstructions
 
 In run handoff-views-1 both revisions passed, with the keep-out at (0, 1,271.6) to (425.68, 1,697.28) um, equal to
-revision A's floorplan record, 348 pins and 470 pin shapes matched, and an L of 4,138,680 um2.
+revision A's floorplan record, 348 pins and 470 pin shapes matched, and an L of 4,138,680 um2. The compact's
+abstract passed the same read-back (make compact-handoff on the layout of signoff-compact-1), with the keep-out at
+(0, 858.16) to (428.40, 1,286.56) um, equal to its floorplan record, 348 pins and 439 pin shapes matched, and an L
+of 3,116,448 um2. Its timing models lay within 9.4 ps of flat timing at ss and 3.5 ps at ff.
 
 Timing models against flat timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -492,7 +503,9 @@ Revisions
 ---------
 
 Revision A and revision B have the same pins, outline, macros, power grid and clock tree, so one LEF fits both. The
-differences are functional, and the ID register reads the same in both.
+differences are functional, and the ID register reads the same in both. The compact behaves as revision A and has
+its ports on the same edges in the same order, but it needs its own LEF, Liberty and SPEF, because its outline,
+keep-out, clock tree and wiring are its own.
 
 .. list-table::
    :header-rows: 1
