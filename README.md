@@ -15,7 +15,7 @@ macros in the north row, and the counter and context macros in the south row.
 
 ## Release 1.0
 
-Release 1.0 is commit 2c2f5e7, tagged `v1.0`. A fresh clone of commit 02f0d62, which differs from it only in two
+Release 1.0 is commit 2c2f5e7. A fresh clone of commit 02f0d62, which differs from it only in two
 rows of runs/signoff.csv, ran `make signoff` from an empty build folder. It rebuilt revision A, ECO 1 and revision
 B, and the scan shift, reset X, floorplan, equivalence, hand-off read-back and mutant-proof scripts passed. Revision
 A's whole sign-off gave **SIGNOFF PASS** (run release-1.0-a). ECO 1's passed every check but the record, which
@@ -47,14 +47,19 @@ Closed:
   longer when a file is only touched.
 - The hand-off LEF is an L that leaves the PLL keep-out free on every layer, and its pins match the final DEF. The
   Liberty views give every port's slack within 9.2 ps of flat timing at ss and ff (runs/handoff-views-1.rst).
+- gtc_deframer_compact, revision A in a 3,299,975 um2 outline, is signed off (run signoff-compact-1), with its
+  hand-off views read back like the others. See [Compact derivative](#compact-derivative).
 
 Open:
 - One mutant survives sign-off's draw in both revisions (29 of 30 caught; the bar is 26): the second flop of the
   clk_reg reset synchronizer in the register bridge without its reset. `make mutant-proofs` proves it equal at the
   bridge's ports from four reset cycles. A proof over the whole block gave no answer, so sign-off counts it.
 - ECO 1 leaves +0.199 ns of setup slack, against +0.547 ns for revision A, at gp_valid[0] and remaining[11]. Both
-  paths are held by revision A cells, which the ECO must not move or resize. Sizing ECO 1's own cells gained 5 ps and
-  broke a slew limit (run eco1-9).
+  paths run mostly through revision A cells. The requirements bound each ECO at 200 cells added or moved in all,
+  and ECO 1 uses 140, so up to 60 revision A cells could still be moved or resized for margin; that was not tried,
+  and ECO 1 stays as released. Sizing ECO 1's own cells gained 5 ps and broke a slew limit (run eco1-9), and
+  resizing the revision A gate remap14926 alone would leave remaining[11] at about +0.21 ns
+  (runs/timing-correlation.rst).
 - ECO 1's edits anchor on four revision A cell and net names. A rebuild that changes revision A's netlist stops the
   ECO script with an error until they are found again.
 - Power and IR drop rest on the SRAMs' typical-only views and are estimates. IR drop is static, with the block's met5
@@ -121,6 +126,44 @@ the ECOs' 151 cells in the delineator and the register file.
 | DRC, LVS, antennas, slew | none | none | release-1.0-revb-release |
 | scan chains | balanced | 695 flops on each of chains 0 to 7, 86 on clk_reg; patterns shift through all nine | make revb-checks |
 
+## Compact derivative
+
+gtc_deframer_compact is revision A's netlist in the smaller outline of the next chip's slot, at most
+3,300,000 um2. It keeps revision A's synthesis, constraints, modes, clocks, ports and their order, port budgets,
+scan and clock-gate structure, macro rows and power grid, and has its own floorplan, placement, clock trees, scan
+chains and routing (`make compact-layout`, settings in [flow/compact.tcl](flow/compact.tcl)). The specification's
+section on the compact floorplan gives the arrangement and the figures that chose it, and
+[runs/compact-floorplan.rst](runs/compact-floorplan.rst) the three floorplans that were judged at placement and
+global route.
+
+![Compact routed layout](doc/layout_compact.png)
+
+The picture is made by `make compact-picture` from the routed layout of run compact-route-1 (commit b1449bb).
+
+| target | limit | measured | source |
+|---|---|---|---|
+| die area, after rounding to sites and rows | at most 3,300,000 um2 | 3,299,975 um2 (2,564.96 x 1,286.56 um) | signoff-compact-1 goals |
+| outline window for two macro rows | width about 2,516 to 2,565 um | 2,564.96 um | make compact-check-floorplan |
+| keep-out | W/6, at least 425.68 um, free of cells, wires and straps | 428.40 um, free on every layer | make compact-check-floorplan, compact-handoff |
+| grant pocket | at least 65 um | 111.2 um | floorplan record, make compact-check-floorplan |
+| pins | revision A's edges and order | same edges, same order on all four edges | make compact-check-floorplan |
+| revision A's crossing demand at the busiest cut | within the compact's tracks | 449 of 650 met3, 591 of 1,302 met1 | runs/compact-floorplan.rst |
+| global route overflow | none | none | compact-route-1 |
+| clk_line setup, func, ss_100C_1v60 | >= 0 | +0.301 ns (revision A +0.547 ns) | signoff-compact-1 |
+| hold, ff_n40C_1v95 | >= 0 | +0.109 ns | signoff-compact-1 |
+| clk_line insertion delay / skew, ss | | 4.116 ns / 0.360 ns | signoff-compact-1 clocks |
+| port register skew, clk_line func ss | at most 0.5 ns | 0.142 ns | signoff-compact-1 clocks |
+| port budgets, clk_reg and shift timing | per interface | met | signoff-compact-1 slack, constrained |
+| static IR drop, VGND / VPWR | at most 3% | 0.022% / 0.016% | signoff-compact-1 ir |
+| DRC, LVS, antennas, slew | none | none | signoff-compact-1 |
+| scan chains | balanced, patterns shift | 692 or 693 flops on chains 0 to 7, 86 on clk_reg; all nine shift | make compact-scan-shift |
+| reset X | no control output unknown | none | make compact-reset-x-check |
+| hand-off read-back | as revision A | pins and keep-out match, models within 9.4 ps | make compact-handoff |
+| utilization, starting / final | about 60% | 60.0% / 62.8% | make compact-check-floorplan |
+
+The compact's setup margin is 0.25 ns below revision A's. Revision A's pin order costs part of it: a first layout
+with the pins placed freely on the same floorplan had +0.458 ns by the flow's routed timing.
+
 ## Building
 
 You need the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the open tools OpenROAD,
@@ -131,8 +174,8 @@ committed files into `build/`, which you may make a link to a folder outside the
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs, in three lanes side by side, closing with each step's result and time and a count of passed and failed steps |
-| `make signoff` | layout to GDS, hand-off views, the project's own checks, then the whole sign-off, of revision A and then of both ECOs |
-| `make release-signoff` | after `make signoff`, the whole sign-off of each configuration under the release bars, in build/signoff_release |
+| `make signoff` | layout to GDS, hand-off views and the project's own checks of revision A, both ECOs and the compact, then `make release-signoff` |
+| `make release-signoff` | the whole sign-off of each configuration under the release bars, in build/signoff_release |
 | `make bench`, `make bench-4state` | every testbench run on the RTL, in Verilator and in the four-state simulator |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `make place`, `make layout` | synthesis; placement; clock trees, repair, routing, fill and GDS |
@@ -142,6 +185,8 @@ committed files into `build/`, which you may make a link to a folder outside the
 | `make check-floorplan`, `make scan-shift`, `make reset-x-check`, `make equivalence`, `make mutant-proofs`, `make handoff-check-bad` | the project's own checks |
 | `make eco1`, `make revb`, `make eco-bench`, `make eco-equivalence`, `make revb-checks` | revision B: layouts, bench, equivalence and checks |
 | `make handoff-revb`, `make eco-signoff` | revision B hand-off views; the whole sign-off of both ECOs |
+| `make compact-layout`, `make compact-checks`, `make compact-handoff` | the compact: layout, its own checks, hand-off views |
+| `make compact-crossings`, `make compact-congestion`, `make compact-picture` | the compact's crossing counts, congestion map and picture |
 
 ## Documents
 
