@@ -118,3 +118,14 @@ compact-checks: compact-check-floorplan compact-check-floorplan-bad compact-scan
 compact-handoff: $(COMPACT_FINAL)/gtc_deframer.gds $(COMPACT_FINAL)/gtc_deframer.def $(HANDOFF_SCRIPTS)
 	$(call handoff_views,$(COMPACT_DIR),$(COMPACT_DIR)/logs,$(COMPACT_FINAL)/gtc_deframer.gds)
 	$(call handoff_readback,$(COMPACT_DIR),$(COMPACT_DIR)/logs)
+
+# Slack of the front end's paths, placed and globally routed, in revision A and the compact
+.PHONY: compact-front-end
+compact-front-end: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/global_route.odb $(COMPACT_DIR)/placed.odb $(COMPACT_DIR)/global_route.odb
+	@for folder in $(FLOW_DIR) $(COMPACT_DIR); do for stage in placed global_route; do \
+	    echo "$$folder $$stage"; \
+	    env FLOW_DIR=$$folder VIEWS_DIR=$(VIEWS_DIR) PATHS_STAGE=$$stage PATHS_REPORT=$$folder/front_end_$$stage.rpt \
+	        $(LAYOUT) scripts/front_end_paths.tcl > $$folder/logs/front_end_$$stage.log 2>&1 \
+	        || { tail -20 $$folder/logs/front_end_$$stage.log; exit 1; }; \
+	    cat $$folder/front_end_$$stage.rpt; \
+	done; done
