@@ -69,7 +69,16 @@ Open:
 - The hand-off views of the tt corner are written but not read back, and the Liberty views hold the func mode
   only. The flow's reports before routing still use the router's estimates.
 - `make eco-equivalence-bad`, which neither CI nor `make signoff` runs, still counts any failed proof as the
-  expected failure.
+  expected failure. The planted difference of `make equivalence-bad` shows right after reset, so that step does
+  not exercise a deep search.
+- The hand-off bad inputs (`make handoff-check-bad`) run on revision A's views only. The abstract's outline needs
+  an OVERLAP layer that the kit's technology LEF lacks (doc/integration.rst). The 20 ps tolerance of the timing
+  model read-back rests on three layouts.
+- The compact keeps 0.25 ns less setup margin than revision A (+0.301 ns), part of it for revision A's pin order.
+  Its scan pins stay at revision A's places rather than under its own chain ends. Its front end is not fenced and
+  does not use the region under the keep-out, which stays empty in both layouts. The two other floorplans that were
+  judged were not taken past global routing, and the congestion maps count tracks without pin and rail blockages.
+- CI was measured on eight cores only, with other runs loading the machine.
 
 ## Targets and results
 
@@ -151,7 +160,8 @@ The picture is made by `make compact-picture` from the routed layout of run comp
 | global route overflow | none | none | compact-route-1 |
 | clk_line setup, func, ss_100C_1v60 | >= 0 | +0.301 ns (revision A +0.547 ns) | signoff-compact-1 |
 | hold, ff_n40C_1v95 | >= 0 | +0.109 ns | signoff-compact-1 |
-| clk_line insertion delay / skew, ss | | 4.116 ns / 0.360 ns | signoff-compact-1 clocks |
+| clk_line insertion delay (mean) / skew, ss | | 4.09 ns / 0.38 ns by the flow's clock report (revision A 3.43 / 0.51 ns); sign-off 4.12 / 0.36 ns | compact-route-1 final_clock.rpt, signoff-compact-1 clocks |
+| clk_reg insertion delay / skew, ss | | 1.10 ns / 0.04 ns | compact-route-1 final_clock.rpt |
 | port register skew, clk_line func ss | at most 0.5 ns | 0.142 ns | signoff-compact-1 clocks |
 | port budgets, clk_reg and shift timing | per interface | met | signoff-compact-1 slack, constrained |
 | static IR drop, VGND / VPWR | at most 3% | 0.022% / 0.016% | signoff-compact-1 ir |
