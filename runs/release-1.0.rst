@@ -1,6 +1,8 @@
 release-1.0: every configuration from a clean clone
 ===================================================
 
+Release 1.0 is commit 2c2f5e7. It is named by its commit only; the repository holds no tag.
+
 A fresh clone of commit 02f0d62 with an empty build folder ran ``make signoff``. It synthesized and laid out
 revision A, wrote and read back its hand-off views, ran the scan shift, reset X, floorplan, hand-off bad-input and
 mutant-proof scripts, and ran revision A's whole sign-off (run release-1.0-a). It then built ECO 1 and revision B
