@@ -61,6 +61,7 @@ signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) -s check-floorplan CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) -s handoff-check-bad mutant-proofs
 	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
+	$(MAKE) -s eco-equivalence-bad
 	$(MAKE) compact-layout compact-routed-timing
 	$(MAKE) -s compact-checks compact-handoff
 	$(MAKE) release-signoff

@@ -182,12 +182,22 @@ $(ECO_DIR)/eco1/bad/reset_held.v: $(ECO1_FINAL)/gtc_deframer.v
 	sed 's/\(sky130_fd_sc_hd__conb_1 \\u_reset_line\/stage1[^ ]* *(\)\.HI(/\1.LO(/' $< > $@
 	@if cmp -s $< $@; then echo "no tie cell ahead of the line reset synchronizer in $<"; rm $@; exit 1; fi
 
-eco-equivalence-bad: $(ECO_DIR)/eco1/bad/reset_held.v $(ECO_DIR)/eco1/synth/gtc_deframer.v
+# Only a proof of difference passes; a proof of equality, a time-out or a crash fails.
+prove_eco_short = $(PROVE_EQUAL_SHORT) $(3) $(2) $(ECO_DIR)/$(1)/synth/stages $(SLOW_LIBERTY) $(SRAM_LIBERTY) \
+    -- $(call design_files,$(ECO_DIR)/$(1)/design.json)
+
+# ECO_EQUIVALENCE_BAD_NETLIST may name the good netlist instead, which the step must then fail.
+ECO_EQUIVALENCE_BAD_NETLIST ?= $(ECO_DIR)/eco1/bad/reset_held.v
+
+eco-equivalence-bad: $(ECO_EQUIVALENCE_BAD_NETLIST) $(ECO_DIR)/eco1/synth/gtc_deframer.v
 	@mkdir -p $(ECO_DIR)/eco1/logs
-	@if $(call prove_eco,eco1,$<,$(ECO_DIR)/eco1/equivalence_bad) > $(ECO_DIR)/eco1/logs/equivalence_bad.log 2>&1; then \
-	    echo "equivalence passed a changed gate"; exit 1; \
-	else grep -E 'Verdict|equivalence' $(ECO_DIR)/eco1/logs/equivalence_bad.log | cut -c1-200; \
-	    echo "equivalence failed as expected"; fi
+	@$(call prove_eco_short,eco1,$<,$(ECO_DIR)/eco1/equivalence_bad) > $(ECO_DIR)/eco1/logs/equivalence_bad.log 2>&1; \
+	status=$$?; grep -E '^(proving|counterexample|equivalence)' $(ECO_DIR)/eco1/logs/equivalence_bad.log | cut -c1-200; \
+	case $$status in \
+	    1) echo "equivalence failed as expected, with a counterexample";; \
+	    0) echo "equivalence passed $<"; exit 1;; \
+	    *) echo "equivalence gave no verdict on $<"; exit 1;; \
+	esac
 
 # Bench of a patched copy, built from its design description and run from the project root as sign-off runs it
 ECO_BENCH_LOG_BYTES := 20000000
