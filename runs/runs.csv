@@ -21,7 +21,7 @@ eco1-8,2026-12-23,07afaa2,final,-0.063,-0.099,0.120,,0,,,new flip-flops on the q
 signoff-revb-1,2026-12-23,2b4717c,signoff,0.199,0.000,0.104,0,0,333910,31480,revision B whole sign-off: 30 checks pass; record failed for want of a first --record run
 signoff-eco1-1,2026-12-23,c19e310,signoff,0.199,0.000,0.104,0,0,333790,,ECO 1 whole sign-off SIGNOFF PASS with --record (30 checks)
 signoff-revb-2,2026-12-23,3403950,signoff,0.199,0.000,0.104,0,0,333910,31480,revision B whole sign-off SIGNOFF PASS with --record (30 checks)
-unit-cells-1,2026-12-23,13c77ba,synth,,,,,,1791855,20290,units kept as modules; every unit under its planning estimate; planned size corrected to about 20,200
+unit-cells-1,2026-12-23,13c77ba,synth,,,,,,1791855,20290,units kept as modules; every unit under its planning estimate; planned size corrected to about 20200
 timing-correlation-1,2026-12-23,64cc796,final,0.199,0.000,0.104,,0,,,routed timing on OpenRCX wires of the eco1-8 layout equals signoff-eco1-1 in every scene (router's report -0.063); revision A 0.547 as signoff-2; runs/timing-correlation.rst
 eco1-9,2026-12-23,(work tree),final,0.204,0.000,0.104,,0,,,eco1_overrun_state and4bb_4 and its repeater clkinv_8 held through repair; sign-off slack pass but electrical failed (eco1_remaining_old2/A slew 0.5106 ns); edits restored
 release-1.0-a,2026-12-23,02f0d62,signoff,0.547,0.000,0.104,0,0,332169,31329,make signoff from a clean clone: revision A SIGNOFF PASS (30 checks); scripts pass; runs/release-1.0.rst

@@ -45,6 +45,8 @@ Closed:
   with a counterexample, which takes under a minute ([runs/ci-1.rst](runs/ci-1.rst)).
 - The routed-timing reports are redone when the content of their inputs changes, as the flow's stages are, and no
   longer when a file is only touched.
+- `make eco-equivalence-bad`, now part of `make signoff`, also passes only on a counterexample: ECO 1's netlist
+  with its line reset held is proved different in 38 s, and the unchanged netlist fails the step.
 - The hand-off LEF is an L that leaves the PLL keep-out free on every layer, and its pins match the final DEF. The
   Liberty views give every port's slack within 9.2 ps of flat timing at ss and ff (runs/handoff-views-1.rst).
 - gtc_deframer_compact, revision A in a 3,299,975 um2 outline, is signed off (run signoff-compact-1), with its
@@ -68,9 +70,8 @@ Open:
   points. The units are not fenced.
 - The hand-off views of the tt corner are written but not read back, and the Liberty views hold the func mode
   only. The flow's reports before routing still use the router's estimates.
-- `make eco-equivalence-bad`, which neither CI nor `make signoff` runs, still counts any failed proof as the
-  expected failure. The planted difference of `make equivalence-bad` shows right after reset, so that step does
-  not exercise a deep search.
+- The planted differences of `make equivalence-bad` and `make eco-equivalence-bad` show within a few frames of
+  reset, so these steps do not exercise a deep search.
 - The hand-off bad inputs (`make handoff-check-bad`) run on revision A's views only. The abstract's outline needs
   an OVERLAP layer that the kit's technology LEF lacks (doc/integration.rst). The 20 ps tolerance of the timing
   model read-back rests on three layouts.
