@@ -13,16 +13,9 @@ The old CI ran its 14 steps one after the other. Timed on commit ec75167 with th
 steps before the bad-input proof took 252 s, and 162 s of that was sign-off's function checks. The rest of the
 time was the bad-input proof. Its planted change turned the first NAND gate of the stitched netlist into a NOR
 gate, which lies in the drain pointer logic of the reassembly write buffer. The prover had found no difference
-after 321 s, and the step allowed it an hour::
-
-    eqcheck: the search is at work, 300 s of 3600
-
-The step counted any failed proof as the expected failure. When that proof was stopped, the step passed on a
-run that had decided nothing::
-
-    Verdict: INCONCLUSIVE (exit 2): internal-error the run was ended by signal 15
-    equivalence failed as expected
-    == equivalence-bad-input: pass
+after 321 s, and the step allowed it an hour. The step counted any failed proof as the expected failure. When
+that proof was stopped, the step passed on a run that had decided nothing: the prover ended without a verdict,
+by the signal that stopped it, and the step printed its pass line. The log lines are in tools/log_excerpts.rst.
 
 The same run also failed both sign-off steps on the lock check, because the locked limits now include the
 compact derivative's file, which the branch did not hold yet.

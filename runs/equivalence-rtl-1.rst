@@ -1,12 +1,9 @@
 equivalence-rtl-1: equivalence of the stitched netlist
 ======================================================
 
-The first proof of the stitched netlist against the RTL ended without an answer:
-
-::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset,
-    which may be rst_line_n=0, rst_reg_n=0
+The first proof of the stitched netlist against the RTL ended without an answer: no relation between the
+registers was found, and the prover asked for the reset to be named, suggesting rst_line_n=0 and rst_reg_n=0
+(the log lines are in tools/log_excerpts.rst).
 
 Without a reset, the registers without one (the holding registers of the register bridge, the queue
 storage) may start in states that the RTL cannot reach. The job now names both resets. A second try with

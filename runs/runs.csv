@@ -2,7 +2,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 flow-rtl-1,2026-12-23,b45abe6 (work tree),floorplan,,,,,,,19344,first RTL; floorplan stopped: north row 41.6 um from the keep-out
 flow-rtl-2,2026-12-23,b45abe6 (work tree),placed,-0.310,-0.827,0.301,,,,,scan_out[7] missed its budget by 0.27 ns; HEC counter paths -0.31 ns
 flow-rtl-3,2026-12-23,b45abe6 (work tree),placed,-0.310,-0.513,0.301,,,,,scan pins moved under the chain ends; HEC counter paths left
-equivalence-rtl-1,2026-12-23,b45abe6 (work tree),global_place,,,,,,,,INCONCLUSIVE without reset; x of the RTL read as free
+equivalence-rtl-1,2026-12-23,b45abe6 (work tree),global_place,,,,,,,,no verdict without reset; x of the RTL read as free
 flow-rtl-4,2026-12-23,b45abe6 (work tree),placed,0.152,0.000,0.284,,,294000,28910,die 2536.44 x 1691.84 um at 45.0%; checks and equivalence pass; early sign-off PARTIAL
 dbru-depth,2026-12-23,work tree,synth,,,,,,1791470,20173,depth 16/24/32/40 give 18310/18885/19751/20173 cells; depth 40 set
 route-1,2026-12-23,dcbcebf (work tree),final,0.000,0.000,0.113,118,0,,,first routed layout with func timing only; sign-off slew (845 pins) and shift setup -5.99 ns on the scan_en tree
