@@ -158,3 +158,54 @@ patches, by working cases through the patched RTL cycle by cycle.
 The review found the restart in PRE-SYNC, the hunt one byte after an overrunning header in either lane, the split
 word at an allocation's end, headers with PLI 0 and 1, the record's coverage of the burst's last header, and every
 case of BURST_STATUS bit 12 sound.
+
+Compact derivative review
+-------------------------
+
+The plan's section on the compact derivative was read once against the requirements, the locked limits, the
+specification's floorplan and the macros' LEF sizes, before any compact layout, hunting faults at its budgets and
+limits. No flow was run for it. Each finding below is now covered by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 10 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - At 2:1 the band between the macro rows shrinks from about 706 um to about 300 um, so a cut through both rows
+       offers about 618 met3 tracks against 1,221 for the same netlist, and revision A already ran met3 above
+       capacity over u_context0 at its first routes.
+     - high
+     - Revision A's crossing demand is counted at cuts through both rows before the first compact placement, and
+       the floorplan is chosen among three by placement and global route.
+     - runs/compact-floorplan.rst (make compact-crossings; three candidates, congestion maps, no overflow on the
+       chosen one)
+   * - CR-2
+     - The plan allowed 3:2 to 2:1, but at 3:2 only three map macros fit east of the keep-out and the south row
+       does not fit. The grant pocket minimum of 55 um left out the two 5 um corner clearances.
+     - high
+     - A width window of about 2,516 to 2,565 um for two rows, and a pocket of at least 65 um.
+     - make compact-check-floorplan on the final DEF, and its bad inputs (wide die, narrow pocket)
+   * - CR-3
+     - The front end keeps about 350 um of height under the keep-out above the counters instead of about 760 um,
+       so it spills into the band and lengthens the header loop and the correlator.
+     - medium
+     - The front end's region is stated with its area and density, and its paths are timed against revision A's.
+     - Specification, compact derivative floorplan; runs/compact-floorplan.rst (make compact-front-end)
+   * - CR-4
+     - A 2:1 die of about 2,569 um by 1,285 um rounds up to 3,305,300 um2, over the limit.
+     - medium
+     - The outline is sized down from the limit: 5,532 sites by 465 rows.
+     - Sign-off goals of run signoff-compact-1 (3,299,975 um2)
+   * - CR-5
+     - The plan fixed the keep-out at 425.68 um, while the requirements give a sixth of the die width.
+     - medium
+     - The keep-out is a sixth of the width and never less than 425.68 um (428.40 um in the compact).
+     - make compact-check-floorplan and the hand-off abstract read-back (make compact-handoff)
+
+The layouts showed one thing that the reading did not: the placer leaves the region under the keep-out empty in
+revision A and in the compact alike, and puts the front end in the column between u_counters1 and u_context0.
