@@ -35,3 +35,10 @@ compact-candidate-3,2026-12-24,ec75167 (work tree),global_route,0.514,0.000,0.15
 compact-route-1,2026-12-24,b1449bb,routed,0.301,0.000,0.109,0,0,,,candidate 1 with revision A's pin order; flow's routed timing; floorplan check passes
 ci-1,2026-12-24,3df829f,global_place,,,,,,,,make ci from a clean clone on eight cores: 14 of 14 steps pass in 165 s (release 1.0: 1767 s); equivalence bad input proved different in 38 s; runs/ci-1.rst
 handoff-views-1,2026-12-23,b809824,handoff,0.547,0.000,0.104,,,,,L-shaped abstract with the keep-out free read back against the final DEF; Liberty models within 9.2 ps (ss) and 2.8 ps (ff) of flat port timing on revisions A and B; runs/handoff-views-1.rst
+ci-2,2026-12-24,de094f6,global_place,,,,,,,,make ci from a clean clone: 14 of 14 steps pass in 91 s
+ci-3,2026-12-24,61168f9,global_place,,,,,,,,make ci from a clean clone of release 1.1: 14 of 14 steps pass in 110 s; runs/release-1.1.rst
+release-1.1-a,2026-12-24,61168f9,signoff,0.547,0.000,0.104,0,0,,,make signoff from a clean clone: revision A SIGNOFF PASS under the release bars (30 checks); runs/release-1.1.rst
+release-1.1-eco1,2026-12-24,61168f9,signoff,0.199,0.000,0.104,0,0,,,same clean build: ECO 1 SIGNOFF PASS under the release bars (31 checks)
+release-1.1-revb,2026-12-24,61168f9,signoff,0.199,0.000,0.104,0,0,,,same clean build: revision B SIGNOFF PASS under the release bars (31 checks)
+release-1.1-compact,2026-12-24,61168f9,signoff,0.301,0.000,0.109,0,0,,,same clean build: compact SIGNOFF PASS under the release bars (30 checks); make signoff exit 0 after 4810 s
+signoff-compact-1,2026-12-24,b1449bb,signoff,0.301,0.000,0.109,0,0,,,compact whole sign-off with --record: SIGNOFF PASS (29 checks); runs/signoff-compact-1.rst

@@ -13,6 +13,18 @@ The picture is made by `make picture` from the routed layout of run route-6 (com
 of release 1.0 gives again byte for byte. It shows the northwest keep-out for the SerDes PLL, the four Port-ID map
 macros in the north row, and the counter and context macros in the south row.
 
+## Release 1.1
+
+Release 1.1 is commit 61168f9. It adds gtc_deframer_compact, revision A in the 3,300,000 um2 outline of the next
+chip's slot, and closes release 1.0's hand-off findings. A fresh clone of commit 61168f9 with an empty build folder
+ran `make signoff` to exit status 0 in 4,810 s: it rebuilt revision A, ECO 1, revision B and the compact with their
+hand-off views and the project's own checks, all of which passed, and then every configuration's whole sign-off
+under the release bars gave **SIGNOFF PASS**: revision A (run release-1.1-a), ECO 1 (release-1.1-eco1), revision B
+(release-1.1-revb) and the compact (release-1.1-compact). The layouts of revision A, ECO 1 and revision B rebuild
+byte for byte as released. CI passed on commit 61168f9 (14 steps, 0 failed, in 110 s, run ci-3).
+[runs/release-1.1.rst](runs/release-1.1.rst) gives every verdict, the main figures, the wall times and what was not
+run. Commits after 61168f9 change only documents and run records.
+
 ## Release 1.0
 
 Release 1.0 is commit 2c2f5e7. A fresh clone of commit 02f0d62, which differs from it only in two
@@ -30,17 +42,19 @@ passed, 0 failed, in 1,767 s). Commits after 2c2f5e7 change only documents and r
 ## Status
 
 Closed:
-- Revision A, ECO 1 and revision B are signed off: every check of sign-off passes in both modes (func, shift) at
-  ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with DRC and LVS clean, under the limits of the specification,
-  including the corrected planned size and the outline goal of 4,320,000 um2. Revision B's whole run on the clean
-  build was made under the release bars only.
+- Revision A, ECO 1, revision B and the compact are signed off under the release bars from one clean build (release
+  1.1): every check of sign-off passes in both modes (func, shift) at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+  with DRC and LVS clean, under the limits of the specification, including the corrected planned size and the
+  outline goals of 4,320,000 um2 and, for the compact, 3,300,000 um2. Only the compact also has a normal whole run
+  on this release's layouts (signoff-compact-1, the one that recorded its figures).
 - Each ECO adds at most 200 cells and moves, resizes or removes none (ECO 1: 140 cells, ECO 2: 11), keeps the
   macros, pins, outline, power grid and clock tree, and is proved equal to its patched RTL.
 - The flow's own routed timing (`make routed-timing`, and the ECO builds) equals sign-off's on every layout. It used
   to read 0.26 to 0.30 ns low at ss because of the router's own extraction (runs/timing-correlation.rst).
 - The hand-off views include a plain SDC per mode and corner, and the read-back of netlist, SPEF, SRAM Liberty and
   SDC gives sign-off's worst slacks (doc/integration.rst).
-- CI passes its 14 steps in 165 s on eight cores (commit 3df829f, run ci-1), against 1,767 s at release 1.0. The
+- CI passes its 14 steps in 110 s on the release 1.1 commit (run ci-3; 165 s on commit 3df829f, run ci-1), against
+  1,767 s at release 1.0. The
   steps run in three lanes side by side, and the equivalence bad-input run passes only on a proof of difference
   with a counterexample, which takes under a minute ([runs/ci-1.rst](runs/ci-1.rst)).
 - The routed-timing reports are redone when the content of their inputs changes, as the flow's stages are, and no
@@ -49,8 +63,8 @@ Closed:
   with its line reset held is proved different in 38 s, and the unchanged netlist fails the step.
 - The hand-off LEF is an L that leaves the PLL keep-out free on every layer, and its pins match the final DEF. The
   Liberty views give every port's slack within 9.2 ps of flat timing at ss and ff (runs/handoff-views-1.rst).
-- gtc_deframer_compact, revision A in a 3,299,975 um2 outline, is signed off (run signoff-compact-1), with its
-  hand-off views read back like the others. See [Compact derivative](#compact-derivative).
+- gtc_deframer_compact, revision A in a 3,299,975 um2 outline, is signed off (runs signoff-compact-1 and
+  release-1.1-compact), with its hand-off views read back like the others. See [Compact derivative](#compact-derivative).
 
 Open:
 - One mutant survives sign-off's draw in both revisions (29 of 30 caught; the bar is 26): the second flop of the
@@ -84,7 +98,8 @@ Open:
 ## Targets and results
 
 Figures come from run release-1.0-a (commit 02f0d62, clean clone) unless another run is named. They equal those of
-run signoff-2 and runs/signoff.csv.
+run signoff-2, runs/signoff.csv and release 1.1's run release-1.1-a, which rebuilt the same layout byte for byte
+(power 49.32 mW there).
 
 | target | limit | measured | source |
 |---|---|---|---|
