@@ -9,8 +9,8 @@ the packet buffer. It is a flat sky130hd block (sky130A) with eight SRAM macros,
 
 ![Routed layout](doc/layout.png)
 
-The picture is made by `make picture` from the routed layout of run route-6 (commit c83061a), which the clean build
-of release 1.0 gives again byte for byte. It shows the northwest keep-out for the SerDes PLL, the four Port-ID map
+The picture is made by `make picture` from the routed layout of run route-6 (commit c83061a), which the clean builds
+of releases 1.0 and 1.1 give again byte for byte. It shows the northwest keep-out for the SerDes PLL, the four Port-ID map
 macros in the north row, and the counter and context macros in the south row.
 
 ## Release 1.1
@@ -163,7 +163,8 @@ global route.
 
 ![Compact routed layout](doc/layout_compact.png)
 
-The picture is made by `make compact-picture` from the routed layout of run compact-route-1 (commit b1449bb).
+The picture is made by `make compact-picture` from the routed layout of run compact-route-1 (commit b1449bb),
+which the clean build of release 1.1 gives again byte for byte.
 
 | target | limit | measured | source |
 |---|---|---|---|
