@@ -1,7 +1,7 @@
 # gtc_deframer_compact layout settings
 
 # Outline
-# 5,532 sites by 465 rows, 3,299,927 um2 of die, the largest 2:1 outline under 3,300,000 um2 after rounding to
+# 5,532 sites by 465 rows, 3,299,975 um2 of die, the largest 2:1 outline under 3,300,000 um2 after rounding to
 # whole sites and rows.
 set die_sites 5532
 set die_rows 465

@@ -259,41 +259,14 @@ foreach box $context_boxes {
 }
 
 # Pins by interface and edge
+source flow/def_pins.tcl
 # A derivative keeps the pin order of the layout that it replaces. An edge's pins keep their places where
 # the new region holds them, and are shrunk into it where it is shorter, each on the next free track. The
 # south region is the whole edge, since the scan pins follow the chains' ends in the reference layout.
-proc reference_pins {def_path} {
-    set stream [open $def_path]
-    set text [read $stream]
-    close $stream
-    if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> width height]} {
-        error "$def_path has no die area"
-    }
-    set first [string first "\nPINS " $text]
-    set last [string first "\nEND PINS" $text]
-    if {$first < 0 || $last < 0} {
-        error "$def_path has no pins"
-    }
-    set pins [dict create west {} north {} east {} south {}]
-    foreach entry [lrange [split [string map [list "\n    - " \x01] [string range $text $first $last]] \x01] 1 end] {
-        if {[string match "*+ SPECIAL*" $entry]} {
-            continue
-        }
-        if {![regexp {^(\S+) .*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} \
-            $entry -> name layer x1 y1 x2 y2 x y]} {
-            error "$def_path: cannot read pin entry [string range $entry 0 60]"
-        }
-        set distances [list [list west $x] [list east [expr {$width - $x}]] [list south $y] [list north [expr {$height - $y}]]]
-        set edge [lindex [lsort -integer -index 1 $distances] 0 0]
-        set along [expr {$edge in {west east} ? $y : $x}]
-        dict lappend pins $edge [list $name $layer $along [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-    }
-    return $pins
-}
 proc place_pins_in_order {def_path regions} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
-    foreach {edge pins} [reference_pins $def_path] {
+    foreach {edge pins} [def_pins $def_path] {
         if {![llength $pins]} {
             continue
         }

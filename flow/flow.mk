@@ -87,7 +87,7 @@ unit-cells: $(SRAM_LIBERTY) $(SRAM_LEF)
 	@cat $(FLOW_DIR)/unit_cells/unit_cells.rpt
 
 # Floorplan, taps and grid, scan replacement
-$(KEYS_DIR)/floorplan.key: $(NETLIST) flow/floorplan.tcl $(FLOW_SCRIPTS) $(SRAM_LEF) $(PIN_ORDER_DEF) FORCE
+$(KEYS_DIR)/floorplan.key: $(NETLIST) flow/floorplan.tcl flow/def_pins.tcl $(FLOW_SCRIPTS) $(SRAM_LEF) $(PIN_ORDER_DEF) FORCE
 	$(call refresh_key,$(LAYOUT))
 
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(KEYS_DIR)/floorplan.key

@@ -28,16 +28,10 @@ foreach line [split $text \n] {
 
 # Read the views and the constraints, and fail on every message that the reading gives
 # A name that matches nothing is only a warning to the timer, and the constraint is then dropped.
-set log_path $check_dir/${mode}_${corner}_read.log
-log_begin $log_path
-source flow/handoff_read.tcl
-read_sdc $sdc_path
-log_end
-set log [open $log_path]
-set messages [regexp -all -inline -line {^(?:Warning|Error).*$} [read $log]]
-close $log
-if {[llength $messages]} {
-    error "reading the views and $sdc_path gave [llength $messages] messages, first: [lindex $messages 0]"
+source flow/handoff_messages.tcl
+read_without_messages $check_dir/${mode}_${corner}_read.log "reading the views and $sdc_path" {
+    source flow/handoff_read.tcl
+    read_sdc $sdc_path
 }
 
 # Report the worst slack

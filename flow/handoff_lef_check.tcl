@@ -37,15 +37,9 @@ proc microns {value} {
 }
 
 # Read the abstract, and fail on every message that the reading gives
-set log_path $check_dir/abstract_read.log
-log_begin $log_path
-read_lef $lef_path
-log_end
-set log [open $log_path]
-set messages [regexp -all -inline -line {^\[?(?:WARNING|ERROR|Warning|Error).*$} [read $log]]
-close $log
-if {[llength $messages]} {
-    error "reading $lef_path gave [llength $messages] messages, first: [lindex $messages 0]"
+source flow/handoff_messages.tcl
+read_without_messages $check_dir/abstract_read.log "reading $lef_path" {
+    read_lef $lef_path
 }
 set master [[ord::get_db] findMaster gtc_deframer]
 if {$master eq "NULL"} {

@@ -65,19 +65,13 @@ puts $constraints [join $kept \n]
 close $constraints
 
 # Read the kit's cells, the model and its constraints, and fail on every message that the reading gives
-set log_path $check_dir/model_${corner}_read.log
-log_begin $log_path
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $model_path
-read_verilog $wrapper_path
-link_design gtc_deframer_model
-read_sdc $model_sdc
-log_end
-set log [open $log_path]
-set messages [regexp -all -inline -line {^(?:Warning|Error).*$} [read $log]]
-close $log
-if {[llength $messages]} {
-    error "reading $model_path and its constraints gave [llength $messages] messages, first: [lindex $messages 0]"
+source flow/handoff_messages.tcl
+read_without_messages $check_dir/model_${corner}_read.log "reading $model_path and its constraints" {
+    read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+    read_liberty $model_path
+    read_verilog $wrapper_path
+    link_design gtc_deframer_model
+    read_sdc $model_sdc
 }
 puts "read $model_path with the port constraints of $sdc_path"
 

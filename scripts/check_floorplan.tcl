@@ -229,18 +229,8 @@ if {!$wrong} {
 
 # Pin order of the layout that this one replaces
 if {$pin_order_def ne ""} {
-    set reference [dict create]
-    set stream [open $pin_order_def]
-    set text [read $stream]
-    close $stream
-    regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> reference_width reference_height
-    set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
-    foreach {-> name x y} [regexp -all -inline {\n    - (\S+) \+ NET [^\n]*USE SIGNAL[^;]*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $section] {
-        set distances [list [list west $x] [list east [expr {$reference_width - $x}]] \
-            [list south $y] [list north [expr {$reference_height - $y}]]]
-        set edge [lindex [lsort -integer -index 1 $distances] 0 0]
-        dict lappend reference $edge [list $name [expr {$edge in {west east} ? $y : $x}]]
-    }
+    source flow/def_pins.tcl
+    set reference [def_pins $pin_order_def]
     set here [dict create]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
@@ -251,7 +241,7 @@ if {$pin_order_def ne ""} {
     }
     set misordered 0
     foreach edge {west north east south} {
-        set expected [lmap pin [lsort -real -index 1 [dict get $reference $edge]] {lindex $pin 0}]
+        set expected [lmap pin [lsort -integer -index 2 [dict get $reference $edge]] {lindex $pin 0}]
         set found [lmap pin [lsort -real -index 1 [dict get $here $edge]] {lindex $pin 0}]
         if {$expected ne $found} {
             fail "pins of the $edge edge not in the order of [file tail $pin_order_def]"
