@@ -82,6 +82,16 @@ sign-off of the first release candidate ran beside it: 14 steps passed, 0 failed
 package install), against the aim of 1,200 s. The equivalence bad-input step took 51 s. On commit de094f6, the
 first release candidate, CI passed in 91 s.
 
+After the release
+-----------------
+
+Commit 46b4b41 moved two readers that had been written twice into shared procedures: a reference DEF's pins
+(floorplan and floorplan check) and the check that a read-back reading gives no message (three hand-off scripts).
+In the development build, revision A's and the compact's floorplan and final DEF, GDS and netlist then came out
+equal to this release's byte for byte; make check-floorplan, make compact-checks, make handoff, make
+handoff-check-bad and make compact-handoff gave the same verdicts, every bad input failing as before. No whole
+sign-off and no CI run was made on that commit before landing.
+
 Not run
 -------
 

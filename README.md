@@ -23,7 +23,10 @@ under the release bars gave **SIGNOFF PASS**: revision A (run release-1.1-a), EC
 (release-1.1-revb) and the compact (release-1.1-compact). The layouts of revision A, ECO 1 and revision B rebuild
 byte for byte as released. CI passed on commit 61168f9 (14 steps, 0 failed, in 110 s, run ci-3).
 [runs/release-1.1.rst](runs/release-1.1.rst) gives every verdict, the main figures, the wall times and what was not
-run. Commits after 61168f9 change only documents and run records.
+run. Commits after 61168f9 change documents and run records, and one, 46b4b41, shares two repeated readers
+between scripts (a reference DEF's pins, and the read-back message check). After it, revision A's and the compact's
+layouts rebuilt byte for byte equal to the release's, and the floorplan checks, hand-off read-backs and their bad
+inputs gave the same verdicts; no whole sign-off was rerun on it.
 
 ## Release 1.0
 
