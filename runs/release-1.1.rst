@@ -90,7 +90,8 @@ Commit 46b4b41 moved two readers that had been written twice into shared procedu
 In the development build, revision A's and the compact's floorplan and final DEF, GDS and netlist then came out
 equal to this release's byte for byte; make check-floorplan, make compact-checks, make handoff, make
 handoff-check-bad and make compact-handoff gave the same verdicts, every bad input failing as before. No whole
-sign-off and no CI run was made on that commit before landing.
+sign-off was rerun on it. CI on a clean clone of commit 03c6d53, which holds it, passed 14 of 14 steps in 98 s
+(run ci-4).
 
 Not run
 -------

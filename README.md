@@ -26,7 +26,8 @@ byte for byte as released. CI passed on commit 61168f9 (14 steps, 0 failed, in 1
 run. Commits after 61168f9 change documents and run records, and one, 46b4b41, shares two repeated readers
 between scripts (a reference DEF's pins, and the read-back message check). After it, revision A's and the compact's
 layouts rebuilt byte for byte equal to the release's, and the floorplan checks, hand-off read-backs and their bad
-inputs gave the same verdicts; no whole sign-off was rerun on it.
+inputs gave the same verdicts, and CI passed on commit 03c6d53 (14 steps in 98 s, run ci-4); no whole sign-off
+was rerun on it.
 
 ## Release 1.0
 
