@@ -1,4 +1,4 @@
-# Revision B: ECO 1 on the revision A layout, ECO 2 on ECO 1
+# Revision B: ECO 1 on the revision A layout, ECO 2 on ECO 1; revision C: ECO 3 on revision B
 
 $(if $(FINAL_DEF),,$(error eco/eco.mk needs flow/flow.mk included before it))
 
@@ -9,6 +9,7 @@ ECO_SOURCES := $(shell find rtl tb model tests -type f -not -name '*.pyc') desig
 # Patches of each ECO, RTL before testbench; the testbench patches join once they exist
 ECO1_PATCHES := $(wildcard eco/eco1_rtl.patch eco/eco1_tb.patch)
 ECO2_PATCHES := $(wildcard eco/eco2_rtl.patch eco/eco2_tb.patch)
+ECO3_PATCHES := $(wildcard eco/eco3_rtl.patch eco/eco3_tb.patch)
 
 # Netlist edits of each ECO
 ECO1_EDITS ?= eco/eco1_edits.tcl
@@ -46,6 +47,13 @@ $(ECO_DIR)/revb/src/patched: $(ECO_DIR)/eco1/src/patched $(ECO2_PATCHES)
 	@rm $@
 	$(call apply_patches,$(@D),$(ECO2_PATCHES))
 
+$(ECO_DIR)/revc/src/patched: $(ECO_DIR)/revb/src/patched $(ECO3_PATCHES)
+	@rm -rf $(@D)
+	@mkdir -p $(dir $(@D))
+	@cp -r $(ECO_DIR)/revb/src $(@D)
+	@rm $@
+	$(call apply_patches,$(@D),$(ECO3_PATCHES))
+
 # Design description of a copy, with its sources, bench and model inside the copy
 $(ECO_DIR)/%/design.json: $(ECO_DIR)/%/src/patched
 	@python3 -c 'import json, sys; \
@@ -60,7 +68,7 @@ $(ECO_DIR)/%/design.json: $(ECO_DIR)/%/src/patched
 	    json.dump(design, open(out, "w"), indent=2)' $(@D)/src/design.json $(@D)/src $@
 	@echo "wrote $@"
 
-eco-sources: $(ECO_DIR)/eco1/design.json $(ECO_DIR)/revb/design.json
+eco-sources: $(ECO_DIR)/eco1/design.json $(ECO_DIR)/revb/design.json $(ECO_DIR)/revc/design.json
 
 # List a design description's RTL files: $(call design_files,DESIGN_JSON)
 design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -202,7 +210,7 @@ eco-equivalence-bad: $(ECO_EQUIVALENCE_BAD_NETLIST) $(ECO_DIR)/eco1/synth/gtc_de
 # Bench of a patched copy, built from its design description and run from the project root as sign-off runs it
 ECO_BENCH_LOG_BYTES := 20000000
 define eco_bench
-	@mkdir -p $(ECO_DIR)/$(1)/bench
+	@mkdir -p $(ECO_DIR)/$(1)/bench $(ECO_DIR)/$(1)/logs
 	@echo "building the bench of $(1)"
 	@files=$$(python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
 	    print(" ".join(["+incdir+" + path for path in bench["inc"]] + bench["files"]))' $(ECO_DIR)/$(1)/design.json); \
@@ -225,12 +233,15 @@ define eco_bench
 	exit $$failed
 endef
 
-.PHONY: eco1-bench revb-bench
+.PHONY: eco1-bench revb-bench revc-bench
 eco1-bench: $(ECO_DIR)/eco1/design.json $(TB_SRAMS)
 	$(call eco_bench,eco1)
 
 revb-bench: $(ECO_DIR)/revb/design.json $(TB_SRAMS)
 	$(call eco_bench,revb)
+
+revc-bench: $(ECO_DIR)/revc/design.json $(TB_SRAMS)
+	$(call eco_bench,revc)
 
 eco-bench: eco1-bench revb-bench
 
