@@ -14,14 +14,16 @@ ECO3_PATCHES := $(wildcard eco/eco3_rtl.patch eco/eco3_tb.patch)
 # Netlist edits of each ECO
 ECO1_EDITS ?= eco/eco1_edits.tcl
 ECO2_EDITS ?= eco/eco2_edits.tcl
+ECO3_EDITS ?= eco/eco3_edits.tcl
 ECO_EDIT_HELPERS := $(wildcard eco/edits.tcl)
 
 ECO1_FINAL := $(ECO_DIR)/eco1/layout/final
 REVB_FINAL := $(ECO_DIR)/revb/layout/final
+REVC_FINAL := $(ECO_DIR)/revc/layout/final
 
 .PRECIOUS: $(ECO_KEYS)/%.synth.key $(ECO_DIR)/%/design.json
 
-.PHONY: picture-revb eco-sources eco-synth eco1 revb eco-equivalence eco-equivalence-bad eco-bench eco-signoff handoff-revb
+.PHONY: picture-revb eco-sources eco-synth eco1 revb revc eco-equivalence eco-equivalence-bad eco-bench eco-signoff handoff-revb
 
 # Apply patches to a source copy: $(call apply_patches,FOLDER,PATCHES)
 # The stamp lists every file of the copy with its checksum, so that later keys follow the patched content.
@@ -164,11 +166,36 @@ $(ECO_DIR)/revb/layout/routed_timing.rpt: $(ECO_KEYS)/revb.routed_timing.key
 
 revb: $(REVB_FINAL)/gtc_deframer.gds $(ECO_DIR)/revb/layout/routed_timing.rpt
 
+# ECO 3 on the revision B layout, which gives revision C
+$(ECO_KEYS)/revc.key: $(REVB_FINAL)/gtc_deframer.def eco/eco3.tcl $(ECO3_EDITS) eco/cone.tcl $(ECO_LAYOUT_SCRIPTS) FORCE
+	@mkdir -p $(@D)
+	$(call refresh_key,$(LAYOUT))
+
+$(REVC_FINAL)/gtc_deframer.odb $(REVC_FINAL)/gtc_deframer.def $(REVC_FINAL)/gtc_deframer.v &: $(ECO_KEYS)/revc.key \
+    | $(REVB_FINAL)/gtc_deframer.odb
+	$(call run_eco,revc,eco3,$(REVB_FINAL)/gtc_deframer.odb,$(ECO3_EDITS))
+
+$(ECO_KEYS)/revc.gds.key: $(REVC_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRAM_LEF) FORCE
+	$(call refresh_key,$(PYTHON_EXE))
+
+$(REVC_FINAL)/gtc_deframer.gds: $(ECO_KEYS)/revc.gds.key
+	$(call merge_eco_gds,$(REVC_FINAL),$(ECO_DIR)/revc/logs/gds.log)
+
+$(ECO_KEYS)/revc.routed_timing.key: $(REVC_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
+    $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
+	@mkdir -p $(@D)
+	$(call refresh_key,openroad)
+
+$(ECO_DIR)/revc/layout/routed_timing.rpt: $(ECO_KEYS)/revc.routed_timing.key
+	$(call routed_timing,$(ECO_DIR)/revc/layout,$(ECO_DIR)/revc/logs)
+
+revc: $(REVC_FINAL)/gtc_deframer.gds $(ECO_DIR)/revc/layout/routed_timing.rpt
+
 # Equivalence of an ECO's netlist with its patched RTL: $(call prove_eco,NAME,NETLIST,FOLDER)
 prove_eco = $(PROVE_EQUAL) $(3) $(2) $(ECO_DIR)/$(1)/synth/stages $(SLOW_LIBERTY) $(SRAM_LIBERTY) \
     -- $(call design_files,$(ECO_DIR)/$(1)/design.json)
 
-.PHONY: eco1-equivalence revb-equivalence
+.PHONY: eco1-equivalence revb-equivalence revc-equivalence
 eco1-equivalence: $(ECO1_FINAL)/gtc_deframer.v $(ECO_DIR)/eco1/synth/gtc_deframer.v
 	@echo "equivalence of eco1"
 	@$(call prove_eco,eco1,$<,$(ECO_DIR)/eco1/equivalence) > $(ECO_DIR)/eco1/logs/equivalence.log 2>&1; \
@@ -178,6 +205,11 @@ revb-equivalence: $(REVB_FINAL)/gtc_deframer.v $(ECO_DIR)/revb/synth/gtc_deframe
 	@echo "equivalence of revb"
 	@$(call prove_eco,revb,$<,$(ECO_DIR)/revb/equivalence) > $(ECO_DIR)/revb/logs/equivalence.log 2>&1; \
 	    status=$$?; grep -E '^(equivalence|reference leaves)' $(ECO_DIR)/revb/logs/equivalence.log; exit $$status
+
+revc-equivalence: $(REVC_FINAL)/gtc_deframer.v $(ECO_DIR)/revc/synth/gtc_deframer.v
+	@echo "equivalence of revc"
+	@$(call prove_eco,revc,$<,$(ECO_DIR)/revc/equivalence) > $(ECO_DIR)/revc/logs/equivalence.log 2>&1; \
+	    status=$$?; grep -E '^(equivalence|reference leaves)' $(ECO_DIR)/revc/logs/equivalence.log; exit $$status
 
 eco-equivalence: eco1-equivalence revb-equivalence
 
