@@ -283,7 +283,10 @@ class Deframer:
             self.head_searching = True
             if self._search(grant):
                 return
-            if self.position + 2 > grant.start + 30:
+
+            # End a window that crosses the frame's end on the frame's last word, so that it counts as missed
+            # there and is not retired as stale after the wrap
+            if self.position + 2 > min(grant.start + 30, FRAME_BYTES - 2):
                 self._retire_head(counted=False)
                 self._event("delimiter_missed", DELIMITER_MISSED)
                 continue

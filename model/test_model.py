@@ -131,6 +131,43 @@ def test_stale_grant_retires_during_a_burst():
     assert model.read_register(0x009) == 0
 
 
+def frame_end_window(first_bit=None, offer=0):
+    """A grant of frame 2 at bytes 19420 to 19422, whose window crosses the frame's end, and a PLOu-only burst."""
+    bits = bytearray((19440 + 32) * 8)
+    if first_bit is not None:
+        stream = int.from_bytes(bytes([0xAB, 0x59, 0x83, 0x00, 5, 0x21]), "big")
+        for index in range(48):
+            bits[first_bit - 24 + index] = stream >> (47 - index) & 1
+    line = []
+    for word in range(len(bits) // 16):
+        value = int("".join(map(str, bits[16 * word:16 * word + 16])), 2)
+        line.append((1, int(word == 0), 2 if word == 0 else 0, value))
+    grant = 0x123 << 44 | 2 << 32 | 19420 << 16 | 19422
+    return line, [(offer, grant)]
+
+
+def test_window_across_the_frame_end():
+    # Without a burst the window passes on the frame's last word, so the grant is missed, not stale
+    model = Deframer()
+    model.run(*frame_end_window())
+    counts = (model.read_register(0x009), model.read_register(0x00A))
+    assert counts == (1, 0), f"missed and retired {counts}"
+    assert model.read_register(0x004) == 1 << 0
+
+    # A delimiter that ends in the last words of the frame is found
+    for first_bit, offset in ((8 * 19437, 17), (8 * 19439 + 3, 19), (8 * 19440, 20)):
+        model = Deframer()
+        model.run(*frame_end_window(first_bit))
+        assert model.read_register(0x008) == 1, offset
+        assert model.read_register(0x005) == 0x21050000 | offset
+        assert (model.read_register(0x009), model.read_register(0x00A)) == (0, 0)
+
+    # A grant offered after the wrap was never searched, so it is stale
+    model = Deframer()
+    model.run(*frame_end_window(offer=19440 // 2))
+    assert (model.read_register(0x009), model.read_register(0x00A)) == (0, 1)
+
+
 def test_registers():
     model = Deframer()
     assert model.read_register(0x000) == 0x47544301
