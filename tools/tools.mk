@@ -38,6 +38,8 @@ SIM4_RTL = $(SIM4) --seed 1 --top $(1) $(2)
 MUTANT_DIR := build/mutants
 MUTANT_PATCHES := $(wildcard tests/cases/mutants/*.patch)
 MUTANT_EXPECTED_DIFFERENT := tests/cases/mutants/reg_running_stuck.patch
+
+# tools/mutant_proof.tcl exits as tools/eqcheck.tcl does: 0 equal, 1 different with a counterexample, 2 no verdict
 PROVE_MUTANT = tclsh tools/mutant_proof.tcl
 
 .PHONY: mutant-proofs
@@ -50,13 +52,11 @@ mutant-proofs:
 	    cp -r rtl $(MUTANT_DIR)/$$name/src/; \
 	    patch -p1 -s -d $(MUTANT_DIR)/$$name/src < $$patch || exit 1; \
 	    echo "mutant $$name: proof of $$top against the RTL"; \
-	    if $(PROVE_MUTANT) $(MUTANT_DIR)/$$name/proof $$top $(SLOW_LIBERTY) rtl/*.v -- $(MUTANT_DIR)/$$name/src/rtl/*.v \
-	        > $(MUTANT_DIR)/$$name/proof.log 2>&1; then status=0; else status=1; fi; \
-	    if [ $$status = 0 ] && grep -a -q 'Verdict: EQUIVALENT (exit 0)' $(MUTANT_DIR)/$$name/proof.log; then verdict=equal; \
-	    elif grep -a -q 'Verdict: NOT-EQUIVALENT' $(MUTANT_DIR)/$$name/proof.log; then verdict=different; \
-	    else verdict=undecided; fi; \
+	    $(PROVE_MUTANT) $(MUTANT_DIR)/$$name/proof $$top $(SLOW_LIBERTY) rtl/*.v -- $(MUTANT_DIR)/$$name/src/rtl/*.v \
+	        > $(MUTANT_DIR)/$$name/proof.log 2>&1; \
+	    case $$? in 0) verdict=equal;; 1) verdict=different;; *) verdict=undecided;; esac; \
 	    case " $(MUTANT_EXPECTED_DIFFERENT) " in *" $$patch "*) expected=different;; *) expected=equal;; esac; \
-	    grep -a 'Verdict' $(MUTANT_DIR)/$$name/proof.log | sed 's/.*Verdict/Verdict/' | cut -c1-160; \
+	    grep -a '^mutant equivalence\|^counterexample' $(MUTANT_DIR)/$$name/proof.log | cut -c1-160; \
 	    echo "mutant $$name: $$verdict, expected $$expected"; \
 	    if [ $$verdict != $$expected ]; then failed=1; fi; \
 	done; \
