@@ -30,6 +30,9 @@ help:
 	@echo "make lp-checks      floorplan, scan shift and reset X checks of the derivative"
 	@echo "make lp-handoff     hand-off views of the derivative; lp-abstract-check, lp-clock-paths compare with revision A"
 	@echo "make lp-select-paths  macro port select slack, header loop and lookup, revision A and the derivative"
+	@echo "make mutant-proofs  revision A's surviving mutants proved invisible at their module's ports"
+	@echo "make lp-mutant-proof  the derivative's mutant 107 proved equal at the burst parser's ports, scan_en low"
+	@echo "make lp-mutant-proof-bad  the same proof must find mutant 107 with the parser's state gate held open"
 	@echo "make lockstep       every bench run and directed case on revision A and the derivative, outputs compared"
 	@echo "make lockstep-bad   the comparison must fail on a macro clock gate enabled a cycle late"
 	@echo "make lockstep-window-gap  windows a few words after a missed window, both designs (doc/interface.rst)"
@@ -77,7 +80,7 @@ ci-early: $(FLOW_DIR)/scan_stitch.def
 # of every configuration under the release bars
 signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) -s check-floorplan CHECK_DEF=$(FINAL_DEF)
-	$(MAKE) -s handoff-check-bad mutant-proofs
+	$(MAKE) -s handoff-check-bad mutant-proofs lp-mutant-proof lp-mutant-proof-bad
 	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
 	$(MAKE) -s eco-equivalence-bad
 	$(MAKE) compact-layout compact-routed-timing

@@ -589,3 +589,17 @@ a survivor. The bars allow it.
 Each count includes one mutant that hangs a run, which sign-off counts as
 caught. Mutant 105 in control logic is set aside by sign-off's own rule,
 without proof, and redrawn in both revisions.
+
+In the low-power derivative (run signoff-lp-1) control mutant 107 survives. It
+inverts the read of the burst parser's PLOAM flag. The flag register is
+clocked by the parser's state gate, which gives it one edge between its load
+at the delimiter and its read at the end of the PLOu, so the toggle and the
+inverted read cancel. ``make lp-mutant-proof`` applies
+``tests/cases/mutants/lp/ploam_read_inverted.patch`` to a copy of the parser
+and proves it equal to ``rtl/lp/burst_parser.v`` at the parser's ports, from
+four clk_line cycles of reset with ``scan_en`` low. ``make
+lp-mutant-proof-bad`` holds the state gate open on both sides
+(``state_gate_open.patch``) and must find the mutant different, which it does
+at pm_index[0]. A proof without a verdict fails both. ``make signoff`` runs
+them after ``make mutant-proofs``, and sign-off still counts the mutant as a
+survivor (19 of 20 in control logic), which the bars allow.

@@ -142,3 +142,46 @@ lp-clock-paths-bad: $(LP_DIR)/bad/max_clock_path_dropped.lib $(HANDOFF_DIR)/gtc_
 	@if python3 scripts/clock_paths_compare.py ss_100C_1v60 $(HANDOFF_DIR)/gtc_deframer_ss_100C_1v60.lib $<; then \
 	    echo "clock path comparison passed $<"; exit 1; \
 	else echo "clock path comparison failed as expected"; fi
+
+# Control mutant 107, the PLOAM flag read inverted in the burst parser, proved equal to the parser at its ports
+# with scan_en low
+# The equality rests on the state gate staying closed in the word before a burst's first byte, so the same proof
+# with that gate open on both sides must find a difference.
+LP_MUTANT_DIR := $(LP_DIR)/mutant_107
+LP_MUTANT := tests/cases/mutants/lp/ploam_read_inverted.patch
+LP_MUTANT_BAD := tests/cases/mutants/lp/state_gate_open.patch
+LP_MUTANT_SOURCES := rtl/clock_gate.v rtl/lp/burst_parser.v
+
+# Copy the parser's sources and apply patches in order: $(call lp_mutant_sources,FOLDER,PATCHES)
+define lp_mutant_sources
+	@rm -rf $(1); mkdir -p $(1)
+	@cp --parents $(LP_MUTANT_SOURCES) $(1)/
+	@for patch in $(2); do \
+	    patch -s -p1 -d $(1) < $$patch || { echo "lp mutant 107: $$patch no longer applies"; exit 1; }; \
+	done
+endef
+
+# Prove the parser and hold the verdict to the expected one: $(call lp_mutant_proof,FOLDER,GOLDEN,MUTANT,EXPECTED)
+define lp_mutant_proof
+	@echo "lp mutant 107: proof of burst_parser in $(1), expected $(4)"
+	@$(PROVE_MUTANT) $(1)/proof burst_parser $(SLOW_LIBERTY) $(2) -- $(3) > $(1)/proof.log 2>&1; \
+	case $$? in 0) verdict=equal;; 1) verdict=different;; *) verdict=undecided;; esac; \
+	grep -a '^mutant equivalence\|^counterexample' $(1)/proof.log | cut -c1-160; \
+	echo "lp mutant 107: $$verdict, expected $(4)"; \
+	[ $$verdict = $(4) ]
+endef
+
+.PHONY: lp-mutant-proof lp-mutant-proof-bad
+LP_MUTANT_PORTS := $(LP_MUTANT_DIR)/ports
+LP_MUTANT_GATE_OPEN := $(LP_MUTANT_DIR)/gate_open
+
+lp-mutant-proof: $(LP_MUTANT) $(LP_MUTANT_SOURCES)
+	$(call lp_mutant_sources,$(LP_MUTANT_PORTS)/mutant,$(LP_MUTANT))
+	$(call lp_mutant_proof,$(LP_MUTANT_PORTS),$(LP_MUTANT_SOURCES),\
+	    $(addprefix $(LP_MUTANT_PORTS)/mutant/,$(LP_MUTANT_SOURCES)),equal)
+
+lp-mutant-proof-bad: $(LP_MUTANT) $(LP_MUTANT_BAD) $(LP_MUTANT_SOURCES)
+	$(call lp_mutant_sources,$(LP_MUTANT_GATE_OPEN)/golden,$(LP_MUTANT_BAD))
+	$(call lp_mutant_sources,$(LP_MUTANT_GATE_OPEN)/mutant,$(LP_MUTANT) $(LP_MUTANT_BAD))
+	$(call lp_mutant_proof,$(LP_MUTANT_GATE_OPEN),$(addprefix $(LP_MUTANT_GATE_OPEN)/golden/,$(LP_MUTANT_SOURCES)),\
+	    $(addprefix $(LP_MUTANT_GATE_OPEN)/mutant/,$(LP_MUTANT_SOURCES)),different)

@@ -79,11 +79,49 @@ The proof holds scan_en at 0 and starts from four cycles of reset with every oth
 burst, alignment and grant sequence, not only those of the bench. The third proof shows that the equality rests on
 the closed gate: with the gate open in every cycle, the start_pending word adds a second toggle.
 
+Rebuilt by make
+---------------
+
+The proof is now rebuilt by ``make lp-mutant-proof``, which ``make signoff`` runs after ``make mutant-proofs``.
+It applies ``tests/cases/mutants/lp/ploam_read_inverted.patch``, the change made by hand above, to a copy of
+``rtl/clock_gate.v`` and ``rtl/lp/burst_parser.v`` and proves the mutated parser against the committed files. Its
+bad input is ``make lp-mutant-proof-bad``, which applies ``tests/cases/mutants/lp/state_gate_open.patch`` to both
+sides, so the state gate is enabled in every cycle in the golden parser and in the mutant. It passes only when
+the proof ends with a counterexample. Either target fails on a proof that ends without a verdict, because the
+proof script now exits 0 for equal, 1 for a difference with its input sequence and 2 for anything else.
+
+Both targets were run on the work tree after commit cbd5261, with four threads, at the ss Liberty::
+
+    lp mutant 107: proof of burst_parser in build/lp/mutant_107/ports, expected equal
+    mutant equivalence: EQUAL, proved in 5 s
+    lp mutant 107: equal, expected equal
+    lp mutant 107: proof of burst_parser in build/lp/mutant_107/gate_open, expected different
+    counterexample: pm_index[0] differs in frame 20, waves in .../gate_open/proof/difference.vcd
+    mutant equivalence: DIFFERENT, proved in 0 s
+    lp mutant 107: different, expected different
+
+===================================== ================================== =======================================
+Item                                  Before                             After
+===================================== ================================== =======================================
+mutant source                         patch in build/probe, not kept     ``ploam_read_inverted.patch``, committed
+proof of mutant 107                   by hand, equal, 5 s                ``make lp-mutant-proof``, equal, 7 to 10 s
+gate held open                        by hand, different, 5 s            ``make lp-mutant-proof-bad``, different
+                                                                         at pm_index[0] in frame 20, 3 s
+in ``make signoff``                   no                                 yes, after ``make mutant-proofs``
+===================================== ================================== =======================================
+
+The times are the wall times of the whole target, synthesis of the mutated parser included, over two runs each.
+Note that the counterexample is the mutant's and not the open gate's. The gate-open parser, proved by hand
+against itself, was equal. Each target was also seen to fail. With the gate patch left out
+(``LP_MUTANT_BAD=``) the bad target proved the parsers equal and stopped with ``equal, expected different``.
+Given the gate patch in place of the mutant (``LP_MUTANT`` set to it), the good target found a difference at
+pm_index[0] and failed. With a Liberty path that does not exist both targets ended with ``undecided`` and failed.
+
 Not done
 --------
 
-No directed case or lock-step bad input was added, because no input shows the mutant. The mutant was not added to
-tests/cases/mutants/. The mutant-proofs rule takes the module name from the patched path (``lp/burst_parser`` here)
-and reads only ``rtl/*.v`` on both sides, so it would neither find the module nor read the derivative's file. Taking
-rtl/lp/ patches needs a change to that rule in tools/, which was not made. The sign-off's own mutant run was not
-repeated.
+No directed case or lock-step bad input was added, because no input shows the mutant. The mutant stays out of
+the top of ``tests/cases/mutants/``, whose patches ``make mutant-proofs`` applies to ``rtl/`` alone, and the
+derivative's own target reads it from ``tests/cases/mutants/lp/``. Neither target runs in CI. A time-out of the
+prover was not provoked, so that end is covered by the script's exit rule only. ``make signoff`` and the
+sign-off's own mutant run were not repeated.

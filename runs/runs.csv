@@ -57,3 +57,4 @@ release-1.2-compact,2026-12-24,a08eca0,signoff,0.301,0.000,0.109,0,0,,,same clea
 release-1.2-lp,2026-12-24,a08eca0,signoff,0.444,0.000,0.125,0,0,,,same clean build: derivative SIGNOFF PASS under the release bars (31 checks); power 33.58 mW; make signoff exit 0 after 7447 s
 ci-6,2026-12-24,0a4be93,global_place,,,,,,,,make ci from a clean clone after release 1.2: 18 of 18 steps pass in 216 s (lockstep-window-gap added); runs/release-1.2.rst
 ci-7,2026-12-24,c67beca,global_place,,,,,,,,make ci from a clean clone after the shared readers and recipes: 18 of 18 steps pass in 252 s; runs/release-1.2.rst
+lp-mutant-107-make,2026-12-24,cbd5261 (work tree),rtl,,,,,,,,make lp-mutant-proof proves mutant 107 equal at the burst parser's ports in 7 to 10 s and make lp-mutant-proof-bad finds it different at pm_index[0] with the state gate open in 3 s; runs/lp-mutant-107.rst

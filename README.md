@@ -135,8 +135,9 @@ Open:
 - In the derivative one more control mutant survives (19 of 20 caught, the bar is 14): u_burst_parser.ploam read
   inverted. It changes no output with scan_en low, because the gated register takes exactly one clock edge between
   its load and its read; a proof of the burst parser at its ports shows it equal, and with the gate forced open
-  different ([runs/lp-mutant-107.rst](runs/lp-mutant-107.rst)). The project's `make mutant-proofs` reads only
-  revision A's sources, so this proof was run by hand and is not in CI. The derivative holds no HEC decoder or correlator
+  different ([runs/lp-mutant-107.rst](runs/lp-mutant-107.rst)). `make lp-mutant-proof` rebuilds that proof from a
+  committed patch and `make lp-mutant-proof-bad` must find the mutant with the gate held open. Both run
+  in `make signoff`, not in CI. The derivative holds no HEC decoder or correlator
   register, so the LP-4 hazards are avoided rather than exercised; the two directed cases run on both RTLs.
 - Revision A, and so every configuration, misses a delimiter that ends in the first three words of a grant's
   window when that window opens within three words after a window that passed with no burst (DELIM_MISSED counts
@@ -311,6 +312,7 @@ committed files into `build/`, which you may make a link to a folder outside the
 | `make compact-crossings`, `make compact-congestion`, `make compact-picture` | the compact's crossing counts, congestion map and picture |
 | `make lp-layout`, `make lp-checks`, `make lp-handoff`, `make lp-picture` | the low-power derivative: layout, its own checks, hand-off views, picture |
 | `make lp-abstract-check`, `make lp-clock-paths`, `make lp-select-paths` | the derivative's abstract, clock tree paths and select slack against revision A |
+| `make lp-mutant-proof`, `make lp-mutant-proof-bad` | the derivative's surviving mutant proved equal at the burst parser's ports, and found with the parser's state gate held open |
 | `make lockstep`, `make lockstep-bad` | every bench run and two directed cases on revision A's and the derivative's RTL, every output compared in every cycle |
 | `make unit-picture`, `make compact-unit-picture`, `make lp-unit-picture` | placement pictures with the flip-flops coloured by unit |
 | `make power-report SIGNOFF_RUN=folder` | power by group, SRAM port and unit from a sign-off folder (a second folder side by side) |
