@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all help ci ci-signoff lp-ci-signoff ci-early signoff release-signoff clean
+.PHONY: all help ci ci-signoff lp-ci-signoff revc-ci-signoff ci-early signoff release-signoff clean
 
 all: place
 
@@ -40,6 +40,8 @@ help:
 	@echo "make eco-equivalence  equivalence of each ECO's netlist with its patched RTL"
 	@echo "make revb-checks    scan shift, reset X and floorplan checks of revision B"
 	@echo "make handoff-revb   hand-off views of revision B"
+	@echo "make revc           ECO 3 on the revision B layout (revision C)"
+	@echo "make revc-bench, revc-equivalence, revc-checks, handoff-revc  revision C's bench, proof, checks and views"
 	@echo "make eco-signoff    the whole sign-off of both ECOs"
 	@echo "make compact-layout  the compact derivative's layout, on revision A's synthesis"
 	@echo "make compact-checks  floorplan, scan shift and reset X checks of the compact"
@@ -62,7 +64,7 @@ SIGNOFF_CONFIG := signoff/gtc_deframer.toml
 COMPACT_SIGNOFF_CONFIG := signoff/gtc_deframer_compact.toml
 LP_SIGNOFF_CONFIG := signoff/gtc_deframer_lp.toml
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/gtc_deframer_eco1.toml signoff/gtc_deframer_revb.toml $(COMPACT_SIGNOFF_CONFIG) \
-    $(LP_SIGNOFF_CONFIG)
+    $(LP_SIGNOFF_CONFIG) signoff/gtc_deframer_revc.toml
 
 # Sign-off's function checks on the sources
 ci-signoff:
@@ -71,6 +73,10 @@ ci-signoff:
 # The derivative's lock, design and bench checks
 lp-ci-signoff:
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench
+
+# Revision C's lock, design and bench checks, on its patched sources
+revc-ci-signoff: $(ECO_DIR)/revc/design.json
+	signoff run signoff/gtc_deframer_revc.toml --only lock,design,bench
 
 ci-early: $(FLOW_DIR)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -83,6 +89,8 @@ signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) -s handoff-check-bad mutant-proofs lp-mutant-proof lp-mutant-proof-bad
 	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
 	$(MAKE) -s eco-equivalence-bad
+	$(MAKE) revc revc-equivalence revc-checks handoff-revc
+	$(MAKE) -s revc-equivalence-bad
 	$(MAKE) compact-layout compact-routed-timing
 	$(MAKE) -s compact-checks compact-handoff
 	$(MAKE) lp-layout lp-routed-timing

@@ -239,6 +239,26 @@ eco-equivalence-bad: $(ECO_EQUIVALENCE_BAD_NETLIST) $(ECO_DIR)/eco1/synth/gtc_de
 	    *) echo "equivalence gave no verdict on $<"; exit 1;; \
 	esac
 
+# The equivalence check must fail on the revision C netlist with its switch gate made an OR
+# The gate decides that the next grant takes over the search, so the proof must find a cycle where it differs.
+$(ECO_DIR)/revc/bad/switch_or.v: $(REVC_FINAL)/gtc_deframer.v
+	@mkdir -p $(@D)
+	sed 's/sky130_fd_sc_hd__and4_1 \(eco3_switch_search \)/sky130_fd_sc_hd__or4_1 \1/' $< > $@
+	@if cmp -s $< $@; then echo "no switch gate eco3_switch_search in $<"; rm $@; exit 1; fi
+
+REVC_EQUIVALENCE_BAD_NETLIST ?= $(ECO_DIR)/revc/bad/switch_or.v
+
+.PHONY: revc-equivalence-bad
+revc-equivalence-bad: $(REVC_EQUIVALENCE_BAD_NETLIST) $(ECO_DIR)/revc/synth/gtc_deframer.v
+	@mkdir -p $(ECO_DIR)/revc/logs
+	@$(call prove_eco_short,revc,$<,$(ECO_DIR)/revc/equivalence_bad) > $(ECO_DIR)/revc/logs/equivalence_bad.log 2>&1; \
+	status=$$?; grep -E '^(proving|counterexample|equivalence)' $(ECO_DIR)/revc/logs/equivalence_bad.log | cut -c1-200; \
+	case $$status in \
+	    1) echo "equivalence failed as expected, with a counterexample";; \
+	    0) echo "equivalence passed $<"; exit 1;; \
+	    *) echo "equivalence gave no verdict on $<"; exit 1;; \
+	esac
+
 # Bench of a patched copy, built from its design description and run from the project root as sign-off runs it
 ECO_BENCH_LOG_BYTES := 20000000
 define eco_bench
@@ -300,6 +320,47 @@ revb-check-floorplan: $(REVB_FINAL)/gtc_deframer.def $(FLOW_DIR)/scan.def
 	    status=$$?; grep -E '^(ok|FAIL|chain|die|floorplan|utilization)' $(ECO_DIR)/revb/logs/check_floorplan.log; exit $$status
 
 revb-checks: revb-scan-shift revb-reset-x-check revb-check-floorplan
+
+# Revision C's own checks, as for revision B
+.PHONY: revc-scan-shift revc-reset-x-check revc-check-floorplan revc-checks
+REVC_CHECKS_DIR := $(ECO_DIR)/revc/checks
+
+revc-scan-shift: $(REVC_FINAL)/gtc_deframer.v $(TB_SRAMS)
+	@mkdir -p $(REVC_CHECKS_DIR)
+	@cp $(REVC_FINAL)/gtc_deframer.v $(REVC_CHECKS_DIR)/gtc_deframer.v
+	@cp $(ECO_DIR)/revc/layout/chains.rpt $(REVC_CHECKS_DIR)/chains.rpt
+	@scripts/scan_shift.sh $(REVC_CHECKS_DIR)/gtc_deframer.v $(REVC_CHECKS_DIR)/chains.rpt $(REVC_CHECKS_DIR)/scan_shift.log \
+	    $(call SIM4_GATES,scan_shift_tb,$(CELL_MODELS) $(TB_SRAMS) $(REVC_CHECKS_DIR)/gtc_deframer.v scripts/scan_shift.sv)
+
+revc-reset-x-check: $(ECO_DIR)/revc/design.json $(TB_SRAMS)
+	@mkdir -p $(REVC_CHECKS_DIR)
+	@scripts/reset_x_check.sh $(REVC_CHECKS_DIR)/reset_x_check.log $(call SIM4_RTL,reset_x_check_tb, \
+	    $(call design_files,$(ECO_DIR)/revc/design.json) $(TB_SRAMS) $(ECO_DIR)/revc/src/tb/cells/sky130_fd_sc_hd__sdlclkp_1.v \
+	    scripts/reset_x_check.sv)
+
+revc-check-floorplan: $(REVC_FINAL)/gtc_deframer.def $(FLOW_DIR)/scan.def
+	@mkdir -p $(ECO_DIR)/revc/logs
+	@$(LAYOUT_ENV) START_DEF=$(FLOW_DIR)/scan.def PLACED_DEF=$(REVC_FINAL)/gtc_deframer.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO_DIR)/revc/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|chain|die|floorplan|utilization)' $(ECO_DIR)/revc/logs/check_floorplan.log; exit $$status
+
+revc-checks: revc-scan-shift revc-reset-x-check revc-check-floorplan
+
+# Hand-off views of revision C
+handoff-revc: $(REVC_FINAL)/gtc_deframer.gds $(REVC_FINAL)/gtc_deframer.def $(HANDOFF_SCRIPTS)
+	$(call handoff_views,$(ECO_DIR)/revc/layout,$(ECO_DIR)/revc/logs,$(REVC_FINAL)/gtc_deframer.gds)
+	$(call handoff_readback,$(ECO_DIR)/revc/layout,$(ECO_DIR)/revc/logs)
+
+# Picture of the revision C layout
+doc/layout_revc.png: $(REVC_FINAL)/gtc_deframer.def flow/picture.tcl
+	@mkdir -p $(ECO_DIR)/revc/logs
+	@env FLOW_DIR=$(ECO_DIR)/revc/layout VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen \
+	    XDG_RUNTIME_DIR=$(abspath $(ECO_DIR))/runtime \
+	    PICTURE_DEF=$< PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(ECO_DIR)/revc/logs/picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/revc/logs/picture.log; exit 1; }
+
+.PHONY: picture-revc handoff-revc
+picture-revc: doc/layout_revc.png
 
 # Whole sign-off of both ECO configurations, one at a time
 eco-signoff: eco1 revb $(ECO_DIR)/eco1/synth/gtc_deframer.v $(ECO_DIR)/revb/synth/gtc_deframer.v

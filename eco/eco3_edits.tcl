@@ -43,13 +43,16 @@ foreach register $stage1_registers {
 set next_flags [cone_clone $targets $sources eco3_next]
 
 # Keep the copy beside the comparison it copies, with stronger adders
-# Its carry chain ends the ECO's longest path, so the copy's adders and majority gates are taken at drive 2.
+# Its carry chain ends the ECO's longest path, so the copy's adders and majority gates are taken at drive 2, and
+# repair keeps the sizes of the copy and of its registers.
+set ::eco_kept_sizes [dict create]
 foreach inst [$::eco_block getInsts] {
     set name [$inst getName]
     if {![string match eco3_next_* $name]} {
         continue
     }
     lappend ::eco_anchored $name
+    dict set ::eco_kept_sizes $name 1
     set master [[$inst getMaster] getName]
     if {[regsub {__(fa|maj3)_1$} $master {__\1_2} stronger]} {
         $inst swapMaster [[ord::get_db] findMaster $stronger]
@@ -63,6 +66,7 @@ foreach register $stage1_registers target $targets {
     set master [expr {[string match *relative* $register] ? "sdfxtp_1" : "sdfrtp_1"}]
     set next_net [eco_add_flop $master $next_register [dict get $next_flags $target] \
         [eco_quiet_flop $near 100 [string equal $master sdfrtp_1]]]
+    dict set ::eco_kept_sizes [eco_flop $next_net] 1
     lappend next_registers $next_net
 }
 

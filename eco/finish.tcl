@@ -288,6 +288,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
 save_step eco_spread
 
 # Hold every start cell, and every net that no new cell touches, out of repair
+# New cells that the edits list in eco_kept_sizes are held as well, to keep the sizes that the edits chose.
 # Repair makes room for its buffers by nudging neighbours, even those under dont_touch, so the start cells are
 # also locked in place. It also rebuilds buffer trees over the database's dont_touch flag, so the start
 # buffers and inverters get the timer's dont_touch as well.
@@ -296,7 +297,8 @@ proc hold_start_design {} {
     set ::held_places {}
     set repeaters {}
     foreach inst [$::block getInsts] {
-        if {![dict exists $::start_names [$inst getName]]} {
+        if {![dict exists $::start_names [$inst getName]]
+            && !([info exists ::eco_kept_sizes] && [dict exists $::eco_kept_sizes [$inst getName]])} {
             continue
         }
         if {![$inst isDoNotTouch]} {
