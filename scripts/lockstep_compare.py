@@ -12,7 +12,7 @@ def read_header(handle, path):
     words = handle.readline().split()
     if not words or words[0] != "ports":
         raise ValueError(f"{path}: no port list on the first line")
-    return [word.split(":")[0] for word in words[1:]]
+    return [word.split(":")[0] for word in words[1:] if word.count(":") == 1]
 
 
 def verdict(log, pattern):
@@ -41,6 +41,8 @@ def compare(trace_a, trace_b):
             if fields_a[:3] != fields_b[:3]:
                 return BROKEN, f"the traces lose step at '{line_a.strip()}' and '{line_b.strip()}'"
             line_cycle, reg_cycle = int(fields_a[1]), int(fields_a[2])
+
+            # Inputs and inside signals follow the outputs on each line, and zip stops at the last output
             for port, value_a, value_b in zip(ports, fields_a[3:], fields_b[3:]):
                 if value_a != value_b:
                     return DIFFERENT, (f"first difference at clk_line cycle {line_cycle}, clk_reg cycle "
