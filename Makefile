@@ -33,6 +33,8 @@ help:
 	@echo "make lockstep       every bench run and directed case on revision A and the derivative, outputs compared"
 	@echo "make lockstep-bad   the comparison must fail on a macro clock gate enabled a cycle late"
 	@echo "make lockstep-window-gap  windows a few words after a missed window, both designs (doc/interface.rst)"
+	@echo "make lockstep-revc  every bench run and directed case on revisions B and C, each difference classed"
+	@echo "make lockstep-revc-bad  the comparison must report the burst that revision B misses in a window-gap case"
 	@echo "make eco-bench      testbench runs on the patched sources of both ECOs"
 	@echo "make eco-equivalence  equivalence of each ECO's netlist with its patched RTL"
 	@echo "make revb-checks    scan shift, reset X and floorplan checks of revision B"
@@ -54,6 +56,7 @@ include flow/compact.mk
 include flow/lp.mk
 include flow/unit_picture.mk
 include scripts/lockstep.mk
+include scripts/lockstep_revc.mk
 
 SIGNOFF_CONFIG := signoff/gtc_deframer.toml
 COMPACT_SIGNOFF_CONFIG := signoff/gtc_deframer_compact.toml

@@ -71,6 +71,8 @@ flow_lane=$!
     step lockstep make -s lockstep
     step lockstep-bad-input make -s lockstep-bad
     step lockstep-window-gap make -s lockstep-window-gap
+    step lockstep-revc make -s lockstep-revc
+    step lockstep-revc-bad-input make -s lockstep-revc-bad
     while [ ! -e "$ci_dir/flow.result" ] && kill -0 "$flow_lane" 2> /dev/null; do
         sleep 1
     done
@@ -83,7 +85,8 @@ flow_lane=$!
 wait
 
 # Print each step's log, then the results in the order of the plan
-steps="model-test signoff-function lp-signoff-function lockstep lockstep-bad-input lockstep-window-gap flow equivalence early-signoff
+steps="model-test signoff-function lp-signoff-function lockstep lockstep-bad-input lockstep-window-gap lockstep-revc
+    lockstep-revc-bad-input flow equivalence early-signoff
     floorplan-check floorplan-check-bad-input flow-checks-bad-input equivalence-bad-input scan-shift
     scan-shift-bad-input reset-x-check reset-x-check-bad-input mutant-proofs"
 for name in $steps; do
