@@ -57,3 +57,4 @@ release-1.2-compact,2026-12-24,a08eca0,signoff,0.301,0.000,0.109,0,0,,,same clea
 release-1.2-lp,2026-12-24,a08eca0,signoff,0.444,0.000,0.125,0,0,,,same clean build: derivative SIGNOFF PASS under the release bars (31 checks); power 33.58 mW; make signoff exit 0 after 7447 s
 ci-6,2026-12-24,0a4be93,global_place,,,,,,,,make ci from a clean clone after release 1.2: 18 of 18 steps pass in 216 s (lockstep-window-gap added); runs/release-1.2.rst
 ci-7,2026-12-24,c67beca,global_place,,,,,,,,make ci from a clean clone after the shared readers and recipes: 18 of 18 steps pass in 252 s; runs/release-1.2.rst
+lockstep-revc,2026-12-24,e12efbf,rtl,,,,,,,,revision B against revision C in lock-step on 11 bench runs and 2 directed cases: only errors differs (63 grant_ready one cycle earlier after a missed window retired on its last word); its bench lost step at cycle 15407 and the run was finished on replayed inputs; bad input gap2_first_word reported as revision B missing the burst; runs/lockstep-revc.rst
