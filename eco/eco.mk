@@ -243,7 +243,7 @@ eco-equivalence-bad: $(ECO_EQUIVALENCE_BAD_NETLIST) $(ECO_DIR)/eco1/synth/gtc_de
 # The gate decides that the next grant takes over the search, so the proof must find a cycle where it differs.
 $(ECO_DIR)/revc/bad/switch_or.v: $(REVC_FINAL)/gtc_deframer.v
 	@mkdir -p $(@D)
-	sed 's/sky130_fd_sc_hd__and4_1 \(eco3_switch_search \)/sky130_fd_sc_hd__or4_1 \1/' $< > $@
+	sed 's/sky130_fd_sc_hd__and4_\([124]\) \(eco3_switch_search \)/sky130_fd_sc_hd__or4_\1 \2/' $< > $@
 	@if cmp -s $< $@; then echo "no switch gate eco3_switch_search in $<"; rm $@; exit 1; fi
 
 REVC_EQUIVALENCE_BAD_NETLIST ?= $(ECO_DIR)/revc/bad/switch_or.v

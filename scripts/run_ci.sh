@@ -49,6 +49,7 @@ fi
     step model-test make -s model-test
     step signoff-function make -s ci-signoff
     step lp-signoff-function make -s lp-ci-signoff
+    step revc-signoff-function make -s revc-ci-signoff
 ) &
 
 # Flow lane: through global placement, then the checks on the placed design
@@ -85,7 +86,7 @@ flow_lane=$!
 wait
 
 # Print each step's log, then the results in the order of the plan
-steps="model-test signoff-function lp-signoff-function lockstep lockstep-bad-input lockstep-window-gap lockstep-revc
+steps="model-test signoff-function lp-signoff-function revc-signoff-function lockstep lockstep-bad-input lockstep-window-gap lockstep-revc
     lockstep-revc-bad-input flow equivalence early-signoff
     floorplan-check floorplan-check-bad-input flow-checks-bad-input equivalence-bad-input scan-shift
     scan-shift-bad-input reset-x-check reset-x-check-bad-input mutant-proofs"
