@@ -13,11 +13,18 @@ design.json runs both with +revision=C:
     LAST_BURST offset and DBRu owner that the model must predict. With
     +revision=B a delimiter in the three line words after a missed window's
     last word is expected to be lost, as the interface description
-    (Delimiter search) states for revisions A and B.
+    (Delimiter search) states for revisions A and B. After the late grant the
+    delimiter is placed in words 1 and 2, in the words on both sides of the
+    retires bound for one late grant, and in word 9. It is expected to be
+    lost before the bound, although the model finds it, and served from the
+    bound on.
   - retires: a missed window, then late, stale and impossible grants, then a
     window that opens on the next line word, with the delimiter in each of
     its words up to a stated bound on the first word searched. The run prints
-    the first word at which the delimiter is found.
+    the first word at which the delimiter is found. With j late and k stale
+    or impossible grants the bound on revision C is word 3j + 2k + 3 when
+    k > j, and word 2j + 3k + 1 + (j - k) mod 2 otherwise. On revision B it is
+    word 3j + 2k + 4.
   - the receiver model takes a grant whose delimiter lies ahead of the words
     that the search reaches (FATE_LOST), and a background task reads
     LAST_BURST after the traffic to tell whether the phase's burst was found
@@ -70,7 +77,7 @@ diff -ruN a/tb/gtc_directed.svh b/tb/gtc_directed.svh
 diff -ruN a/tb/gtc_revision_c.svh b/tb/gtc_revision_c.svh
 --- a/tb/gtc_revision_c.svh
 +++ b/tb/gtc_revision_c.svh
-@@ -0,0 +1,401 @@
+@@ -0,0 +1,414 @@
 +// Directed tests of the revision C delimiter search
 +
 +  // Revision whose search the runs windows and retires expect, from +revision=B or +revision=C
@@ -124,6 +131,20 @@ diff -ruN a/tb/gtc_revision_c.svh b/tb/gtc_revision_c.svh
 +  // Revision B resumes the search with the fourth line word after a missed window's last word
 +  function automatic int resume_word(int frame, int start);
 +    return window_word(frame, start, 24) + 4;
++  endfunction
++
++  // Latest first searched word of a window that opens on the word after a missed window, with j late and k stale or
++  // impossible grants retired between them. Revision C switches the search to a late or open grant in the word after
++  // the head's window passes, though never twice in a row, and loads every other grant by the settle path. A late
++  // grant then costs 1 word when switched to and 3 when settled, a stale or impossible grant 2, and the open window is
++  // searched from 1 word after the last retire when switched to and from 3 when settled. The worst order of the grants
++  // gives the bound below. Revision B ends the missed window a word late and settles every grant.
++  function automatic int search_bound(int stale, int late);
++    if (!revision_c)
++      return 3 * late + 2 * stale + 4;
++    if (stale > late)
++      return 3 * late + 2 * stale + 3;
++    return 2 * late + 3 * stale + 1 + (late - stale) % 2;
 +  endfunction
 +
 +  function automatic void missed_grant(int frame, int start, bit [11:0] alloc_id, bit [11:0] flags);
@@ -257,14 +278,18 @@ diff -ruN a/tb/gtc_revision_c.svh b/tb/gtc_revision_c.svh
 +  endtask
 +
 +  // A missed window, a late grant, then a grant whose window opens on the word after the missed one
++  // The delimiter is placed on both sides of the bound for one late grant, so the phase shows where the search starts.
 +  task automatic late_after_missed();
 +    int frame;
 +    int start;
 +    int target;
-+    int words [3];
++    int first;
++    int words [5];
 +    bit lost;
-+    $display("run %s: a missed window, a late grant, then a grant with a burst", test_name);
-+    words = '{1, 2, 9};
++    first = search_bound(0, 1);
++    $display("run %s: a missed window, a late grant, then a grant with a burst, searched from word %0d", test_name,
++             first);
++    words = '{1, 2, first - 1, first, 9};
 +    foreach (words[i]) begin
 +      upstream::image_clear(400, 1'b1);
 +      frame = upstream::add_mark(0, 2'(i + 1));
@@ -274,13 +299,18 @@ diff -ruN a/tb/gtc_revision_c.svh b/tb/gtc_revision_c.svh
 +      start = MISSED_START + 48;
 +      target = window_word(frame, start, words[i]);
 +      search_burst(frame, start, target, 12'h053, 12'h000, OPEN_LENGTH, 1'b1);
-+      lost = !revision_c && target < resume_word(frame, MISSED_START);
++      lost = words[i] < first;
 +      if (lost)
-+        lose_burst(resume_word(frame, MISSED_START));
++        lose_burst(window_word(frame, start, first));
 +      expect_counts(lost ? 0 : 1, lost ? 2 : 1, 1, lost ? NO_OFFSET : 2 * words[i] - 18);
 +      search_phase($sformatf("missed, late, delimiter in word %0d", words[i]));
-+      $display("run %s: missed, late, then delimiter in word %0d: %s", test_name, words[i],
-+               search_found ? "served" : "missed");
++      if (lost)
++        $display("run %s: missed, late, then delimiter in word %0d: %s by revision %s, found by the model, %s %0d",
++                 test_name, words[i], search_found ? "served" : "missed", revision_c ? "C" : "B",
++                 "because the bound after a late grant starts the search in word", first);
++      else
++        $display("run %s: missed, late, then delimiter in word %0d: %s", test_name, words[i],
++                 search_found ? "served" : "missed");
 +    end
 +    test_done("late grant after a missed window");
 +  endtask
@@ -418,16 +448,6 @@ diff -ruN a/tb/gtc_revision_c.svh b/tb/gtc_revision_c.svh
 +    search_phase($sformatf("%s retiring, delimiter in word %0d", kinds, n));
 +    found = search_found;
 +  endtask
-+
-+  // Latest first searched word of a window that opens on the word after a missed window, with k stale or impossible
-+  // and j late grants between them. In revision C a late grant reached from the search retires in one word and the
-+  // next grant is searched from the word after. A stale or impossible grant takes the settle path, 2 words, and a
-+  // late or open grant behind one takes 3. Revision B ends the missed window a word late and settles every grant.
-+  function automatic int search_bound(int stale, int late);
-+    if (!revision_c)
-+      return 2 * stale + 3 * late + 4;
-+    return stale == 0 ? late + 1 : 2 * stale + 3 * late + 3;
-+  endfunction
 +
 +  // Delimiter in each word up to the bound, found from the first searched word on
 +  task automatic retire_sweep(string kinds);
