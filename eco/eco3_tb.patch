@@ -1,9 +1,10 @@
 Testbench changes for revision C, ECO 3 (delimiter search after a retired grant).
 
 Apply with "patch -p1" from the project root after eco/eco2_tb.patch, to a
-copy whose rtl/ carries eco/eco3_rtl.patch. Two runs are added. Each takes
-the revision whose search it expects from +revision=B or +revision=C, and
-design.json runs both with +revision=C:
+copy whose rtl/ carries eco/eco3_rtl.patch. Two tests are added. Each takes
+the revision whose search it expects from +revision=B or +revision=C.
+design.json runs both in one run, +test=searches +revision=C, because the
+specification allows the bench twelve runs:
   - windows: the window gap sweep (0 to 3 line words between a missed window
     and the next grant's, the delimiter ending in words 1 to 4 of the second
     window), a missed window followed by a late grant and a grant with a
@@ -32,14 +33,13 @@ design.json runs both with +revision=C:
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -75,7 +75,9 @@
+@@ -75,7 +75,8 @@
        "+test=model",
        "+test=grants",
        "+test=gaps",
 -      "+test=alloc"
 +      "+test=alloc",
-+      "+test=windows +revision=C",
-+      "+test=retires +revision=C"
++      "+test=searches +revision=C"
      ]
    },
    "spec": "doc/specification.rst",
@@ -54,12 +54,17 @@ diff -ruN a/tb/gtc_deframer_tb.sv b/tb/gtc_deframer_tb.sv
    `include "gtc_player.svh"
    `include "gtc_upstream.svh"
  
-@@ -201,6 +202,8 @@
+@@ -201,6 +202,13 @@
        "grants": run_grants();
        "gaps": run_gaps();
        "alloc": run_alloc();
 +      "windows": run_windows();
 +      "retires": run_retires();
++      "searches": begin
++        // One run for both, since the specification allows twelve
++        run_windows();
++        run_retires();
++      end
        default: mismatch($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
