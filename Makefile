@@ -84,7 +84,7 @@ revc-ci-signoff: $(ECO_DIR)/revc/design.json
 ci-early: $(FLOW_DIR)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# Every result from a clean checkout: revision A, both ECOs on top of it, the compact and the low-power
+# Every result from a clean checkout: revision A, the three ECOs on top of it, the compact and the low-power
 # derivative, each laid out to GDS with its hand-off views and the project's own checks, then the whole sign-off
 # of every configuration under the release bars
 signoff: layout routed-timing handoff scan-shift reset-x-check
@@ -99,6 +99,7 @@ signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) lp-layout lp-routed-timing
 	$(MAKE) -s lp-checks lp-equivalence lp-equivalence-bad lp-handoff
 	$(MAKE) -s lp-abstract-check lp-abstract-bad lp-clock-paths lp-clock-paths-bad lockstep lockstep-bad
+	$(MAKE) -s lockstep-revc lockstep-revc-bad
 	$(MAKE) release-signoff
 
 # The release bars, once everything is built: each configuration in a folder of its own, so that the normal
