@@ -4,8 +4,8 @@ gtc_deframer design review
 The plan was reviewed twice before design work, each time from the requirements and the plan alone. The reviews
 worked concrete cases through the plan step by step, recomputed its budgets from the kit's LEF and Liberty views, and
 reported only faults that they could show with a failing case. Nothing was run. The first review gave DR-1 to DR-9 and
-the second R2-1 to R2-5. Every fix below is part of the specification. A test or run marked planned has not been run
-yet.
+the second R2-1 to R2-5. Every fix below is part of the specification. A test or run marked planned or to be run has
+not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +311,74 @@ only tried without being applied.
 
 make lockstep on commit b00f890 found every output equal at each clock edge in the 11 bench runs and both directed
 cases. With the context and counter port 0 gate enabled a cycle late (make lockstep-bad), all 13 differed.
+
+Revision C review
+-----------------
+
+The plan's section on revision C, the delimiter search after a retired grant, was read once against the requirements,
+the released grant tracker, delimiter search and burst parser RTL, the reference model, the interface description,
+the record of run delimiter-window-gap and the earlier ECOs' scripts and configuration. It hunted faults in ordinary
+operation, at limits and mode changes, and against the budgets. No flow or simulation was run for it. The revision C
+bench cases named below go into eco/eco3_tb.patch and run with make revc-bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 10 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - Gap 0, delimiter in word 1 of the second window. search_ends fires when the word after the missed window is in
+       stage 2, with the old head's mask (0) on it, and the next grant's flags start with the following word, so
+       word 1 is never searched (DELIM_MISSED 2, no frame words). Using a look-ahead mask in the retire cycle
+       instead would give the find to the old grant.
+     - high
+     - The search ends on the window's last word: a stage-2 flag marks that word, and search_ends fires on it with
+       no find. The retire of a head already past its window stays.
+     - The window-gap sweep in the revision C bench, at gap 0 with the delimiter in word 1, served. To be run.
+   * - RC-2
+     - Look-ahead flags kept for the entry at read_pointer hold the previous entry's flags for two cycles after
+       read_pointer moves. A missed grant, a late grant, then a grant with an open window gives the third grant the
+       second's "after" flags, so it retires as late and its burst is lost. A grant pushed into an empty queue just
+       before a retire loads an unwritten entry's unknown contents.
+     - high
+     - No look-ahead registers. The flags are computed at stage 2 against the head of that cycle from the stage-1
+       word's carried line position and frame number, and the head switches only when the queue holds a grant.
+     - Revision C bench: a missed window, a late grant, then a grant with a burst, and a run of late, stale and
+       impossible grants before an open window. make revc-reset-x-check. All to be run.
+   * - RC-3
+     - window_seen is cleared only in STATE_IDLE. Going from STATE_SEARCH to STATE_SEARCH keeps the missed head's 1,
+       so a late grant after a missed one counts as missed (DELIM_MISSED 2, GRANTS_RETIRED 0, BURST_STATUS bit 0
+       where the model gives 1, 1 and bit 1).
+     - medium
+     - window_seen is cleared on the switch to the new head.
+     - Revision C bench: the missed-then-late case, with the counters and BURST_STATUS compared with the model's.
+       To be run.
+   * - RC-4
+     - The relative position lags two words like the window flags, so a burst found in the first two words searched
+       after the switch gets its LAST_BURST offset from the retired grant's start, about 50 bytes off in the gap 2
+       case.
+     - medium
+     - The relative position is computed at stage 2 for the grant that takes the find.
+     - The window-gap sweep in the revision C bench checks LAST_BURST's offset from the second grant. To be run.
+   * - RC-5
+     - Equal to revision B cycle for cycle cannot hold. Retiring one grant a cycle changes the pops and grant_ready
+       after back-to-back retires of stale, impossible or late grants (bench run grants retires four in a row with
+       the queue kept full), so the lock-step on the existing runs would report a difference with no lost word,
+       and its bad input would no longer single out the window-gap case.
+     - medium
+     - Revision C equals revision B at every port in every cycle except where revision B loses words, the earlier
+       retire of a missed grant, and the pops, grant_ready and retire and miss counters after back-to-back
+       retires. The lock-step takes grant transfers by order and every other output by cycle, and lists each
+       difference with its cause.
+     - make lockstep-revc, every existing bench run on revisions B and C under that rule, and make
+       lockstep-revc-bad, a window-gap case that must report the difference. To be run.
+
+Also taken into the plan: the model retires a grant whose window crosses the frame's end with no burst as stale at
+the wrap, while the interface description and the RTL count a missed delimiter, so the model is corrected first with
+its own test. New flip-flops on one clock leaf broke its slew limit in ECO 1, so revision C's are spread over the
+leaves near the grant tracker and kept few. The reserved whitespace lies by the delineator and the register file,
+while the grant tracker sits in the west of the core, so new cells go into free rows there and move no existing cell.

@@ -262,20 +262,73 @@ Delimiter search
 ----------------
 
 A grant that opens a new burst opens the delimiter search. The delimiter's last bit must lie in a line word with P
-from start - 16 to start + 30, and at least 97 bits after the last bit of the previous burst (the guard time). If the
-window passes with no match, the grant is retired without a burst, DELIM_MISSED increments and BURST_STATUS bit 0 is
-set. The search then resumes with the fourth line word after that window's last word, so a delimiter that ends in an
-earlier word of the next grant's window is not found, and that grant is retired as missed too.
+from start - 16 to start + 30 (the grant's window), and at least 97 bits after the last bit of the previous burst
+(the guard time). Every line word inside the window of the grant at the head of the queue is searched. If the window
+passes with no match, the grant is retired without a burst as soon as its window's last word has been searched,
+DELIM_MISSED increments and BURST_STATUS bit 0 is set.
+
+The search then moves to the next grant with the following line word, after a window that passed with no match as
+well as after a grant retired as late. This holds also when the next window starts on the word right after the last
+one, so every word inside the new head grant's window is searched. Windows of two grants can overlap. The earliest
+match up to and including the earlier window's last word belongs to the earlier grant, and a match after that word
+belongs to the later grant.
+
+After back-to-back retires of late, stale or impossible grants, the search of the grant behind them may start later
+than the first word of its window, because each of them is judged at the head before the search moves on. BOUND-TBD
 
 The delimiter's last bit is compared with DELIM_PATTERN bit 0, the bit before it with bit 1, and so on up to bit 23.
 Only bits with DELIM_MASK at 1 count, and a position matches when the number of mismatches is at most
 DELIM_THRESHOLD. The earliest match in time wins. Let b = 8P + k be the absolute index of the delimiter's last bit,
 where k = 0 for line_data[15]. The burst's first byte starts at bit b + 1, and every later byte follows on from there
 regardless of the line word boundaries. The delimiter offset floor((b + 1) / 8) - start, a signed byte count from -16
-to +32, is reported in LAST_BURST.
+to +32, is reported in LAST_BURST, where start is that of the grant that takes the match.
 
 Change the delimiter registers only while no grant is queued. A change in the middle of a window can apply to part of
 the window.
+
+Configurations with revision A's search
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision A, ECO 1, revision B, the compact derivative and the low-power derivative keep revision A's search, and
+revision C alone searches as described above. In these configurations a grant whose window passes with no burst is
+retired one word after its window's last word, and the search resumes with the fourth line word after that last
+word. When the next grant's window opens with two line words or fewer between it and the missed window, a delimiter
+that ends in its first one to three words is therefore not found, and that grant is retired as missed too
+(DELIM_MISSED counts both).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Line words between the windows
+     - Delimiter in word 1
+     - Word 2
+     - Word 3
+     - Word 4
+   * - 0
+     - lost
+     - lost
+     - lost
+     - found
+   * - 1
+     - lost
+     - lost
+     - found
+     - found
+   * - 2
+     - lost
+     - found
+     - found
+     - found
+   * - 3
+     - found
+     - found
+     - found
+     - found
+
+After a burst the next grant is already at the head, and the guard time covers more words than the search needs to
+start again, so no word is lost there. The words after a grant retired as late, and overlapping windows, have not
+been examined in these configurations.
 
 Burst layout
 ------------
@@ -622,7 +675,7 @@ BURST_STATUS
    * - 11
      - A frame with a non-user PTI was discarded
    * - 12
-     - A burst's delimiter offset was greater than +8, in revision B only (always 0 in revision A)
+     - A burst's delimiter offset was greater than +8, in revisions B and C only (always 0 in revision A)
 
 LAST_BURST
 ^^^^^^^^^^
@@ -809,3 +862,16 @@ In revision B a burst's record, with its BIP-8, CRC and HEC results, reaches the
 later than in revision A, and BURST_STATUS bit 2 is set one cycle later. The order of a burst's update and a register
 read of that ONU stays free, as described under Where requests meet. For a header rejected for an overrun in SYNC,
 the context and any open packet are left as they were, as for a header that is uncorrectable.
+
+Revision C
+----------
+
+Revision C is revision B with the delimiter search described under Delimiter search, and it keeps every other rule of
+revision B, the ID register included. Against revision B you can see these differences only:
+
+* A delimiter in the first words of a window that follows a missed window closely is found where revision B loses it
+  (see Configurations with revision A's search).
+* A grant whose window passes with no match is retired on its window's last word rather than on the word after it.
+  The pop, grant_ready and the DELIM_MISSED update move one cycle earlier with it.
+* After back-to-back retires, late grants are retired one a cycle, so the pops, grant_ready and the retire and miss
+  counters can lead revision B's.

@@ -894,3 +894,75 @@ record of the ECO 1 layout runs in runs/ lists each structure tried and its figu
 
 ECO 2 adds the burst_status[12] flop in the register file, the offset comparison on the burst parser's lb_offset and
 ev_burst, and an OR into bit 12 of the read data register, which reads 0 at this address in revision A.
+
+Revision C changes
+------------------
+
+Revision C is revision B with a third change after netlist freeze (ECO 3), for the next stepping. Revision A loses a
+delimiter in the first words of a window that opens within two line words of a window with no burst, because the grant
+tracker takes three cycles from retiring one grant to searching the next. Revision C searches every line word inside
+the head grant's window after a window that passed with no match and after a grant retired as late, with no word
+between the windows included. Where windows overlap, the earliest match belongs to the earlier grant, as in revision A
+and the reference model, and a match after the earlier window's last word belongs to the later grant. A burst found in
+the first words searched after the switch reports its offset in LAST_BURST from its own grant's start. After back-to-
+back retires of late, stale or impossible grants, the next grant's search may start later, by the bound that the
+interface description gives. Revision A, ECO 1, revision B, the compact and the low-power derivative keep revision A's
+search, and the interface description names them.
+
+Against revision B, revision C is equal at every port in every cycle except in three cases. It finds the delimiters
+that revision B loses. It retires a grant whose window passed with no match on the window's last word, one cycle
+earlier, and the pop and grant_ready follow. After back-to-back retires its pops, grant_ready and retire and miss
+counters may lead revision B's. The lock-step comparison of the two takes grant transfers by order and every other
+output by cycle, and lists each difference that it finds with its cause.
+
+The reference model already serves these windows. A window that crosses the frame's end and passes with no burst is a
+missed delimiter, as the interface description gives it, while the model retires that grant as stale at the wrap, so
+the model is corrected first, with its own test.
+
+Grant tracker
+^^^^^^^^^^^^^
+
+The change lies in the grant tracker alone, and it keeps no look-ahead registers. The line position and frame number
+of each word are carried to stage 1, and the window flags, the search mask and the relative position are computed from
+them at stage 2 against the grant that is the head in that cycle. In a cycle in which the head switches, the stage-1
+word is compared with the queue entry being loaded, and otherwise with the current head.
+
+A stage-2 flag marks the window's last word, which lies 29 or 30 bytes after the grant's start, or is the frame's last
+word for a window that crosses the frame's end. The search ends on that word when it has no match. The word after the
+window is then already compared with the next grant, so a match there can never go to the old one. The retire of a
+head that is already past its window stays as in revision A. The head switches only when the queue holds another
+grant, so nothing is read from an entry that was never written.
+
+A grant loaded in the retire cycle is searched from the next word, without settling in STATE_IDLE, when it is
+possible and belongs to the current frame. Any other grant takes revision A's path through STATE_IDLE.
+window_seen is cleared on the switch, so a late grant behind a missed one counts as retired, not as missed. The guard
+mask after a burst is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Flip-flops
+     - Count
+     - Change
+   * - word_stage1[13:0], frame_stage1[1:0], locked_stage1
+     - 17
+     - added, the stage-1 word's line position, frame number and lock
+   * - inside_stage1, before_stage1, relative_stage1[7:0]
+     - 10
+     - removed, now computed from the stage-1 word
+
+How the change is made
+^^^^^^^^^^^^^^^^^^^^^^
+
+ECO 3 follows the rules of the first two changes. The RTL change is eco/eco3_rtl.patch, and the testbench change
+goes into eco/eco3_tb.patch, both applied after ECO 2's patches. The netlist edit is a script on revision B's routed
+database that finds its anchors by query, and the edited netlist must be proved equal to the patched RTL. Revision C
+is to be signed off as configuration gtc_deframer-revc, with revision B's limits.
+
+The change may add, move, resize and remove at most 200 cells in all. Macros, pins, outline, power grid and clock tree
+stay as in revision B's final DEF. The grant tracker lies in the west of the core, where the free rows are, so new
+cells are placed there without moving any existing cell. New flip-flops join existing clk_line leaf nets near the
+grant tracker and the existing scan chains, spread over the leaves, because twelve new flip-flops on one leaf took
+its slew to 0.78 ns against the 0.5 ns limit in ECO 1 (run eco1-8). Setup at ss must stay at revision B's +0.199 ns
+or above.
