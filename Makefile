@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all help ci ci-signoff lp-ci-signoff ci-early signoff release-signoff clean
+.PHONY: all help ci ci-signoff lp-ci-signoff revc-ci-signoff ci-early signoff release-signoff clean
 
 all: place
 
@@ -30,13 +30,20 @@ help:
 	@echo "make lp-checks      floorplan, scan shift and reset X checks of the derivative"
 	@echo "make lp-handoff     hand-off views of the derivative; lp-abstract-check, lp-clock-paths compare with revision A"
 	@echo "make lp-select-paths  macro port select slack, header loop and lookup, revision A and the derivative"
+	@echo "make mutant-proofs  revision A's surviving mutants proved invisible at their module's ports"
+	@echo "make lp-mutant-proof  the derivative's mutant 107 proved equal at the burst parser's ports, scan_en low"
+	@echo "make lp-mutant-proof-bad  the same proof must find mutant 107 with the parser's state gate held open"
 	@echo "make lockstep       every bench run and directed case on revision A and the derivative, outputs compared"
 	@echo "make lockstep-bad   the comparison must fail on a macro clock gate enabled a cycle late"
 	@echo "make lockstep-window-gap  windows a few words after a missed window, both designs (doc/interface.rst)"
+	@echo "make lockstep-revc  every bench run and directed case on revisions B and C, each difference classed"
+	@echo "make lockstep-revc-bad  the comparison must report the burst that revision B misses in a window-gap case"
 	@echo "make eco-bench      testbench runs on the patched sources of both ECOs"
 	@echo "make eco-equivalence  equivalence of each ECO's netlist with its patched RTL"
 	@echo "make revb-checks    scan shift, reset X and floorplan checks of revision B"
 	@echo "make handoff-revb   hand-off views of revision B"
+	@echo "make revc           ECO 3 on the revision B layout (revision C)"
+	@echo "make revc-bench, revc-equivalence, revc-checks, handoff-revc  revision C's bench, proof, checks and views"
 	@echo "make eco-signoff    the whole sign-off of both ECOs"
 	@echo "make compact-layout  the compact derivative's layout, on revision A's synthesis"
 	@echo "make compact-checks  floorplan, scan shift and reset X checks of the compact"
@@ -54,12 +61,13 @@ include flow/compact.mk
 include flow/lp.mk
 include flow/unit_picture.mk
 include scripts/lockstep.mk
+include scripts/lockstep_revc.mk
 
 SIGNOFF_CONFIG := signoff/gtc_deframer.toml
 COMPACT_SIGNOFF_CONFIG := signoff/gtc_deframer_compact.toml
 LP_SIGNOFF_CONFIG := signoff/gtc_deframer_lp.toml
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/gtc_deframer_eco1.toml signoff/gtc_deframer_revb.toml $(COMPACT_SIGNOFF_CONFIG) \
-    $(LP_SIGNOFF_CONFIG)
+    $(LP_SIGNOFF_CONFIG) signoff/gtc_deframer_revc.toml
 
 # Sign-off's function checks on the sources
 ci-signoff:
@@ -69,6 +77,10 @@ ci-signoff:
 lp-ci-signoff:
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench
 
+# Revision C's lock, design and bench checks, on its patched sources
+revc-ci-signoff: $(ECO_DIR)/revc/design.json
+	signoff run signoff/gtc_deframer_revc.toml --only lock,design,bench
+
 ci-early: $(FLOW_DIR)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
@@ -77,9 +89,11 @@ ci-early: $(FLOW_DIR)/scan_stitch.def
 # of every configuration under the release bars
 signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) -s check-floorplan CHECK_DEF=$(FINAL_DEF)
-	$(MAKE) -s handoff-check-bad mutant-proofs
+	$(MAKE) -s handoff-check-bad mutant-proofs lp-mutant-proof lp-mutant-proof-bad
 	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
 	$(MAKE) -s eco-equivalence-bad
+	$(MAKE) revc revc-equivalence revc-checks handoff-revc
+	$(MAKE) -s revc-equivalence-bad
 	$(MAKE) compact-layout compact-routed-timing
 	$(MAKE) -s compact-checks compact-handoff
 	$(MAKE) lp-layout lp-routed-timing

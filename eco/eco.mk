@@ -14,14 +14,16 @@ ECO3_PATCHES := $(wildcard eco/eco3_rtl.patch eco/eco3_tb.patch)
 # Netlist edits of each ECO
 ECO1_EDITS ?= eco/eco1_edits.tcl
 ECO2_EDITS ?= eco/eco2_edits.tcl
+ECO3_EDITS ?= eco/eco3_edits.tcl
 ECO_EDIT_HELPERS := $(wildcard eco/edits.tcl)
 
 ECO1_FINAL := $(ECO_DIR)/eco1/layout/final
 REVB_FINAL := $(ECO_DIR)/revb/layout/final
+REVC_FINAL := $(ECO_DIR)/revc/layout/final
 
 .PRECIOUS: $(ECO_KEYS)/%.synth.key $(ECO_DIR)/%/design.json
 
-.PHONY: picture-revb eco-sources eco-synth eco1 revb eco-equivalence eco-equivalence-bad eco-bench eco-signoff handoff-revb
+.PHONY: picture-revb eco-sources eco-synth eco1 revb revc eco-equivalence eco-equivalence-bad eco-bench eco-signoff handoff-revb
 
 # Apply patches to a source copy: $(call apply_patches,FOLDER,PATCHES)
 # The stamp lists every file of the copy with its checksum, so that later keys follow the patched content.
@@ -164,11 +166,36 @@ $(ECO_DIR)/revb/layout/routed_timing.rpt: $(ECO_KEYS)/revb.routed_timing.key
 
 revb: $(REVB_FINAL)/gtc_deframer.gds $(ECO_DIR)/revb/layout/routed_timing.rpt
 
+# ECO 3 on the revision B layout, which gives revision C
+$(ECO_KEYS)/revc.key: $(REVB_FINAL)/gtc_deframer.def eco/eco3.tcl $(ECO3_EDITS) eco/cone.tcl $(ECO_LAYOUT_SCRIPTS) FORCE
+	@mkdir -p $(@D)
+	$(call refresh_key,$(LAYOUT))
+
+$(REVC_FINAL)/gtc_deframer.odb $(REVC_FINAL)/gtc_deframer.def $(REVC_FINAL)/gtc_deframer.v &: $(ECO_KEYS)/revc.key \
+    | $(REVB_FINAL)/gtc_deframer.odb
+	$(call run_eco,revc,eco3,$(REVB_FINAL)/gtc_deframer.odb,$(ECO3_EDITS))
+
+$(ECO_KEYS)/revc.gds.key: $(REVC_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRAM_LEF) FORCE
+	$(call refresh_key,$(PYTHON_EXE))
+
+$(REVC_FINAL)/gtc_deframer.gds: $(ECO_KEYS)/revc.gds.key
+	$(call merge_eco_gds,$(REVC_FINAL),$(ECO_DIR)/revc/logs/gds.log)
+
+$(ECO_KEYS)/revc.routed_timing.key: $(REVC_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
+    $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
+	@mkdir -p $(@D)
+	$(call refresh_key,openroad)
+
+$(ECO_DIR)/revc/layout/routed_timing.rpt: $(ECO_KEYS)/revc.routed_timing.key
+	$(call routed_timing,$(ECO_DIR)/revc/layout,$(ECO_DIR)/revc/logs)
+
+revc: $(REVC_FINAL)/gtc_deframer.gds $(ECO_DIR)/revc/layout/routed_timing.rpt
+
 # Equivalence of an ECO's netlist with its patched RTL: $(call prove_eco,NAME,NETLIST,FOLDER)
 prove_eco = $(PROVE_EQUAL) $(3) $(2) $(ECO_DIR)/$(1)/synth/stages $(SLOW_LIBERTY) $(SRAM_LIBERTY) \
     -- $(call design_files,$(ECO_DIR)/$(1)/design.json)
 
-.PHONY: eco1-equivalence revb-equivalence
+.PHONY: eco1-equivalence revb-equivalence revc-equivalence
 eco1-equivalence: $(ECO1_FINAL)/gtc_deframer.v $(ECO_DIR)/eco1/synth/gtc_deframer.v
 	@echo "equivalence of eco1"
 	@$(call prove_eco,eco1,$<,$(ECO_DIR)/eco1/equivalence) > $(ECO_DIR)/eco1/logs/equivalence.log 2>&1; \
@@ -178,6 +205,11 @@ revb-equivalence: $(REVB_FINAL)/gtc_deframer.v $(ECO_DIR)/revb/synth/gtc_deframe
 	@echo "equivalence of revb"
 	@$(call prove_eco,revb,$<,$(ECO_DIR)/revb/equivalence) > $(ECO_DIR)/revb/logs/equivalence.log 2>&1; \
 	    status=$$?; grep -E '^(equivalence|reference leaves)' $(ECO_DIR)/revb/logs/equivalence.log; exit $$status
+
+revc-equivalence: $(REVC_FINAL)/gtc_deframer.v $(ECO_DIR)/revc/synth/gtc_deframer.v
+	@echo "equivalence of revc"
+	@$(call prove_eco,revc,$<,$(ECO_DIR)/revc/equivalence) > $(ECO_DIR)/revc/logs/equivalence.log 2>&1; \
+	    status=$$?; grep -E '^(equivalence|reference leaves)' $(ECO_DIR)/revc/logs/equivalence.log; exit $$status
 
 eco-equivalence: eco1-equivalence revb-equivalence
 
@@ -201,6 +233,26 @@ eco-equivalence-bad: $(ECO_EQUIVALENCE_BAD_NETLIST) $(ECO_DIR)/eco1/synth/gtc_de
 	@mkdir -p $(ECO_DIR)/eco1/logs
 	@$(call prove_eco_short,eco1,$<,$(ECO_DIR)/eco1/equivalence_bad) > $(ECO_DIR)/eco1/logs/equivalence_bad.log 2>&1; \
 	status=$$?; grep -E '^(proving|counterexample|equivalence)' $(ECO_DIR)/eco1/logs/equivalence_bad.log | cut -c1-200; \
+	case $$status in \
+	    1) echo "equivalence failed as expected, with a counterexample";; \
+	    0) echo "equivalence passed $<"; exit 1;; \
+	    *) echo "equivalence gave no verdict on $<"; exit 1;; \
+	esac
+
+# The equivalence check must fail on the revision C netlist with its switch gate made an OR
+# The gate decides that the next grant takes over the search, so the proof must find a cycle where it differs.
+$(ECO_DIR)/revc/bad/switch_or.v: $(REVC_FINAL)/gtc_deframer.v
+	@mkdir -p $(@D)
+	sed 's/sky130_fd_sc_hd__and4_\([124]\) \(eco3_switch_search \)/sky130_fd_sc_hd__or4_\1 \2/' $< > $@
+	@if cmp -s $< $@; then echo "no switch gate eco3_switch_search in $<"; rm $@; exit 1; fi
+
+REVC_EQUIVALENCE_BAD_NETLIST ?= $(ECO_DIR)/revc/bad/switch_or.v
+
+.PHONY: revc-equivalence-bad
+revc-equivalence-bad: $(REVC_EQUIVALENCE_BAD_NETLIST) $(ECO_DIR)/revc/synth/gtc_deframer.v
+	@mkdir -p $(ECO_DIR)/revc/logs
+	@$(call prove_eco_short,revc,$<,$(ECO_DIR)/revc/equivalence_bad) > $(ECO_DIR)/revc/logs/equivalence_bad.log 2>&1; \
+	status=$$?; grep -E '^(proving|counterexample|equivalence)' $(ECO_DIR)/revc/logs/equivalence_bad.log | cut -c1-200; \
 	case $$status in \
 	    1) echo "equivalence failed as expected, with a counterexample";; \
 	    0) echo "equivalence passed $<"; exit 1;; \
@@ -268,6 +320,47 @@ revb-check-floorplan: $(REVB_FINAL)/gtc_deframer.def $(FLOW_DIR)/scan.def
 	    status=$$?; grep -E '^(ok|FAIL|chain|die|floorplan|utilization)' $(ECO_DIR)/revb/logs/check_floorplan.log; exit $$status
 
 revb-checks: revb-scan-shift revb-reset-x-check revb-check-floorplan
+
+# Revision C's own checks, as for revision B
+.PHONY: revc-scan-shift revc-reset-x-check revc-check-floorplan revc-checks
+REVC_CHECKS_DIR := $(ECO_DIR)/revc/checks
+
+revc-scan-shift: $(REVC_FINAL)/gtc_deframer.v $(TB_SRAMS)
+	@mkdir -p $(REVC_CHECKS_DIR)
+	@cp $(REVC_FINAL)/gtc_deframer.v $(REVC_CHECKS_DIR)/gtc_deframer.v
+	@cp $(ECO_DIR)/revc/layout/chains.rpt $(REVC_CHECKS_DIR)/chains.rpt
+	@scripts/scan_shift.sh $(REVC_CHECKS_DIR)/gtc_deframer.v $(REVC_CHECKS_DIR)/chains.rpt $(REVC_CHECKS_DIR)/scan_shift.log \
+	    $(call SIM4_GATES,scan_shift_tb,$(CELL_MODELS) $(TB_SRAMS) $(REVC_CHECKS_DIR)/gtc_deframer.v scripts/scan_shift.sv)
+
+revc-reset-x-check: $(ECO_DIR)/revc/design.json $(TB_SRAMS)
+	@mkdir -p $(REVC_CHECKS_DIR)
+	@scripts/reset_x_check.sh $(REVC_CHECKS_DIR)/reset_x_check.log $(call SIM4_RTL,reset_x_check_tb, \
+	    $(call design_files,$(ECO_DIR)/revc/design.json) $(TB_SRAMS) $(ECO_DIR)/revc/src/tb/cells/sky130_fd_sc_hd__sdlclkp_1.v \
+	    scripts/reset_x_check.sv)
+
+revc-check-floorplan: $(REVC_FINAL)/gtc_deframer.def $(FLOW_DIR)/scan.def
+	@mkdir -p $(ECO_DIR)/revc/logs
+	@$(LAYOUT_ENV) START_DEF=$(FLOW_DIR)/scan.def PLACED_DEF=$(REVC_FINAL)/gtc_deframer.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO_DIR)/revc/logs/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|chain|die|floorplan|utilization)' $(ECO_DIR)/revc/logs/check_floorplan.log; exit $$status
+
+revc-checks: revc-scan-shift revc-reset-x-check revc-check-floorplan
+
+# Hand-off views of revision C
+handoff-revc: $(REVC_FINAL)/gtc_deframer.gds $(REVC_FINAL)/gtc_deframer.def $(HANDOFF_SCRIPTS)
+	$(call handoff_views,$(ECO_DIR)/revc/layout,$(ECO_DIR)/revc/logs,$(REVC_FINAL)/gtc_deframer.gds)
+	$(call handoff_readback,$(ECO_DIR)/revc/layout,$(ECO_DIR)/revc/logs)
+
+# Picture of the revision C layout
+doc/layout_revc.png: $(REVC_FINAL)/gtc_deframer.def flow/picture.tcl
+	@mkdir -p $(ECO_DIR)/revc/logs
+	@env FLOW_DIR=$(ECO_DIR)/revc/layout VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen \
+	    XDG_RUNTIME_DIR=$(abspath $(ECO_DIR))/runtime \
+	    PICTURE_DEF=$< PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(ECO_DIR)/revc/logs/picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/revc/logs/picture.log; exit 1; }
+
+.PHONY: picture-revc handoff-revc
+picture-revc: doc/layout_revc.png
 
 # Whole sign-off of both ECO configurations, one at a time
 eco-signoff: eco1 revb $(ECO_DIR)/eco1/synth/gtc_deframer.v $(ECO_DIR)/revb/synth/gtc_deframer.v

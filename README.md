@@ -116,9 +116,10 @@ Open:
   ([runs/lp-layout.rst](runs/lp-layout.rst)).
 - The derivative's 13.13 mW saving at the port gates rests on the SRAM views' charge per edge, and glitch power is
   not counted ([runs/power-lp.rst](runs/power-lp.rst)).
-- In the derivative one more control mutant survives (19 of 20, bar 14), proved invisible with scan_en low by a
-  proof run by hand and not in CI. The LP-4 hazards are avoided rather than exercised
-  ([runs/lp-mutant-107.rst](runs/lp-mutant-107.rst)).
+- In the derivative one more control mutant survives (19 of 20, bar 14), proved invisible with scan_en low.
+  `make lp-mutant-proof` rebuilds that proof from a committed patch and `make lp-mutant-proof-bad` must find the
+  mutant with the gate held open. Both run in `make signoff`, not in CI. The LP-4 hazards are avoided rather than
+  exercised ([runs/lp-mutant-107.rst](runs/lp-mutant-107.rst)).
 - CI was timed on eight cores only, with other runs loading the machine ([runs/ci-1.rst](runs/ci-1.rst)).
 
 ## Building and signing off
