@@ -16,6 +16,7 @@ help:
 	@echo "make place          floorplan, grid, scan, placement"
 	@echo "make picture        doc/layout.png from the placed design"
 	@echo "make unit-picture   doc/placement.png, flip-flops coloured by unit, with the unit table (compact-, lp-)"
+	@echo "make revc-unit-picture  doc/placement_revc.png, the same with ECO 3's cells marked; revc-unit-picture-bad"
 	@echo "make scan-shift     shift a pattern through every scan chain of the stitched netlist"
 	@echo "make reset-x-check  four-state run: no control output unknown after reset"
 	@echo "make power-report SIGNOFF_RUN=DIR [SIGNOFF_RUN_B=DIR]  power by group, SRAM port and unit of a sign-off run"

@@ -21,6 +21,7 @@ SEQUENTIAL = re.compile(r"^sky130_fd_sc_hd__(s?e?df|s?dl(x|r|clk))")
 NOT_PLACED = re.compile(r"^sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd)")
 FANOUT_LIMIT = 32
 SPLIT_FLOPS = 100
+MARK_COLOUR = 0xff0000
 
 
 def fail(message):
@@ -132,6 +133,25 @@ def read_lef(paths):
                 elif tokens[0] == "END" and len(tokens) > 1 and tokens[1] == pin:
                     pin = None
     return macros
+
+
+def find_marked(design, macros, patterns):
+    # Every pattern must match a placed standard cell, so a renamed or missing edit stops the picture
+    names = {name: unescape(name) for name, (master, place) in design["components"].items()
+             if master not in macros and not NOT_PLACED.match(master) and place is not None}
+    marked = set()
+    for pattern in patterns:
+        try:
+            expression = re.compile(pattern)
+        except re.error as error:
+            fail(f"--mark '{pattern}': {error}")
+        found = {name for name, path in names.items() if expression.search(path)}
+        if not found:
+            fail(f"--mark '{pattern}' matches no placed standard cell")
+        flops = sum(1 for name in found if SEQUENTIAL.match(design["components"][name][0]))
+        print(f"marked by '{pattern}': {len(found)} cells, {flops} of them flip-flops")
+        marked |= found
+    return marked
 
 
 def orient(x, y, width, height, orientation):
@@ -321,7 +341,7 @@ def report(table, summary, strip):
     print(f"cells reached by no unit through nets of fanout up to {FANOUT_LIMIT}: {summary['unassigned']}")
 
 
-def draw(design, macros, analysis, strip, target, title):
+def draw(design, macros, analysis, strip, target, title, marked, mark_label):
     try:
         import klayout.db as db
         import klayout.lay as lay
@@ -362,6 +382,7 @@ def draw(design, macros, analysis, strip, target, title):
         shapes(row["unit"], colours[row["unit"]])
     for row in table:
         shapes("centroid " + row["unit"], colours[row["unit"]], 0x000000, width=2)
+    shapes("marked", MARK_COLOUR)
     shapes("pins", 0x000000)
     shapes("strip", 0x000000, dither=1)
     shapes("labels", 0x000000)
@@ -384,6 +405,9 @@ def draw(design, macros, analysis, strip, target, title):
     for name in flops:
         x, y = cells[name]
         box(shapes(label[name], 0), x, y, x + 4.6, y + 4.6)
+    for name in marked:
+        x, y = cells[name]
+        box(shapes("marked", 0), x - 2, y - 2, x + 6, y + 6)
 
     # Draw macros with their instance names
     for name, (master, (x, y, orientation)) in placed_macros.items():
@@ -419,7 +443,8 @@ def draw(design, macros, analysis, strip, target, title):
         text(shapes("labels", 0), value, x, y)
 
     # Draw centroids and the legend
-    step = (y2 - y1) / (len(table) + 3)
+    extra = 1 if marked else 0
+    step = (y2 - y1) / (len(table) + 3 + extra)
     text(shapes("labels", 0), title, legend_x, y2 - step / 2)
     for number, row in enumerate(table):
         cx, cy = row["centroid"]
@@ -430,7 +455,11 @@ def draw(design, macros, analysis, strip, target, title):
     y = y2 - (len(table) + 2) * step
     box(shapes("other", 0), legend_x, y - 15, legend_x + 30, y + 15)
     text(shapes("labels", 0), "other cells", legend_x + 45, y)
-    y = y2 - (len(table) + 2.8) * step
+    if marked:
+        y = y2 - (len(table) + 3) * step
+        box(shapes("marked", 0), legend_x, y - 15, legend_x + 30, y + 15)
+        text(shapes("labels", 0), f"{mark_label} ({len(marked)})", legend_x + 45, y)
+    y = y2 - (len(table) + 2.8 + extra) * step
     box(shapes("centroid " + table[0]["unit"], 0), legend_x + 5, y - 10, legend_x + 25, y + 10)
     text(shapes("labels", 0), "centroid of a unit's flip-flops", legend_x + 45, y)
 
@@ -467,15 +496,22 @@ def main():
     parser.add_argument("--lef", action="append", default=[], required=True, help="macro LEF, once per master")
     parser.add_argument("--strip", type=float, default=640.0, help="west strip edge in um")
     parser.add_argument("--title", default="")
+    parser.add_argument("--mark", action="append", default=[], metavar="REGEX",
+                        help="draw the standard cells whose instance path matches on top, once per pattern")
+    parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells")
     arguments = parser.parse_args()
 
     print(f"reading {arguments.def_file}")
     design = read_def(arguments.def_file)
     macros = read_lef(arguments.lef)
+    marked = find_marked(design, macros, arguments.mark)
+    if marked:
+        print(f"marked cells: {len(marked)}")
     analysis = analyse(design, macros, arguments.strip)
     report_pins(analysis[4], [value / design["dbu"] for value in design["die"]])
     report(analysis[5], analysis[6], arguments.strip)
-    draw(design, macros, analysis, arguments.strip, arguments.picture, arguments.title or arguments.def_file)
+    draw(design, macros, analysis, arguments.strip, arguments.picture, arguments.title or arguments.def_file,
+         marked, arguments.mark_label)
 
 
 if __name__ == "__main__":
