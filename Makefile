@@ -45,6 +45,7 @@ help:
 	@echo "make handoff-revb   hand-off views of revision B"
 	@echo "make revc           ECO 3 on the revision B layout (revision C)"
 	@echo "make revc-bench, revc-equivalence, revc-checks, handoff-revc  revision C's bench, proof, checks and views"
+	@echo "make revc-abstract-check  revision C's abstract against revision B's and its layout; revc-abstract-bad"
 	@echo "make eco-signoff    the whole sign-off of both ECOs"
 	@echo "make compact-layout  the compact derivative's layout, on revision A's synthesis"
 	@echo "make compact-checks  floorplan, scan shift and reset X checks of the compact"
@@ -94,7 +95,7 @@ signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
 	$(MAKE) -s eco-equivalence-bad
 	$(MAKE) revc revc-equivalence revc-checks handoff-revc
-	$(MAKE) -s revc-equivalence-bad
+	$(MAKE) -s revc-equivalence-bad revc-abstract-check revc-abstract-bad
 	$(MAKE) compact-layout compact-routed-timing
 	$(MAKE) -s compact-checks compact-handoff
 	$(MAKE) lp-layout lp-routed-timing

@@ -351,6 +351,33 @@ handoff-revc: $(REVC_FINAL)/gtc_deframer.gds $(REVC_FINAL)/gtc_deframer.def $(HA
 	$(call handoff_views,$(ECO_DIR)/revc/layout,$(ECO_DIR)/revc/logs,$(REVC_FINAL)/gtc_deframer.gds)
 	$(call handoff_readback,$(ECO_DIR)/revc/layout,$(ECO_DIR)/revc/logs)
 
+# Revision C's abstract against revision B's, read back against revision B's layout
+# Pin antenna figures follow each layout's own wiring, so they are counted apart, and every other statement must
+# be equal for the chip to keep revision B's slot.
+REVB_ABSTRACT := $(ECO_DIR)/revb/layout/handoff/gtc_deframer.lef
+REVC_ABSTRACT := $(ECO_DIR)/revc/layout/handoff/gtc_deframer.lef
+REVC_ABSTRACT_CHECK := $(ECO_DIR)/revc/abstract_check
+
+.PHONY: revc-abstract-check revc-abstract-bad
+revc-abstract-check: $(REVC_ABSTRACT) $(REVB_ABSTRACT)
+	@$(call compare_abstracts,$(REVC_ABSTRACT),$(REVB_ABSTRACT),$(REVC_ABSTRACT_CHECK),revision B's)
+	@$(call handoff_lef_check,$(ECO_DIR)/revb/layout,$(REVC_ABSTRACT),$(REVC_ABSTRACT_CHECK)) \
+	    > $(ECO_DIR)/revc/logs/abstract_check.log 2>&1 || { tail -20 $(ECO_DIR)/revc/logs/abstract_check.log; exit 1; }
+	@grep '^keep-out\|^pins\|^obstructions' $(ECO_DIR)/revc/logs/abstract_check.log
+
+# Both must fail on revision C's abstract with a pin moved
+$(ECO_DIR)/revc/bad/abstract_moved_pin.lef: $(REVC_ABSTRACT) tests/cases/handoff/moved_pin.awk
+	@mkdir -p $(@D)
+	awk -f tests/cases/handoff/moved_pin.awk $< > $@
+	@if cmp -s $< $@; then echo "no frame_ready pin moved in $@"; rm $@; exit 1; fi
+
+revc-abstract-bad: $(ECO_DIR)/revc/bad/abstract_moved_pin.lef $(REVB_ABSTRACT)
+	@if { $(call compare_abstracts,$<,$(REVB_ABSTRACT),$(REVC_ABSTRACT_CHECK),revision B's); }; then \
+	    echo "comparison passed $<"; exit 1; else echo "comparison failed as expected"; fi
+	@if $(call handoff_lef_check,$(ECO_DIR)/revb/layout,$<,$(ECO_DIR)/revc/bad) \
+	    > $(ECO_DIR)/revc/logs/abstract_check_bad.log 2>&1; then echo "abstract read-back passed $<"; exit 1; \
+	else grep '^Error' $(ECO_DIR)/revc/logs/abstract_check_bad.log; echo "abstract read-back failed as expected"; fi
+
 # Picture of the revision C layout
 doc/layout_revc.png: $(REVC_FINAL)/gtc_deframer.def flow/picture.tcl
 	@mkdir -p $(ECO_DIR)/revc/logs

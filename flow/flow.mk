@@ -367,6 +367,18 @@ endef
 handoff_lef_check = env FLOW_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_LEF=$(2) HANDOFF_CHECK_DIR=$(3) \
     openroad -no_splash -exit flow/handoff_lef_check.tcl
 
+# Compare an abstract with another, the pins' antenna figures set apart and counted
+# $(call compare_abstracts,LEF,REFERENCE_LEF,FOLDER,REFERENCE_NAME)
+define compare_abstracts
+	mkdir -p $(3); \
+	grep -v '^ *ANTENNA' $(1) > $(3)/abstract.lef; \
+	grep -v '^ *ANTENNA' $(2) > $(3)/reference.lef; \
+	antenna=$$(diff <(grep '^ *ANTENNA' $(1)) <(grep '^ *ANTENNA' $(2)) | grep -c '^<'); \
+	if cmp $(3)/abstract.lef $(3)/reference.lef; then \
+	    echo "abstract equal to $(4) in $$(wc -l < $(3)/reference.lef) lines; $$antenna pin antenna figures differ"; \
+	else false; fi
+endef
+
 handoff: $(FINAL_GDS) $(FINAL_DEF) $(HANDOFF_SCRIPTS)
 	$(call handoff_views,$(FLOW_DIR),$(LOGS_DIR),$(FINAL_GDS))
 	$(call handoff_readback,$(FLOW_DIR),$(LOGS_DIR))

@@ -61,19 +61,8 @@ lp-handoff: $(LP_FINAL)/gtc_deframer.gds $(LP_FINAL)/gtc_deframer.def $(HANDOFF_
 LP_ABSTRACT := $(LP_DIR)/handoff/gtc_deframer.lef
 LP_ABSTRACT_CHECK := $(LP_DIR)/abstract_check
 
-# Compare two abstracts without the pins' antenna figures: $(call compare_abstracts,LEF,REFERENCE_LEF)
-define compare_abstracts
-	mkdir -p $(LP_ABSTRACT_CHECK); \
-	grep -v '^ *ANTENNA' $(1) > $(LP_ABSTRACT_CHECK)/derivative.lef; \
-	grep -v '^ *ANTENNA' $(2) > $(LP_ABSTRACT_CHECK)/reference.lef; \
-	antenna=$$(diff <(grep '^ *ANTENNA' $(1)) <(grep '^ *ANTENNA' $(2)) | grep -c '^<'); \
-	if cmp $(LP_ABSTRACT_CHECK)/derivative.lef $(LP_ABSTRACT_CHECK)/reference.lef; then \
-	    echo "abstract equal to revision A's in $$(wc -l < $(LP_ABSTRACT_CHECK)/reference.lef) lines; $$antenna pin antenna figures differ"; \
-	else false; fi
-endef
-
 lp-abstract-check: $(LP_ABSTRACT) $(HANDOFF_DIR)/gtc_deframer.lef
-	@$(call compare_abstracts,$(LP_ABSTRACT),$(HANDOFF_DIR)/gtc_deframer.lef)
+	@$(call compare_abstracts,$(LP_ABSTRACT),$(HANDOFF_DIR)/gtc_deframer.lef,$(LP_ABSTRACT_CHECK),revision A's)
 	@$(call handoff_lef_check,$(FLOW_DIR),$(LP_ABSTRACT),$(LP_ABSTRACT_CHECK)) > $(LP_DIR)/logs/abstract_check.log 2>&1 \
 	    || { tail -20 $(LP_DIR)/logs/abstract_check.log; exit 1; }
 	@grep '^keep-out\|^pins\|^obstructions' $(LP_DIR)/logs/abstract_check.log
@@ -85,7 +74,7 @@ $(LP_DIR)/bad/abstract_moved_pin.lef: $(LP_ABSTRACT) tests/cases/handoff/moved_p
 	@if cmp -s $< $@; then echo "no frame_ready pin moved in $@"; rm $@; exit 1; fi
 
 lp-abstract-bad: $(LP_DIR)/bad/abstract_moved_pin.lef $(HANDOFF_DIR)/gtc_deframer.lef
-	@if { $(call compare_abstracts,$<,$(HANDOFF_DIR)/gtc_deframer.lef); }; then echo "comparison passed $<"; exit 1; \
+	@if { $(call compare_abstracts,$<,$(HANDOFF_DIR)/gtc_deframer.lef,$(LP_ABSTRACT_CHECK),revision A's); }; then echo "comparison passed $<"; exit 1; \
 	else echo "comparison failed as expected"; fi
 	@if $(call handoff_lef_check,$(FLOW_DIR),$<,$(LP_DIR)/bad) > $(LP_DIR)/logs/abstract_check_bad.log 2>&1; then \
 	    echo "abstract read-back passed $<"; exit 1; \
