@@ -195,11 +195,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes revision A's views into ``build/flow/handoff`` from the routed database of run route-6, and
-``make handoff-revb`` writes revision B's into ``build/eco/revb/layout/handoff``, ``make compact-handoff`` the
-compact's into ``build/compact/handoff``, and ``make lp-handoff`` the low-power derivative's into
-``build/lp/handoff``. All four have the same file names. Each corner's SPEF, Liberty and SDC are written in sessions of their own, one corner a session, so no view
-mixes corners. The clock-to-output of frame_valid in revision A's Liberty views shows it: 4.99 ns at ss, 2.72 ns at
-tt and 1.78 ns at ff.
+``make handoff-revb`` writes revision B's into ``build/eco/revb/layout/handoff``, ``make handoff-revc`` revision C's
+into ``build/eco/revc/layout/handoff``, ``make compact-handoff`` the compact's into ``build/compact/handoff``, and
+``make lp-handoff`` the low-power derivative's into ``build/lp/handoff``. All five have the same file names. Each
+corner's SPEF, Liberty and SDC are written in sessions of their own, one corner a session, so no view mixes corners.
+The clock-to-output of frame_valid in revision A's Liberty views shows it: 4.99 ns at ss, 2.72 ns at tt and 1.78 ns at
+ff.
 
 .. list-table::
    :header-rows: 1
@@ -536,6 +537,118 @@ keep-out, clock tree and wiring are its own.
    * - Burst record to the per-ONU counters, BURST_STATUS bit 2
      - As specified
      - One clk_line cycle later
+
+Revision C
+----------
+
+Revision C is revision B with ECO 3, made on revision B's routed database for the next stepping. It takes revision
+B's slot as it is. Its abstract equals revision B's byte for byte, with the same 348 pins and 470 pin shapes, the
+same obstructions and keep-out and the same pin antenna figures, so the LEF that fits revisions A and B fits it too.
+ECO 3 adds 176 cells to revision B's layout and moves, resizes or removes none: 127 edits beside the grant tracker,
+33 of them flip-flops, and 49 buffers from repair. The macros, pins, power grid and clock tree are revision B's, but
+the netlist, timing models, SPEF and GDS are revision C's own, and you must take all four from revision C's views.
+
+Function
+~~~~~~~~
+
+Every port, the register map and the ID register are revision B's. ECO 3 changes only how the grant tracker searches
+for the delimiter after it retires a grant, as the interface description gives under Revision C:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Behaviour
+     - Revision B
+     - Revision C
+   * - Delimiter in the first one to three words of a window that opens two line words or fewer after a window with
+       no burst
+     - Not found, and that grant is retired as missed too (DELIM_MISSED counts both)
+     - Found, and the burst is delivered with its LAST_BURST offset from its own grant's start
+   * - Grant whose window passes with no match
+     - Retired on the line word after the window's last word
+     - Retired on the window's last word, so its pop, the DELIM_MISSED update and grant_ready come one clk_line
+       cycle earlier
+
+After back-to-back retires of late, stale or impossible grants, the pops, grant_ready and the retire and miss
+counters can also lead revision B's. For the chip this means that the downstream framer can see grant_ready rise
+one cycle earlier after a missed window, so the framer must take grants by the valid/ready handshake alone and must
+not count on the cycle in which grant_ready rises. In the lock-step comparison of the two revisions' RTL (run
+lockstep-revc) that was the only difference on the existing bench runs: 63 grant_ready edges one cycle earlier in
+the errors run, with every frame, DBRu, PLOAMu and register read equal.
+
+Timing model
+~~~~~~~~~~~~
+
+Time the chip with revision C's own Liberty views. Each clock pin's min and max clock tree path lies within 5 ps of
+revision B's at every corner, so a chip tree balanced to revision B needs no change. Most port arcs moved by a few
+picoseconds. The largest change is at line_frame_start and line_frame_number, whose hold slack at ss is 0.10 ns lower
+and setup slack 0.09 ns higher (0.04 ns and 0.03 ns at ff). Twelve of ECO 3's flip-flops joined the two clock leaves
+of the line input's frame number and word index registers, whose fanout went from 4 and 6 to 11 each, so the clock
+reaches those registers 0.10 ns later at ss. Their hold slack stays at +0.67 ns or more at ss and +0.17 ns at ff.
+grant_ready's clock-to-output is 23 ps later at ss. The worst port slack of each kind (setup and hold, rise and fall)
+lies within 10 ps of revision B's at ss and ff. Inside the block, setup at ss is +0.187 ns against revision B's
++0.199 ns.
+
+Views
+~~~~~
+
+The views are written by the scripts that write revision B's, from revision C's routed database, and read back the
+same way. The figures below come from run handoff-revc-1, which also rebuilt revision B's views for the comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - View
+     - Made by
+     - Read back in run handoff-revc-1
+   * - GDS
+     - ``make revc``, KLayout merge of the final DEF with the macros' GDS
+     - Not read back. Sign-off's drc and lvs run in the whole sign-off of gtc_deframer-revc, which has not been run.
+   * - LEF
+     - ``make handoff-revc``, with the keep-out cut out by ``flow/handoff_lef.tcl``
+     - Against revision C's final DEF and, by ``make revc-abstract-check``, against revision B's abstract and final
+       DEF: 348 pins and 470 shapes matched, keep-out (0, 1,271.6) to (425.68, 1,697.28) um free, an L of
+       4,138,680 um2, and all 4,534 lines equal, the 1,584 pin antenna figures included
+   * - Liberty
+     - ``make handoff-revc``, as for revision A
+     - 1,332 slacks of 342 ports within 9.2 ps of flat timing at ss and 2.8 ps at ff, the same worst figures as
+       revision B
+   * - Netlist, SPEF, SDC
+     - ``make handoff-revc``, as for revision A
+     - The table below, with no endpoint differing from the mode constraints (12,640 endpoints in func, 18,438 in
+       shift)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - Corner
+     - Revision B setup / hold
+     - Revision C setup / hold
+   * - func
+     - ss_100C_1v60
+     - +0.199 / +0.484 ns
+     - +0.187 / +0.488 ns
+   * - shift
+     - ss_100C_1v60
+     - +7.661 / +0.484 ns
+     - +7.660 / +0.488 ns
+   * - func
+     - ff_n40C_1v95
+     - +1.794 / +0.104 ns
+     - +1.794 / +0.104 ns
+   * - shift
+     - ff_n40C_1v95
+     - +10.946 / +0.104 ns
+     - +10.946 / +0.104 ns
+
+Revision C's whole sign-off has not been run, so these read-back figures are compared with the flow's routed timing
+of ``make revc``, which they equal within 1 ps, and not with sign-off's. The tt corner was not read back, and the
+hand-off bad inputs were not run on revision C's views. ``make revc-abstract-bad`` shows the abstract comparison
+and its read-back failing on revision C's abstract with frame_ready moved by 1 um.
 
 Low-power derivative
 --------------------

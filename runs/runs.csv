@@ -59,3 +59,4 @@ ci-6,2026-12-24,0a4be93,global_place,,,,,,,,make ci from a clean clone after rel
 ci-7,2026-12-24,c67beca,global_place,,,,,,,,make ci from a clean clone after the shared readers and recipes: 18 of 18 steps pass in 252 s; runs/release-1.2.rst
 lp-mutant-107-make,2026-12-24,cbd5261 (work tree),rtl,,,,,,,,make lp-mutant-proof proves mutant 107 equal at the burst parser's ports in 7 to 10 s and make lp-mutant-proof-bad finds it different at pm_index[0] with the state gate open in 3 s; runs/lp-mutant-107.rst
 lockstep-revc,2026-12-24,e12efbf,rtl,,,,,,,,revision B against revision C in lock-step on 11 bench runs and 2 directed cases: only errors differs (63 grant_ready one cycle earlier after a missed window retired on its last word); its bench lost step at cycle 15407 and the run was finished on replayed inputs; bad input gap2_first_word reported as revision B missing the burst; runs/lockstep-revc.rst
+handoff-revc-1,2026-12-24,e520025,handoff,0.187,0.000,0.104,,,,,revision C's hand-off views read back at ss and ff with no endpoint different from the mode constraints and timing models within 9.2 ps (ss) and 2.8 ps (ff) of flat port timing; its abstract equals revision B's byte for byte and reads back against revision B's final DEF (348 pins and 470 shapes); runs/handoff-revc-1.rst

@@ -146,6 +146,32 @@ A truncated DEF and a missing one each stop the script (``make unit-picture-bad`
     unit_picture: cannot read build/flow/bad/missing.def: No such file or directory
     unit picture failed on both bad inputs as expected
 
+Revision C
+----------
+
+``make revc-unit-picture`` draws doc/placement_revc.png from revision C's final DEF, the layout that ``make revc``
+builds from commit 6c3697b's scripts, with script commit 4610738. On top of the unit colours, ECO 3's cells are
+marked in red: the 94 gates named eco3_* and the 33 new flip-flops of u_grant_tracker (next_window, frame_stage1,
+next_valid, stage1_next, switched and next_inside_stage1, next_before_stage1 and next_relative_stage1), 127 cells in
+all. They lie between x 809 and 1,095 um and y 707 and 862 um, below and east of the grant tracker's flip-flop
+centroid (817, 885). The 49 buffers that the ECO's repair added keep the repair's names and are not marked.
+
+::
+
+    marked by '^eco3_': 94 cells, 0 of them flip-flops
+    marked by '^u_grant_tracker/(next_window|frame_stage1|next_valid|stage1_next|switched|next_(inside|before|relative)_stage1)(\[|\$)': 33 cells, 33 of them flip-flops
+    marked cells: 127
+    placed standard cells: 31656, in x < 640 um: 588 (1.9%)
+    flip-flops and clock gates: 5798, in x < 640 um: 51
+
+A pattern that matches no placed standard cell stops the script. ``make revc-unit-picture-bad`` gives the same marks
+to revision B's final DEF, which holds none of these cells::
+
+    unit_picture: --mark '^eco3_' matches no placed standard cell
+    unit picture failed on revision B's DEF as expected
+
+Without marks the script draws as before, and revision A's picture rebuilt byte for byte equal to doc/placement.png.
+
 Not checked
 -----------
 
