@@ -16,6 +16,7 @@ help:
 	@echo "make place          floorplan, grid, scan, placement"
 	@echo "make picture        doc/layout.png from the placed design"
 	@echo "make unit-picture   doc/placement.png, flip-flops coloured by unit, with the unit table (compact-, lp-)"
+	@echo "make revc-unit-picture  doc/placement_revc.png, the same with ECO 3's cells marked; revc-unit-picture-bad"
 	@echo "make scan-shift     shift a pattern through every scan chain of the stitched netlist"
 	@echo "make reset-x-check  four-state run: no control output unknown after reset"
 	@echo "make power-report SIGNOFF_RUN=DIR [SIGNOFF_RUN_B=DIR]  power by group, SRAM port and unit of a sign-off run"
@@ -44,6 +45,7 @@ help:
 	@echo "make handoff-revb   hand-off views of revision B"
 	@echo "make revc           ECO 3 on the revision B layout (revision C)"
 	@echo "make revc-bench, revc-equivalence, revc-checks, handoff-revc  revision C's bench, proof, checks and views"
+	@echo "make revc-abstract-check  revision C's abstract against revision B's and its layout; revc-abstract-bad"
 	@echo "make eco-signoff    the whole sign-off of both ECOs"
 	@echo "make compact-layout  the compact derivative's layout, on revision A's synthesis"
 	@echo "make compact-checks  floorplan, scan shift and reset X checks of the compact"
@@ -93,7 +95,7 @@ signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
 	$(MAKE) -s eco-equivalence-bad
 	$(MAKE) revc revc-equivalence revc-checks handoff-revc
-	$(MAKE) -s revc-equivalence-bad
+	$(MAKE) -s revc-equivalence-bad revc-abstract-check revc-abstract-bad
 	$(MAKE) compact-layout compact-routed-timing
 	$(MAKE) -s compact-checks compact-handoff
 	$(MAKE) lp-layout lp-routed-timing
