@@ -4,8 +4,7 @@ gtc_deframer design review
 The plan was reviewed twice before design work, each time from the requirements and the plan alone. The reviews
 worked concrete cases through the plan step by step, recomputed its budgets from the kit's LEF and Liberty views, and
 reported only faults that they could show with a failing case. Nothing was run. The first review gave DR-1 to DR-9 and
-the second R2-1 to R2-5. Every fix below is part of the specification. A test or run marked planned or to be run has
-not been run yet.
+the second R2-1 to R2-5. Every fix below is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +318,7 @@ The plan's section on revision C, the delimiter search after a retired grant, wa
 the released grant tracker, delimiter search and burst parser RTL, the reference model, the interface description,
 the record of run delimiter-window-gap and the earlier ECOs' scripts and configuration. It hunted faults in ordinary
 operation, at limits and mode changes, and against the budgets. No flow or simulation was run for it. The revision C
-bench cases named below go into eco/eco3_tb.patch and run with make revc-bench.
+bench cases named below are in eco/eco3_tb.patch and run with make revc-bench.
 
 .. list-table::
    :header-rows: 1
@@ -338,32 +337,38 @@ bench cases named below go into eco/eco3_tb.patch and run with make revc-bench.
      - high
      - The search ends on the window's last word: a stage-2 flag marks that word, and search_ends fires on it with
        no find. The retire of a head already past its window stays.
-     - The window-gap sweep in the revision C bench, at gap 0 with the delimiter in word 1, served. To be run.
+     - Bench run searches (make revc-bench), window gap phases: at gap 0 with the delimiter in word 1 served, as in all
+       16 cases of gaps 0 to 3 and words 1 to 4. The same run passed on both netlists in signoff-revc-1.
    * - RC-2
      - Look-ahead flags kept for the entry at read_pointer hold the previous entry's flags for two cycles after
        read_pointer moves. A missed grant, a late grant, then a grant with an open window gives the third grant the
        second's "after" flags, so it retires as late and its burst is lost. A grant pushed into an empty queue just
        before a retire loads an unwritten entry's unknown contents.
      - high
-     - No look-ahead registers. The flags are computed at stage 2 against the head of that cycle from the stage-1
-       word's carried line position and frame number, and the head switches only when the queue holds a grant.
-     - Revision C bench: a missed window, a late grant, then a grant with a burst, and a run of late, stale and
-       impossible grants before an open window. make revc-reset-x-check. All to be run.
+     - Look-ahead flags for the entry at the read pointer, used only when stage1_next shows that the entry has not
+       changed in the two cycles since the flags were made, with revision A's settle path otherwise. The switch
+       needs a queue that is not empty, so no unwritten entry is read.
+     - Bench run searches: the missed-then-late phase (searched from word 4, as the bound gives) and the retires
+       phase (six runs of late, stale and impossible grants, each searched from its bound). make
+       revc-reset-x-check passes, 2,465 samples over 1,500 line cycles.
    * - RC-3
      - window_seen is cleared only in STATE_IDLE. Going from STATE_SEARCH to STATE_SEARCH keeps the missed head's 1,
        so a late grant after a missed one counts as missed (DELIM_MISSED 2, GRANTS_RETIRED 0, BURST_STATUS bit 0
        where the model gives 1, 1 and bit 1).
      - medium
-     - window_seen is cleared on the switch to the new head.
-     - Revision C bench: the missed-then-late case, with the counters and BURST_STATUS compared with the model's.
-       To be run.
+     - window_seen is cleared when the window passes, and the retire and miss events count the word in stage 2 as
+       seen.
+     - Bench run searches, missed-then-late phase: the counters and BURST_STATUS compared with the model's, one
+       missed delimiter and one retired grant where the burst is served.
    * - RC-4
      - The relative position lags two words like the window flags, so a burst found in the first two words searched
        after the switch gets its LAST_BURST offset from the retired grant's start, about 50 bytes off in the gap 2
        case.
      - medium
-     - The relative position is computed at stage 2 for the grant that takes the find.
-     - The window-gap sweep in the revision C bench checks LAST_BURST's offset from the second grant. To be run.
+     - The relative position is taken from the same flags as the window, so it belongs to the grant that takes the
+       find.
+     - Bench run searches: LAST_BURST's offset from the second grant in all 16 window gap cases, and the DBRu owner
+       in the overlapping windows phase.
    * - RC-5
      - Equal to revision B cycle for cycle cannot hold. Retiring one grant a cycle changes the pops and grant_ready
        after back-to-back retires of stale, impossible or late grants (bench run grants retires four in a row with
@@ -374,8 +379,10 @@ bench cases named below go into eco/eco3_tb.patch and run with make revc-bench.
        retire of a missed grant, and the pops, grant_ready and retire and miss counters after back-to-back
        retires. The lock-step takes grant transfers by order and every other output by cycle, and lists each
        difference with its cause.
-     - make lockstep-revc, every existing bench run on revisions B and C under that rule, and make
-       lockstep-revc-bad, a window-gap case that must report the difference. To be run.
+     - make lockstep-revc (run lockstep-revc, and part of make signoff): 12 of 13 runs equal in every cycle. The
+       errors run differs only in grant_ready, one cycle earlier after a missed window that revision C retires on
+       its last word, at 63 edges. make lockstep-revc-bad on gap2_first_word reports 16 differences, each revision
+       B missing a burst that revision C serves.
 
 Also taken into the plan: the model retires a grant whose window crosses the frame's end with no burst as stale at
 the wrap, while the interface description and the RTL count a missed delimiter, so the model is corrected first with

@@ -273,18 +273,78 @@ one, so every word inside the new head grant's window is searched. Windows of tw
 match up to and including the earlier window's last word belongs to the earlier grant, and a match after that word
 belongs to the later grant.
 
-After back-to-back retires of late, stale or impossible grants, the search of the grant behind them may start later
-than the first word of its window, because each of them is judged at the head before the search moves on. BOUND-TBD
-
 The delimiter's last bit is compared with DELIM_PATTERN bit 0, the bit before it with bit 1, and so on up to bit 23.
 Only bits with DELIM_MASK at 1 count, and a position matches when the number of mismatches is at most
-DELIM_THRESHOLD. The earliest match in time wins. Let b = 8P + k be the absolute index of the delimiter's last bit,
-where k = 0 for line_data[15]. The burst's first byte starts at bit b + 1, and every later byte follows on from there
+DELIM_THRESHOLD. The earliest match in time wins. Let b = 8P + i be the absolute index of the delimiter's last bit,
+where i = 0 for line_data[15]. The burst's first byte starts at bit b + 1, and every later byte follows on from there
 regardless of the line word boundaries. The delimiter offset floor((b + 1) / 8) - start, a signed byte count from -16
 to +32, is reported in LAST_BURST, where start is that of the grant that takes the match.
 
 Change the delimiter registers only while no grant is queued. A change in the middle of a window can apply to part of
 the window.
+
+Search after retires in a row
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The search moves to the next grant with the following line word only once in a row, and only to a current-frame
+grant that is possible and has stood in the queue for the two cycles before the move. Any other grant is first judged at the head as in revision A, so a
+late grant that took over the search from a missed one, and every stale or impossible grant, delays the search of the
+grants behind it. Take a missed window, then j late and k stale or impossible grants, then a grant whose window opens
+on the line word after the missed window's last word. The search of that last window starts no later than
+
+* its word 3j + 2k + 3 when k > j,
+* its word 2j + 3k + 1 + ((j - k) mod 2) otherwise.
+
+A delimiter that ends in an earlier word of that window is not found, although the reference model finds it, and the
+grant is retired as missed. The bench run searches checks the bound in its retires phase, with the delimiter in each
+word up to the bound, and each sequence below was first searched at the word that the bound gives. A grant that
+joins the queue too late for the move is not covered by the bound, and that case is not tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Grants between the missed window and the open one
+     - j
+     - k
+     - First word searched
+   * - late
+     - 1
+     - 0
+     - 4
+   * - late, late
+     - 2
+     - 0
+     - 5
+   * - stale
+     - 0
+     - 1
+     - 5
+   * - stale, impossible
+     - 0
+     - 2
+     - 7
+   * - stale two frames back, impossible (stop past the frame), impossible (too short)
+     - 0
+     - 3
+     - 9
+   * - late, stale, late, impossible
+     - 2
+     - 2
+     - 11
+
+Differences from the reference model
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The block and the reference model resolve three cases differently. Revision B does the same as revision C in each,
+and none of them is tested.
+
+* Two grants whose windows end on the same line word. The second grant is retired as late (GRANTS_RETIRED and
+  BURST_STATUS bit 1), where the model counts a missed delimiter.
+* A second window that also crosses the frame's end, behind a first one that passed there with no match. The second
+  grant is retired as stale after the wrap, and the model's outcome differs.
+* A line_frame_start that repeats the current frame number in the middle of a window. The outcome can differ from
+  the model's.
 
 Configurations with revision A's search
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -327,8 +387,11 @@ that ends in its first one to three words is therefore not found, and that grant
      - found
 
 After a burst the next grant is already at the head, and the guard time covers more words than the search needs to
-start again, so no word is lost there. The words after a grant retired as late, and overlapping windows, have not
-been examined in these configurations.
+start again, so no word is lost there. After a missed window and j late and k stale or impossible grants, these
+configurations start the search of a window that opens on the next line word no later than its word 3j + 2k + 4.
+The phases of the bench run searches, run with +revision=B on revision B's RTL, found the six sequences of the table
+under Delimiter search searched from words 7, 10, 6, 8, 10 and 14. Overlapping windows have not been examined in
+these configurations.
 
 Burst layout
 ------------
@@ -872,6 +935,10 @@ revision B, the ID register included. Against revision B you can see these diffe
 * A delimiter in the first words of a window that follows a missed window closely is found where revision B loses it
   (see Configurations with revision A's search).
 * A grant whose window passes with no match is retired on its window's last word rather than on the word after it.
-  The pop, grant_ready and the DELIM_MISSED update move one cycle earlier with it.
-* After back-to-back retires, late grants are retired one a cycle, so the pops, grant_ready and the retire and miss
-  counters can lead revision B's.
+  Its pop and its DELIM_MISSED or GRANTS_RETIRED update come one cycle earlier, and with a full queue grant_ready
+  rises one cycle earlier too. The lock-step of the two revisions on every existing bench run (run lockstep-revc)
+  found this and nothing else: 63 grant_ready edges one cycle earlier in the errors run, with every frame, DBRu,
+  PLOAMu and register read equal.
+* After a missed window and the retires behind it, revision C starts the next search earlier than revision B, by the
+  two bounds under Delimiter search, so its pops, grant_ready and retire and miss counts can lead revision B's by
+  more than one cycle.

@@ -916,53 +916,97 @@ counters may lead revision B's. The lock-step comparison of the two takes grant 
 output by cycle, and lists each difference that it finds with its cause.
 
 The reference model already serves these windows. A window that crosses the frame's end and passes with no burst is a
-missed delimiter, as the interface description gives it, while the model retires that grant as stale at the wrap, so
-the model is corrected first, with its own test.
+missed delimiter, as the interface description gives it, while the model retired that grant as stale at the wrap.
+The model was therefore corrected first, in its own commit with its own test (test_window_across_the_frame_end), and
+the bench's vectors regenerate from it byte for byte.
 
 Grant tracker
 ^^^^^^^^^^^^^
 
-The change lies in the grant tracker alone, and it keeps no look-ahead registers. The line position and frame number
-of each word are carried to stage 1, and the window flags, the search mask and the relative position are computed from
-them at stage 2 against the grant that is the head in that cycle. In a cycle in which the head switches, the stage-1
-word is compared with the queue entry being loaded, and otherwise with the current head.
+The change lies in the grant tracker alone. Next to the head grant's window flags, the tracker keeps a second set for
+the next grant in the queue, so that the next grant can take over the search on the word after the head's last one.
 
-A stage-2 flag marks the window's last word, which lies 29 or 30 bytes after the grant's start, or is the frame's last
-word for a window that crosses the frame's end. The search ends on that word when it has no match. The word after the
-window is then already compared with the next grant, so a match there can never go to the old one. The retire of a
-head that is already past its window stays as in revision A. The head switches only when the queue holds another
-grant, so nothing is read from an entry that was never written.
+next_window takes the frame number and start of the queue entry at the read pointer in every cycle, so it holds the
+next grant's window one cycle late. A copy of the window comparison places each line word against next_window and
+loads a second set of stage-1 flags (next_inside_stage1, next_before_stage1 and next_relative_stage1). The head's own
+stage-1 registers are unchanged. next_valid is set when the queue holds an entry and the head was not loaded, and
+stage1_next when that still held a cycle later, so the second set then describes the grant that a switch would load.
+next_valid needs a queue that is not empty, so nothing is read from an entry that was never written.
 
-A grant loaded in the retire cycle is searched from the next word, without settling in STATE_IDLE, when it is
-possible and belongs to the current frame. Any other grant takes revision A's path through STATE_IDLE.
-window_seen is cleared on the switch, so a late grant behind a missed one counts as retired, not as missed. The guard
-mask after a burst is unchanged.
+after_stage2 now marks the window's last word as well as a word past the window. The last word lies 29 or 30 bytes
+after the grant's start, or is the frame's last word, which is told by a different frame number on the next line word
+(frame_stage1 keeps the stage-1 word's). search_ends therefore fires on the window's last word when it has no match,
+and the word after the window is already compared with the next grant, so a match there can never go to the old one.
+
+The next grant takes over the search (switch_search) when the head's window passes in STATE_SEARCH, the queue holds
+another grant, stage1_next is set, and the next grant is possible and belongs to the line's current frame. The state
+then stays STATE_SEARCH without the settle cycles. Stage 2 takes the second set of flags in the cycle of the switch
+and in the cycle after it (switched), because both words then in stage 1 were compared with the next grant, and the
+head's flags otherwise, as in revision B. The relative position for LAST_BURST comes from the flags taken, so a burst
+found right after a switch gets its offset from its own grant. In any other case the grant takes revision A's path
+through STATE_IDLE. A switch never follows a switch. The switch loads the head, which clears stage1_next for the next
+two cycles, so a grant retired right after a switch (a late grant behind a missed one) takes the settle path. This sets
+the bound on the search after retires in a row that the interface description gives.
+
+window_seen is cleared when the window passes, and the retire and miss events count the word in stage 2 as seen
+(window_seen or inside_stage2), so a late grant behind a missed one counts as retired, not as missed. The guard mask
+after a burst is unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 34 10 56
 
-   * - Flip-flops
+   * - Flip-flops added
      - Count
-     - Change
-   * - word_stage1[13:0], frame_stage1[1:0], locked_stage1
-     - 17
-     - added, the stage-1 word's line position, frame number and lock
-   * - inside_stage1, before_stage1, relative_stage1[7:0]
-     - 10
-     - removed, now computed from the stage-1 word
+     - Content
+   * - next_window[17:0]
+     - 18
+     - Frame number and start of the queue entry at the read pointer, a cycle late
+   * - next_inside_stage1, next_before_stage1
+     - 2
+     - Window flags of the stage-1 word against next_window
+   * - next_relative_stage1[7:0]
+     - 8
+     - Position of the stage-1 word relative to next_window's start
+   * - frame_stage1[1:0]
+     - 2
+     - Frame number of the stage-1 word
+   * - next_valid, stage1_next
+     - 2
+     - The queue entry stayed in place since next_window took it, one and two cycles back
+   * - switched
+     - 1
+     - The next grant took over the search in the last cycle
+
+ECO 3 adds these 33 flip-flops and removes none. The plan's first design computed the window flags at stage 2 against
+the head of that cycle, from the word's carried line position, with 17 flip-flops added and 10 removed. It was laid
+out and rejected, because the ripple-carry comparison (9.6 ns at ss) and the mask then fell into one cycle behind the
+queue multiplexer (3.4 ns from read_pointer). The record of the ECO 3 layouts gives it and the other designs tried.
 
 How the change is made
 ^^^^^^^^^^^^^^^^^^^^^^
 
-ECO 3 follows the rules of the first two changes. The RTL change is eco/eco3_rtl.patch, and the testbench change
-goes into eco/eco3_tb.patch, both applied after ECO 2's patches. The netlist edit is a script on revision B's routed
-database that finds its anchors by query, and the edited netlist must be proved equal to the patched RTL. Revision C
-is to be signed off as configuration gtc_deframer-revc, with revision B's limits.
+ECO 3 follows the rules of the first two changes. The RTL change is eco/eco3_rtl.patch, and the testbench change is
+eco/eco3_tb.patch, both applied after ECO 2's patches. The netlist edit, eco/eco3_edits.tcl, runs on revision B's
+routed database and finds its anchors by query: the grant tracker's registers by name, their D pins, and the GATE pin
+of the head clock gate, whose net is the head load. It copies the gates of the window comparison between the head's
+start and frame bits and the stage-1 flags (62 gates, 13 buffers taken as wires, 18 sources and 10 targets) and feeds
+the copy from next_window. The copy's carry chain ends the ECO's longest path, so its adders and majority gates are
+taken at drive 2, and repair keeps those sizes and those of the new flag registers. The 6 gates of the retire and miss
+events are reconnected in place. The edited netlist is proved equal to the patched RTL (make revc-equivalence).
 
 The change may add, move, resize and remove at most 200 cells in all. Macros, pins, outline, power grid and clock tree
 stay as in revision B's final DEF. The grant tracker lies in the west of the core, where the free rows are, so new
 cells are placed there without moving any existing cell. New flip-flops join existing clk_line leaf nets near the
 grant tracker and the existing scan chains, spread over the leaves, because twelve new flip-flops on one leaf took
-its slew to 0.78 ns against the 0.5 ns limit in ECO 1 (run eco1-8). Setup at ss must stay at revision B's +0.199 ns
-or above.
+its slew to 0.78 ns against the 0.5 ns limit in ECO 1 (run eco1-8).
+
+Before the layout, the design was estimated at 33 flip-flops and about 130 cells before repair buffers. The layout
+added 127 cells from the edits, 33 of them flip-flops, and 49 buffers from repair, 176 cells in all, and moved, resized
+or removed none. The 33 flip-flops lie on seven clock leaves, at most 7 on one.
+
+Setup at ss was to stay at revision B's +0.199 ns or above, or the shortfall was to be stated with its cause. Revision
+C is signed off as configuration gtc_deframer-revc, with the block's limits, in run signoff-revc-1 (commit b610090),
+at +0.187 ns, 12 ps under revision B. The worst path is ECO 1's delineator path (syndrome[6] to gp_valid[0]), which
+ECO 3 does not touch. A scan-enable net that repair built for ECO 3's new flip-flops runs beside two of its nets, and
+the coupling slowed the path. Keeping that wiring away from the delineator was not tried.
