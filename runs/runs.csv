@@ -60,3 +60,10 @@ ci-7,2026-12-24,c67beca,global_place,,,,,,,,make ci from a clean clone after the
 lp-mutant-107-make,2026-12-24,cbd5261 (work tree),rtl,,,,,,,,make lp-mutant-proof proves mutant 107 equal at the burst parser's ports in 7 to 10 s and make lp-mutant-proof-bad finds it different at pm_index[0] with the state gate open in 3 s; runs/lp-mutant-107.rst
 lockstep-revc,2026-12-24,e12efbf,rtl,,,,,,,,revision B against revision C in lock-step on 11 bench runs and 2 directed cases: only errors differs (63 grant_ready one cycle earlier after a missed window retired on its last word); its bench lost step at cycle 15407 and the run was finished on replayed inputs; bad input gap2_first_word reported as revision B missing the burst; runs/lockstep-revc.rst
 handoff-revc-1,2026-12-24,e520025,handoff,0.187,0.000,0.104,,,,,revision C's hand-off views read back at ss and ff with no endpoint different from the mode constraints and timing models within 9.2 ps (ss) and 2.8 ps (ff) of flat port timing; its abstract equals revision B's byte for byte and reads back against revision B's final DEF (348 pins and 470 shapes); runs/handoff-revc-1.rst
+revc-layout-1,2026-12-24,289a270 (work tree),final,-5.679,-89.930,0.107,,0,,,ECO 3 as the plan's design (a) with window flags at stage 2 (17 flip-flops added and 10 removed); 183 cells added; the ripple-carry comparison and the mask fell into one cycle behind the queue multiplexer; flow -5.815 ns on legal places; runs/revc-layout.rst
+revc-layout-2,2026-12-24,289a270 (work tree),final,-0.578,-0.578,0.104,,0,,,look-ahead through multiplexers before the existing comparison's start inputs; 187 cells added; the copy path with its output multiplexer and an upsized register missed setup
+revc-layout-3,2026-12-24,289a270 (work tree),final,-0.592,-0.592,0.104,,0,,,final design: the next grant's window in its own register with a copy of the comparison and separate next-flag registers; 163 cells added; repair took the copy's adders to drive 1 and next_before_stage1 to drive 4
+revc-layout-4,2026-12-24,289a270 (work tree),edits,,,,,,,,as revc-layout-3 with dont_touch on the new registers; stopped after the edits because the router's database refuses to connect the scan chain to a dont_touch instance (ODB-0369)
+revc-layout-5,2026-12-24,289a270 (work tree),final,-0.377,-0.377,0.105,,0,,,as revc-layout-3 with the copy anchored beside the comparison and its adders and majority gates at drive 2; 161 cells added; repair resized them again
+revc-layout-6,2026-12-24,b610090,final,0.187,0.000,0.104,,0,,,as revc-layout-5 with the sizes of the copy and the new flag registers kept through repair (eco_kept_sizes); 176 cells added and none moved or resized or removed; flow -0.074 ns on the router's extraction; ECO 1 and revision B rebuilt byte for byte; runs/revc-layout.rst
+signoff-revc-1,2026-12-24,b610090,signoff,0.187,0.000,0.104,0,0,336057,31656,revision C whole sign-off with --record on revc-layout-6: SIGNOFF PASS gtc_deframer-revc (30 checks) in 1048 s; setup 12 ps under revision B on ECO 1's delineator path from coupling to a scan-enable net of ECO 3's flip-flops; 176 cells changed; power 49.64 mW (estimate); runs/signoff-revc-1.rst
