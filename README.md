@@ -19,22 +19,21 @@ Port-ID map macros in the north row and the counter and context macros in the so
 | Revision A | the block as frozen at RTL freeze | 1.0 | release-1.0-a-release, release-1.2-a |
 | ECO 1 | revision A with the pre-sync and sync rules of the first ECO | 1.0 | release-1.0-eco1-release, release-1.2-eco1 |
 | Revision B | ECO 1 with BURST_STATUS bit 12 (ECO 2) | 1.0 | release-1.0-revb-release, release-1.2-revb |
-| Revision C | revision B with ECO 3, which searches every word of a window after a missed or late grant | pending: release 1.3 | `gtc_deframer-revc (to be run)` |
+| Revision C | revision B with ECO 3, the delimiter search after a retired grant | release 1.3 (clean build pending) | signoff-revc-1 |
 | Compact | revision A in the next chip's 3,300,000 um2 outline | 1.1 | release-1.1-compact, release-1.2-compact |
 | Low-power derivative | revision A's function in its footprint, with gated SRAM ports and registers | 1.2 | release-1.2-lp |
 
-Every run named gave SIGNOFF PASS under the release bars, and the figures are recorded in
-[runs/signoff.csv](runs/signoff.csv). Releases 1.0 (commit 2c2f5e7), 1.1 (61168f9) and 1.2 (a08eca0) were each built
-and signed off from a clean clone, and their records give every verdict, figure, wall time and what was not run:
-[release 1.0](runs/release-1.0.rst), [release 1.1](runs/release-1.1.rst), [release 1.2](runs/release-1.2.rst).
-Release 1.2 rebuilt the layouts of revision A, ECO 1, revision B and the compact byte for byte as released in 1.1.
-Revision C is specified in the interface description and the specification, and its RTL change is
-[eco/eco3_rtl.patch](eco/eco3_rtl.patch). It has no testbench patch, netlist ECO or sign-off yet.
+Every run named gave SIGNOFF PASS, under the release bars except signoff-revc-1 (commit b610090, the block's own
+limits), and the figures are recorded in [runs/signoff.csv](runs/signoff.csv). Releases 1.0 (commit 2c2f5e7), 1.1
+(61168f9) and 1.2 (a08eca0) were each built and signed off from a clean clone, and their records give every verdict,
+figure, wall time and what was not run: [release 1.0](runs/release-1.0.rst), [release 1.1](runs/release-1.1.rst),
+[release 1.2](runs/release-1.2.rst). Release 1.2 rebuilt the layouts of revision A, ECO 1, revision B and the compact
+byte for byte as released in 1.1.
 
 ## Targets and results
 
 Figures are revision A's from run release-1.0-a (clean clone of 02f0d62) unless another run is named, and releases 1.1
-and 1.2 rebuilt the same layout. The other configurations' figures are in the release records and in
+and 1.2 rebuilt the same layout. The other configurations' figures are in the release records,
 [runs/signoff-compact-1.rst](runs/signoff-compact-1.rst) and [runs/signoff-lp-1.rst](runs/signoff-lp-1.rst).
 
 | Target | Limit | Measured | Run |
@@ -46,11 +45,12 @@ and 1.2 rebuilt the same layout. The other configurations' figures are in the re
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | release-1.0-a |
 | clk_line setup, func, ss_100C_1v60 | >= 0 | +0.547 ns | release-1.0-a |
 | hold, ff_n40C_1v95 | >= 0 | +0.104 ns | release-1.0-a |
+| revision C setup, ss / hold, ff | revision B's +0.199 ns / >= 0 | +0.187 ns, 12 ps under (ECO 3's scan-enable net couples into ECO 1's path) / +0.104 ns | signoff-revc-1 (b610090) |
 | setup, shift (40 ns), ss | >= 0 | +7.67 ns | release-1.0-a |
 | port budgets, port register skew | per interface | met | release-1.0-a |
 | clk_line insertion delay, ss | | 3.40 ns | release-1.0-a |
 | static IR drop per rail | 3% | 0.022% (0.39 mV, feeds at the met5 pins) | release-1.0-a |
-| power, workload, tt_025C_1v80 (estimate) | | 49.3 mW, SRAMs 34.9 mW | release-1.0-a |
+| power, workload, tt_025C_1v80 (estimate) | | 49.3 mW, SRAMs 34.9 mW (revision C 49.64 mW) | release-1.0-a, signoff-revc-1 |
 | DRC, LVS, antennas, router violations | none | none | release-1.0-a |
 | die outline | about 3:2, at most 4,320,000 um2 | 2,545.18 x 1,697.28 um, 4,319,883 um2 | release-1.0-a |
 | starting utilization | 45% | 45.0% | make check-floorplan |
@@ -59,7 +59,7 @@ and 1.2 rebuilt the same layout. The other configurations' figures are in the re
 | scan chains | 8 balanced on clk_line, 1 on clk_reg | 692 or 693 flip-flops, 86 on clk_reg, all nine shift | make scan-shift |
 | control outputs after reset | never unknown | none unknown | make reset-x-check |
 | size | 20,200 cells planned, at most 40,400 | 20,045 cells at DBRU_DEPTH 40 | release-1.0-a |
-| cells added, moved, resized and removed by each ECO | at most 200 | ECO 1 140, ECO 2 11 | release-1.0-eco1-release, release-1.0-revb-release |
+| cells added, moved, resized and removed by each ECO | at most 200 | ECO 1 140, ECO 2 11, ECO 3 176 | release-1.0-eco1-release, release-1.0-revb-release, signoff-revc-1 |
 | compact die area | at most 3,300,000 um2 | 3,299,975 um2 | signoff-compact-1 |
 | derivative power / cell power (estimates) | 37.0 / 13.7 mW | 33.58 / 11.84 mW | signoff-lp-1 |
 
@@ -83,12 +83,13 @@ Closed:
 
 Open:
 
-- Revision C is not built or signed off. Its testbench patch, netlist ECO, equivalence proof, lock-step against
-  revision B, reset X check and whole sign-off are still to run ([design review](doc/design_review.rst)).
-- Every released configuration misses a delimiter in the first one to three words of a window that opens two line
-  words or fewer after a window with no burst, where the model serves it. It matters for grants about 48 to 52 bytes
-  apart with a burst 10 to 16 bytes early. Revision C, still pending, removes it
-  ([runs/delimiter-window-gap.rst](runs/delimiter-window-gap.rst)).
+- Revision C's setup is 12 ps under revision B's bar ([runs/signoff-revc-1.rst](runs/signoff-revc-1.rst)).
+- After a missed window and grants retired behind it, revision C can still miss the first words of the next window,
+  within a stated bound, and it keeps three untested differences from the model
+  ([interface](doc/interface.rst), Delimiter search).
+- The five released configurations miss a delimiter in the first one to three words of a window that opens two line
+  words or fewer after a window with no burst (grants about 48 to 52 bytes apart, burst 10 to 16 bytes early), where
+  the model serves it. Revision C removes it ([runs/delimiter-window-gap.rst](runs/delimiter-window-gap.rst)).
 - One mutant survives sign-off's draw (29 of 30, bar 26), the register bridge's second clk_reg reset synchronizer flop
   without its reset. `make mutant-proofs` proves it equal at the bridge's ports, but a proof over the whole block gave
   no answer, so sign-off counts it ([doc/verification.rst](doc/verification.rst)).
@@ -137,9 +138,9 @@ CI runs `.ci/run`, which calls the test command:
 | `make bench`, `make bench-4state`, `make model` | the testbench on the RTL in both simulators; the Murphi models (outside CI) |
 | `make synth`, `make place`, `make layout`, `make handoff` | synthesis; placement; tree, routing, fill and GDS; hand-off views |
 | `make check-floorplan`, `make scan-shift`, `make reset-x-check`, `make equivalence` | the project's own checks |
-| `make eco1`, `make revb`, `make eco-bench`, `make revc-bench`, `make eco-signoff` | the ECOs' layouts, benches and sign-off |
+| `make eco1`, `make revb`, `make revc`, `make eco-bench`, `make revc-bench`, `make eco-signoff` | the ECOs' layouts, benches and sign-off |
 | `make compact-layout`, `make compact-checks`, `make lp-layout`, `make lp-checks` | the derivatives |
-| `make lockstep`, `make lockstep-window-gap` | outputs of two RTLs compared cycle by cycle |
+| `make lockstep`, `make lockstep-window-gap`, `make lockstep-revc` | outputs of two RTLs compared cycle by cycle |
 
 `make help` lists the main targets.
 
