@@ -605,7 +605,8 @@ same way. The figures below come from run handoff-revc-1, which also rebuilt rev
      - Read back in run handoff-revc-1
    * - GDS
      - ``make revc``, KLayout merge of the final DEF with the macros' GDS
-     - Not read back. Sign-off's drc and lvs run in the whole sign-off of gtc_deframer-revc, which has not been run.
+     - Not read back. Sign-off's drc and lvs passed on it in the whole sign-off signoff-revc-1 (236 KLayout rules, 11
+       LVS items).
    * - LEF
      - ``make handoff-revc``, with the keep-out cut out by ``flow/handoff_lef.tcl``
      - Against revision C's final DEF and, by ``make revc-abstract-check``, against revision B's abstract and final
@@ -645,8 +646,9 @@ same way. The figures below come from run handoff-revc-1, which also rebuilt rev
      - +10.946 / +0.104 ns
      - +10.946 / +0.104 ns
 
-Revision C's whole sign-off has not been run, so these read-back figures are compared with the flow's routed timing
-of ``make revc``, which they equal within 1 ps, and not with sign-off's. The tt corner was not read back, and the
+These read-back figures equal the flow's routed timing of ``make revc`` within 1 ps, and the whole sign-off
+signoff-revc-1 gave the same worst setup and hold (+0.187 ns at ss in func, +0.104 ns at ff). The tt corner was not
+read back, and the
 hand-off bad inputs were not run on revision C's views. ``make revc-abstract-bad`` shows the abstract comparison
 and its read-back failing on revision C's abstract with frame_ready moved by 1 um.
 
