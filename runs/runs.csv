@@ -67,3 +67,11 @@ revc-layout-4,2026-12-24,289a270 (work tree),edits,,,,,,,,as revc-layout-3 with 
 revc-layout-5,2026-12-24,289a270 (work tree),final,-0.377,-0.377,0.105,,0,,,as revc-layout-3 with the copy anchored beside the comparison and its adders and majority gates at drive 2; 161 cells added; repair resized them again
 revc-layout-6,2026-12-24,b610090,final,0.187,0.000,0.104,,0,,,as revc-layout-5 with the sizes of the copy and the new flag registers kept through repair (eco_kept_sizes); 176 cells added and none moved or resized or removed; flow -0.074 ns on the router's extraction; ECO 1 and revision B rebuilt byte for byte; runs/revc-layout.rst
 signoff-revc-1,2026-12-24,b610090,signoff,0.187,0.000,0.104,0,0,336057,31656,revision C whole sign-off with --record on revc-layout-6: SIGNOFF PASS gtc_deframer-revc (30 checks) in 1048 s; setup 12 ps under revision B on ECO 1's delineator path from coupling to a scan-enable net of ECO 3's flip-flops; 176 cells changed; power 49.64 mW (estimate); runs/signoff-revc-1.rst
+ci-8,2026-12-24,b610090,global_place,,,,,,,,make ci from a clean clone with revision C's function checks and lock-step: 21 of 21 steps pass in 438 s; runs/release-1.3.rst
+ci-9,2026-12-24,08432e3,global_place,,,,,,,,make ci from a clean clone of the release commit: 21 of 21 steps pass in 397 s; runs/release-1.3.rst
+release-1.3-a,2026-12-24,08432e3,signoff,0.547,0.000,0.104,0,0,,,make signoff from a clean clone (exit 0 in 8621 s): revision A SIGNOFF PASS under the release bars (30 checks); layouts equal release 1.2's; runs/release-1.3.rst
+release-1.3-eco1,2026-12-24,08432e3,signoff,0.199,0.000,0.104,0,0,,140,same clean build: ECO 1 SIGNOFF PASS under the release bars (31 checks)
+release-1.3-revb,2026-12-24,08432e3,signoff,0.199,0.000,0.104,0,0,,11,same clean build: revision B SIGNOFF PASS under the release bars (31 checks)
+release-1.3-compact,2026-12-24,08432e3,signoff,0.301,0.000,0.109,0,0,,,same clean build: compact SIGNOFF PASS under the release bars (30 checks)
+release-1.3-lp,2026-12-24,08432e3,signoff,0.444,0.000,0.125,0,0,,,same clean build: derivative SIGNOFF PASS under the release bars (31 checks)
+release-1.3-revc,2026-12-24,08432e3,signoff,0.187,0.000,0.104,0,0,,176,same clean build: revision C SIGNOFF PASS under the release bars (31 checks); layout equal to signoff-revc-1's

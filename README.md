@@ -16,19 +16,19 @@ Port-ID map macros in the north row and the counter and context macros in the so
 
 | Configuration | What it is | Released in | Sign-off runs |
 |---|---|---|---|
-| Revision A | the block as frozen at RTL freeze | 1.0 | release-1.0-a-release, release-1.2-a |
-| ECO 1 | revision A with the pre-sync and sync rules of the first ECO | 1.0 | release-1.0-eco1-release, release-1.2-eco1 |
-| Revision B | ECO 1 with BURST_STATUS bit 12 (ECO 2) | 1.0 | release-1.0-revb-release, release-1.2-revb |
-| Revision C | revision B with ECO 3, the delimiter search after a retired grant | release 1.3 (clean build pending) | signoff-revc-1 |
-| Compact | revision A in the next chip's 3,300,000 um2 outline | 1.1 | release-1.1-compact, release-1.2-compact |
-| Low-power derivative | revision A's function in its footprint, with gated SRAM ports and registers | 1.2 | release-1.2-lp |
+| Revision A | the block as frozen at RTL freeze | 1.0 | release-1.0-a-release, release-1.3-a |
+| ECO 1 | revision A with the pre-sync and sync rules of the first ECO | 1.0 | release-1.0-eco1-release, release-1.3-eco1 |
+| Revision B | ECO 1 with BURST_STATUS bit 12 (ECO 2) | 1.0 | release-1.0-revb-release, release-1.3-revb |
+| Revision C | revision B with ECO 3, the delimiter search after a retired grant | 1.3 | signoff-revc-1, release-1.3-revc |
+| Compact | revision A in the next chip's 3,300,000 um2 outline | 1.1 | release-1.1-compact, release-1.3-compact |
+| Low-power derivative | revision A's function in its footprint, with gated SRAM ports and registers | 1.2 | release-1.2-lp, release-1.3-lp |
 
 Every run named gave SIGNOFF PASS, under the release bars except signoff-revc-1 (commit b610090, the block's own
 limits), and the figures are recorded in [runs/signoff.csv](runs/signoff.csv). Releases 1.0 (commit 2c2f5e7), 1.1
-(61168f9) and 1.2 (a08eca0) were each built and signed off from a clean clone, and their records give every verdict,
-figure, wall time and what was not run: [release 1.0](runs/release-1.0.rst), [release 1.1](runs/release-1.1.rst),
-[release 1.2](runs/release-1.2.rst). Release 1.2 rebuilt the layouts of revision A, ECO 1, revision B and the compact
-byte for byte as released in 1.1.
+(61168f9), 1.2 (a08eca0) and 1.3 (08432e3) were each built and signed off from a clean clone, and their records give
+every verdict, figure, wall time and what was not run: [release 1.0](runs/release-1.0.rst),
+[release 1.1](runs/release-1.1.rst), [release 1.2](runs/release-1.2.rst), [release 1.3](runs/release-1.3.rst).
+Release 1.3 rebuilt the five earlier layouts byte for byte as released in 1.2.
 
 ## Targets and results
 
@@ -71,25 +71,27 @@ corrected to 20,200 cells, and nothing was added or removed to move the count
 
 Closed:
 
-- All five released configurations are signed off under the release bars from one clean build (release 1.2), in
-  both modes at ss, tt and ff, with DRC and LVS clean and the outline and power goals met.
+- All six configurations are signed off under the release bars from one clean build of commit 08432e3 (release
+  1.3, `make signoff` exit 0 in 8,621 s), in both modes at ss, tt and ff, with DRC and LVS clean and the outline,
+  power and ECO size goals met.
 - Each ECO keeps the macros, pins, outline, power grid and clock tree and is proved equal to its patched RTL.
 - The flow's routed timing equals sign-off's on every layout ([runs/timing-correlation.rst](runs/timing-correlation.rst)).
 - The hand-off views are read back at ss and ff. Netlist, SPEF and SDC give sign-off's worst slacks, the Liberty
   views every port's slack within 9.2 ps, and the L-shaped LEF's pins match the final DEF
   ([runs/handoff-views-1.rst](runs/handoff-views-1.rst)).
 - The derivative equals revision A at every output in every cycle of every bench run (`make lockstep`).
-- CI passes 18 of 18 steps in 252 s on a clean clone of c67beca (run ci-7).
+- CI passes 21 of 21 steps in 397 s on a clean clone of the release commit 08432e3 (run ci-9).
 
 Open:
 
-- Revision C's setup is 12 ps under revision B's bar ([runs/signoff-revc-1.rst](runs/signoff-revc-1.rst)).
+- Revision C's setup is 12 ps under revision B's bar after three designs, listed in signoff/pending
+  ([runs/signoff-revc-1.rst](runs/signoff-revc-1.rst), [runs/revc-layout.rst](runs/revc-layout.rst)).
 - After a missed window and grants retired behind it, revision C can still miss the first words of the next window,
   within a stated bound, and it keeps three untested differences from the model
   ([interface](doc/interface.rst), Delimiter search).
-- The five released configurations miss a delimiter in the first one to three words of a window that opens two line
-  words or fewer after a window with no burst (grants about 48 to 52 bytes apart, burst 10 to 16 bytes early), where
-  the model serves it. Revision C removes it ([runs/delimiter-window-gap.rst](runs/delimiter-window-gap.rst)).
+- The five earlier configurations miss a delimiter in the first one to three words of a window that opens two line
+  words or fewer after a window with no burst, where the model serves it. Revision C removes it
+  ([runs/delimiter-window-gap.rst](runs/delimiter-window-gap.rst)).
 - One mutant survives sign-off's draw (29 of 30, bar 26), the register bridge's second clk_reg reset synchronizer flop
   without its reset. `make mutant-proofs` proves it equal at the bridge's ports, but a proof over the whole block gave
   no answer, so sign-off counts it ([doc/verification.rst](doc/verification.rst)).
@@ -105,8 +107,8 @@ Open:
 - The tt hand-off views are not read back and the Liberty views hold func only
   ([runs/handoff-views-1.rst](runs/handoff-views-1.rst)). The flow's reports before routing use the router's
   estimates ([runs/timing-correlation.rst](runs/timing-correlation.rst)).
-- The planted differences of the equivalence bad inputs show within a few frames of reset, so no deep search is
-  exercised ([runs/ci-1.rst](runs/ci-1.rst)).
+- Most equivalence bad inputs differ within a few frames of reset (revision C's in frame 2076), so deep search is
+  little exercised ([runs/ci-1.rst](runs/ci-1.rst)).
 - The hand-off bad inputs run on revision A's views only, the abstract lacks an OVERLAP layer that the kit's
   technology LEF does not define, and the 20 ps model tolerance rests on three layouts ([doc/integration.rst](doc/integration.rst)).
 - The compact keeps 0.25 ns less setup than revision A, partly for revision A's pin order. Its scan pins keep revision
@@ -115,13 +117,12 @@ Open:
 - The derivative's abstract differs from revision A's in 641 pin antenna figures, so the chip's antenna check must
   read its own LEF. Its latest falling-edge clk_line path is 0.211 ns earlier at ss and 0.107 ns at tt
   ([runs/lp-layout.rst](runs/lp-layout.rst)).
-- The derivative's 13.13 mW saving at the port gates rests on the SRAM views' charge per edge, and glitch power is
-  not counted ([runs/power-lp.rst](runs/power-lp.rst)).
+- The derivative's port-gate saving rests on the SRAM views' charge per edge, without glitch power
+  ([runs/power-lp.rst](runs/power-lp.rst)).
 - In the derivative one more control mutant survives (19 of 20, bar 14), proved invisible with scan_en low.
-  `make lp-mutant-proof` rebuilds that proof from a committed patch and `make lp-mutant-proof-bad` must find the
-  mutant with the gate held open. Both run in `make signoff`, not in CI. The LP-4 hazards are avoided rather than
-  exercised ([runs/lp-mutant-107.rst](runs/lp-mutant-107.rst)).
-- CI was timed on eight cores only, with other runs loading the machine ([runs/ci-1.rst](runs/ci-1.rst)).
+  `make lp-mutant-proof` and its bad input (gate held open) rebuild that proof in `make signoff`, not in CI. The
+  LP-4 hazards are avoided rather than exercised ([runs/lp-mutant-107.rst](runs/lp-mutant-107.rst)).
+- CI was timed on this machine only, beside other runs ([runs/release-1.3.rst](runs/release-1.3.rst)).
 
 ## Building and signing off
 
