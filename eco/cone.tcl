@@ -46,30 +46,25 @@ proc cone_outputs {inst} {
     return $outputs
 }
 
-# Feed the input cone of some endpoints from new source nets
-# targets lists {instance pin} pairs; sources maps each old source net to its new net. Gates between the sources
-# and the targets that reach only the targets are reconnected in place. Gates that also reach other endpoints are
-# copied, so that those endpoints keep the old function.
-proc cone_rewire {targets sources prefix} {
-    array unset ::cone_end_memo
+# Give each source net its database name
+proc cone_sources {sources} {
     set canonical [dict create]
     dict for {old_net new_net} $sources {
         dict set canonical [[eco_net $old_net] getName] $new_net
     }
-    set sources $canonical
-    set target_set [dict create]
-    foreach target $targets {
-        dict set target_set $target 1
-    }
+    return $canonical
+}
 
-    # Gates in the fan-in of the targets
+# Return the gates that lie between source nets and target pins, in order from the sources
+# Every source must be an input of the targets' fan-in.
+proc cone_between {targets sources} {
     set fanin [dict create]
+    set boundary [dict create]
     set queue {}
     foreach target $targets {
         lassign $target inst_name pin
         lappend queue [eco_pin_net $inst_name $pin]
     }
-    set boundary [dict create]
     while {[llength $queue]} {
         set net_name [lindex $queue 0]
         set queue [lrange $queue 1 end]
@@ -99,8 +94,8 @@ proc cone_rewire {targets sources prefix} {
         }
     }
 
-    # Keep the gates that a source reaches
-    set cone [dict create]
+    set cone {}
+    set in_cone [dict create]
     set queue [dict keys $sources]
     set seen [dict create]
     while {[llength $queue]} {
@@ -112,20 +107,63 @@ proc cone_rewire {targets sources prefix} {
         dict set seen $net_name 1
         foreach iterm [[eco_net $net_name] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![dict exists $fanin [$inst getName]]} {
+            if {[$iterm isOutputSignal] || ![dict exists $fanin [$inst getName]] || [dict exists $in_cone [$inst getName]]} {
                 continue
             }
-            dict set cone [$inst getName] 1
+            dict set in_cone [$inst getName] 1
+            lappend cone [$inst getName]
             foreach output [cone_outputs $inst] {
                 lappend queue [[$output getNet] getName]
             }
         }
     }
+    return $cone
+}
+
+# Place a copy of each named gate beside it, each output on a new net
+# Returns the map of gates to copies and the map of output nets to the copies' nets.
+proc cone_copy_gates {names prefix} {
+    set copies [dict create]
+    set copy_nets [dict create]
+    set index 0
+    foreach name $names {
+        set inst [eco_inst $name]
+        set copy_name $prefix$index
+        incr index
+        set copy [odb::dbInst_create $::eco_block [$inst getMaster] $copy_name]
+        foreach output [cone_outputs $inst] {
+            set pin [[$output getMTerm] getName]
+            set net_name ${copy_name}_$pin
+            [$copy findITerm $pin] connect [odb::dbNet_create $::eco_block $net_name]
+            lappend ::eco_touched_nets $net_name
+            dict set copy_nets [[$output getNet] getName] $net_name
+        }
+        lassign [$inst getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend ::eco_new_insts $copy_name
+        dict set copies $name $copy_name
+    }
+    return [list $copies $copy_nets]
+}
+
+# Feed the input cone of some endpoints from new source nets
+# targets lists {instance pin} pairs; sources maps each old source net to its new net. Gates between the sources
+# and the targets that reach only the targets are reconnected in place. Gates that also reach other endpoints are
+# copied, so that those endpoints keep the old function.
+proc cone_rewire {targets sources prefix} {
+    array unset ::cone_end_memo
+    set sources [cone_sources $sources]
+    set target_set [dict create]
+    foreach target $targets {
+        dict set target_set $target 1
+    }
+    set cone [cone_between $targets $sources]
 
     # Split the cone into gates of the targets alone and shared gates
     set shared {}
     set own {}
-    foreach name [dict keys $cone] {
+    foreach name $cone {
         set alone 1
         foreach output [cone_outputs [eco_inst $name]] {
             foreach end [cone_ends [[$output getNet] getName]] {
@@ -142,27 +180,7 @@ proc cone_rewire {targets sources prefix} {
     }
 
     # Copy the shared gates, with new output nets
-    set copies [dict create]
-    set copy_nets [dict create]
-    set index 0
-    foreach name $shared {
-        set inst [eco_inst $name]
-        set copy_name ${prefix}_copy$index
-        incr index
-        set copy [odb::dbInst_create $::eco_block [$inst getMaster] $copy_name]
-        foreach output [cone_outputs $inst] {
-            set pin [[$output getMTerm] getName]
-            set net_name ${copy_name}_$pin
-            [$copy findITerm $pin] connect [odb::dbNet_create $::eco_block $net_name]
-            lappend ::eco_touched_nets $net_name
-            dict set copy_nets [[$output getNet] getName] $net_name
-        }
-        lassign [$inst getLocation] x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        lappend ::eco_new_insts $copy_name
-        dict set copies $name $copy_name
-    }
+    lassign [cone_copy_gates $shared ${prefix}_copy] copies copy_nets
     foreach name $shared {
         set copy [eco_inst [dict get $copies $name]]
         foreach iterm [[eco_inst $name] getITerms] {
@@ -218,7 +236,7 @@ proc cone_rewire {targets sources prefix} {
         }
     }
     array unset ::cone_end_memo
-    puts "cone $prefix: [dict size $cone] gates between sources and targets, [llength $own] reconnected in place,\
+    puts "cone $prefix: [llength $cone] gates between sources and targets, [llength $own] reconnected in place,\
         [llength $shared] copied, $moved pins moved to new sources"
     return [dict values $copies]
 }
@@ -240,67 +258,10 @@ proc cone_resolve {net_name copy_nets sources buffers} {
 # Copy the cone between source nets and some endpoints, fed by new source nets
 # Returns a dict from each target to the copy of the net on its pin. The targets themselves are not touched.
 proc cone_clone {targets sources prefix} {
-    set canonical [dict create]
-    dict for {old_net new_net} $sources {
-        dict set canonical [[eco_net $old_net] getName] $new_net
-    }
-    set sources $canonical
-
-    # Gates in the fan-in of the targets
-    set fanin [dict create]
-    set queue {}
-    foreach target $targets {
-        lassign $target inst_name pin
-        lappend queue [eco_pin_net $inst_name $pin]
-    }
-    while {[llength $queue]} {
-        set net_name [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set driver ""
-        foreach iterm [[eco_net $net_name] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || [[$driver getMaster] isSequential] || [dict exists $fanin [$driver getName]]} {
-            continue
-        }
-        dict set fanin [$driver getName] 1
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend queue [[$iterm getNet] getName]
-            }
-        }
-    }
-
-    # Keep the gates that a source reaches, in order from the sources
-    set cone {}
-    set in_cone [dict create]
-    set queue [dict keys $sources]
-    set seen [dict create]
-    while {[llength $queue]} {
-        set net_name [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen $net_name]} {
-            continue
-        }
-        dict set seen $net_name 1
-        foreach iterm [[eco_net $net_name] getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![dict exists $fanin [$inst getName]] || [dict exists $in_cone [$inst getName]]} {
-                continue
-            }
-            dict set in_cone [$inst getName] 1
-            lappend cone [$inst getName]
-            foreach output [cone_outputs $inst] {
-                lappend queue [[$output getNet] getName]
-            }
-        }
-    }
+    set sources [cone_sources $sources]
+    set cone [cone_between $targets $sources]
 
     # Copy every gate of the cone but its buffers, whose copies are plain wires
-    set copies [dict create]
-    set copy_nets [dict create]
     set buffers [dict create]
     foreach name $cone {
         set inst [eco_inst $name]
@@ -311,26 +272,8 @@ proc cone_clone {targets sources prefix} {
             dict set buffers [[[lindex [cone_outputs $inst] 0] getNet] getName] $input
         }
     }
-    set index 0
     set cone [lmap name $cone {expr {[dict exists $buffers [[[lindex [cone_outputs [eco_inst $name]] 0] getNet] getName]] ? [continue] : $name}}]
-    foreach name $cone {
-        set inst [eco_inst $name]
-        set copy_name ${prefix}_$index
-        incr index
-        set copy [odb::dbInst_create $::eco_block [$inst getMaster] $copy_name]
-        foreach output [cone_outputs $inst] {
-            set pin [[$output getMTerm] getName]
-            set net_name ${copy_name}_$pin
-            [$copy findITerm $pin] connect [odb::dbNet_create $::eco_block $net_name]
-            lappend ::eco_touched_nets $net_name
-            dict set copy_nets [[$output getNet] getName] $net_name
-        }
-        lassign [$inst getLocation] x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        lappend ::eco_new_insts $copy_name
-        dict set copies $name $copy_name
-    }
+    lassign [cone_copy_gates $cone ${prefix}_] copies copy_nets
     foreach name $cone {
         set copy [eco_inst [dict get $copies $name]]
         foreach iterm [[eco_inst $name] getITerms] {

@@ -90,14 +90,14 @@ $(ECO_DIR)/%/synth/gtc_deframer.v: $(ECO_KEYS)/%.synth.key $(ECO_DIR)/%/design.j
 
 eco-synth: $(ECO_DIR)/eco1/synth/gtc_deframer.v $(ECO_DIR)/revb/synth/gtc_deframer.v
 
-# Run an ECO's layout script on its start database: $(call run_eco,NAME,SCRIPT,START,EDITS)
+# Run the ECO layout script on a start database: $(call run_eco,NAME,ECO,START,EDITS)
 # Gcell edges over the adjusted capacity are only reported. The start database's routes already hold some, and
 # the detailed route of the same run decides, so the stage fails on router or antenna violations instead.
 define run_eco
 	@mkdir -p $(ECO_DIR)/$(1)/logs $(ECO_DIR)/$(1)/layout
 	@echo "stage $(1) from $(3)"
-	@env FLOW_DIR=$(ECO_DIR)/$(1)/layout VIEWS_DIR=$(VIEWS_DIR) ECO_START=$(3) ECO_EDITS=$(4) \
-	    $(LAYOUT) eco/$(2).tcl > $(ECO_DIR)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(ECO_DIR)/$(1)/logs/$(2).log; exit 1; }
+	@env FLOW_DIR=$(ECO_DIR)/$(1)/layout VIEWS_DIR=$(VIEWS_DIR) ECO_START=$(3) ECO_EDITS=$(4) ECO_NAME=$(2) \
+	    $(LAYOUT) eco/layout.tcl > $(ECO_DIR)/$(1)/logs/$(2).log 2>&1 || { tail -40 $(ECO_DIR)/$(1)/logs/$(2).log; exit 1; }
 	@if [ "$$(grep -a -E '^router violations' $(ECO_DIR)/$(1)/logs/$(2).log | tail -1)" != "router violations 0" ] \
 	    || ! grep -a -qx 'antenna violations 0' $(ECO_DIR)/$(1)/logs/$(2).log; then \
 	    rm -f $(ECO_DIR)/$(1)/layout/final/gtc_deframer.*; \
@@ -117,7 +117,7 @@ endef
 ECO_LAYOUT_SCRIPTS := eco/finish.tcl $(FLOW_SCRIPTS) scripts/clock_report.tcl $(SDC_FILES) $(ECO_EDIT_HELPERS)
 
 # ECO 1 on the revision A layout
-$(ECO_KEYS)/eco1.key: $(FINAL_DEF) eco/eco1.tcl $(ECO1_EDITS) $(ECO_LAYOUT_SCRIPTS) FORCE
+$(ECO_KEYS)/eco1.key: $(FINAL_DEF) eco/layout.tcl $(ECO1_EDITS) $(ECO_LAYOUT_SCRIPTS) FORCE
 	@mkdir -p $(@D)
 	$(call refresh_key,$(LAYOUT))
 
@@ -142,7 +142,7 @@ $(ECO_DIR)/eco1/layout/routed_timing.rpt: $(ECO_KEYS)/eco1.routed_timing.key
 eco1: $(ECO1_FINAL)/gtc_deframer.gds $(ECO_DIR)/eco1/layout/routed_timing.rpt
 
 # ECO 2 on the ECO 1 layout, which gives revision B
-$(ECO_KEYS)/revb.key: $(ECO1_FINAL)/gtc_deframer.def eco/eco2.tcl $(ECO2_EDITS) $(ECO_LAYOUT_SCRIPTS) FORCE
+$(ECO_KEYS)/revb.key: $(ECO1_FINAL)/gtc_deframer.def eco/layout.tcl $(ECO2_EDITS) $(ECO_LAYOUT_SCRIPTS) FORCE
 	@mkdir -p $(@D)
 	$(call refresh_key,$(LAYOUT))
 
@@ -167,7 +167,7 @@ $(ECO_DIR)/revb/layout/routed_timing.rpt: $(ECO_KEYS)/revb.routed_timing.key
 revb: $(REVB_FINAL)/gtc_deframer.gds $(ECO_DIR)/revb/layout/routed_timing.rpt
 
 # ECO 3 on the revision B layout, which gives revision C
-$(ECO_KEYS)/revc.key: $(REVB_FINAL)/gtc_deframer.def eco/eco3.tcl $(ECO3_EDITS) eco/cone.tcl $(ECO_LAYOUT_SCRIPTS) FORCE
+$(ECO_KEYS)/revc.key: $(REVB_FINAL)/gtc_deframer.def eco/layout.tcl $(ECO3_EDITS) eco/cone.tcl $(ECO_LAYOUT_SCRIPTS) FORCE
 	@mkdir -p $(@D)
 	$(call refresh_key,$(LAYOUT))
 

@@ -1,4 +1,4 @@
-# ECO 3 on the routed revision B layout
+# ECO on a routed layout
 
 source flow/common.tcl
 read_corner_views
@@ -10,5 +10,6 @@ read_mode_constraints
 # Apply the netlist edits
 source $::env(ECO_EDITS)
 
-set eco_prefix ECO3_
+# Name the ECO's fill cells after it, as ECO1_, ECO2_ or ECO3_
+set eco_prefix [string toupper $::env(ECO_NAME)]_
 source eco/finish.tcl
