@@ -1,6 +1,7 @@
 # Equivalence of a mutated RTL module with the RTL (gatesyn reference and netlist, eqcheck proof)
 
 package require json
+source [file join [file dirname [file normalize [info script]]] prove.tcl]
 
 # Report a run that ended without a verdict
 # Exit 1 means a proved difference, so every other end leaves with 2.
@@ -66,36 +67,12 @@ if {[catch {
 }
 
 # Prove
-# eqcheck is stopped two minutes after its own budget, in case it overruns that.
 puts "proving the mutated $top against the RTL, at most $budget_s s"
 cd $work_dir
-set start [clock seconds]
-set tool_exit 0
-if {[catch {exec timeout --kill-after=30 [expr {$budget_s + 120}] eqcheck --config job.yaml >@ stdout 2>@ stderr} \
-        message options]} {
-    set error_code [dict get $options -errorcode]
-    if {[lindex $error_code 0] ne "CHILDSTATUS"} {
-        undecided "the prover ended abnormally: $message"
-    }
-    set tool_exit [lindex $error_code 2]
-}
-set seconds [expr {[clock seconds] - $start}]
+lassign [prove_run $budget_s] tool_exit seconds
 
 # Read the verdict and the counterexamples from the report
-if {[catch {
-    set stream [open report.json]
-    set report [json::json2dict [read $stream]]
-    close $stream
-    set verdict [dict get $report verdict]
-    set comparison [dict get $report comparison]
-    set kind [dict get $comparison difference_kind]
-    set witnesses [lmap difference [dict get $comparison differences] {
-        if {[dict get $difference frames] < 1 || [dict size [dict get $difference witness]] == 0} continue
-        string cat [dict get $difference golden] " differs in frame " [dict get $difference frames]
-    }]
-} message]} {
-    undecided "exit $tool_exit after $seconds s, no readable report ($message)"
-}
+lassign [prove_report $tool_exit $seconds] verdict why kind witnesses trace_written
 
 # Pass only on the prover's exit and report agreeing
 if {$tool_exit == 0 && $verdict eq "EQUIVALENT"} {
@@ -104,7 +81,6 @@ if {$tool_exit == 0 && $verdict eq "EQUIVALENT"} {
 }
 
 # Count a difference only with an input sequence that shows it
-set trace_written [expr {[file exists difference.vcd] && [file size difference.vcd] > 0}]
 if {$tool_exit == 1 && $verdict eq "NOT-EQUIVALENT" && $kind eq "refuted" && [llength $witnesses] > 0 && $trace_written} {
     foreach witness $witnesses {
         puts "counterexample: $witness, waves in [file join $work_dir difference.vcd]"
