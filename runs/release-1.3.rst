@@ -92,9 +92,17 @@ passed 21 of 21 in 438 s (run ci-8).
 After the release
 -----------------
 
-Commits after 08432e3 change documents and run records only (the interface, specification, design review and
+Commits after 08432e3 change documents and run records (the interface, specification, design review and
 integration notes for revision C, the layout and sign-off records of revision C, this record, the README) and add
-the signoff/pending row for revision C's setup. No RTL, constraint, flow script or make rule changed.
+the signoff/pending row for revision C's setup. No RTL or constraint changed.
+
+Two later commits remove repeated script code. The three ECOs share one layout script (eco/layout.tcl) in place
+of three copies, and the cone procedures of ECO 3 share their fan-in walk and gate copying (commit f65859b): in the
+development build ECO 1, revision B and revision C rebuilt with them, and their final DEF, GDS and netlist equal
+this release's byte for byte. The equivalence and mutant proofs run the prover through shared procedures in tools/
+(commit 55ca5a3): ``make equivalence-bad``, ``eco1-equivalence``, ``revc-equivalence``, ``revc-equivalence-bad``,
+``mutant-proofs``, ``lp-mutant-proof`` and ``lp-mutant-proof-bad`` gave their earlier verdicts. No whole sign-off
+or ``make signoff`` was rerun after these commits.
 
 Not run
 -------
