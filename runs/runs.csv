@@ -76,3 +76,4 @@ release-1.3-compact,2026-12-24,08432e3,signoff,0.301,0.000,0.109,0,0,,,same clea
 release-1.3-lp,2026-12-24,08432e3,signoff,0.444,0.000,0.125,0,0,,,same clean build: derivative SIGNOFF PASS under the release bars (31 checks)
 release-1.3-revc,2026-12-24,08432e3,signoff,0.187,0.000,0.104,0,0,,176,same clean build: revision C SIGNOFF PASS under the release bars (31 checks); layout equal to signoff-revc-1's
 ci-10,2026-12-24,cab1bb3,global_place,,,,,,,,make ci from a clean clone after the release records: 21 of 21 steps pass in 409 s
+ci-11,2026-12-24,2167ecf,global_place,,,,,,,,make ci from a clean clone after the shared ECO layout script and prover procedures: 21 of 21 steps pass in 434 s
