@@ -7,6 +7,12 @@ export TMPDIR := /tmp
 
 all: place
 
+# Kit and flow locations, which the machine's environment sets
+# Without them the flow's rules name files that no rule makes, so stop at once and say which is missing.
+ifneq ($(filter-out help clean,$(or $(MAKECMDGOALS),all)),)
+$(foreach variable,PDK_ROOT FLOW_HOME,$(if $(value $(variable)),,$(error $(variable) is not set: export it as the README's Tools section says)))
+endif
+
 help:
 	@echo "make bench          testbench runs on the RTL (every run)"
 	@echo "make model          Murphi models of the reassembly rules and pipeline"

@@ -152,6 +152,11 @@ tools OpenROAD, OpenSTA, Yosys, Verilator, KLayout, Magic and Netgen, rumur for 
 synthesis, layout, simulation and equivalence tools that [tools/README.rst](tools/README.rst) lists with their
 versions and the steps they run.
 
+Two variables must name the kit and the flow's platform files before `make` runs: `PDK_ROOT`, the folder that holds
+sky130A (the cells' Liberty and the SRAM macros' views), and `FLOW_HOME`, the OpenROAD flow folder whose
+platforms/sky130hd holds the technology and cell LEFs and the RC settings. `make` stops at once and names the
+variable when either is unset.
+
 ## Documents
 
 [Specification](doc/specification.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst),
