@@ -10,6 +10,8 @@ ECO_SOURCES := $(shell find rtl tb model tests -type f -not -name '*.pyc') desig
 ECO1_PATCHES := $(wildcard eco/eco1_rtl.patch eco/eco1_tb.patch)
 ECO2_PATCHES := $(wildcard eco/eco2_rtl.patch eco/eco2_tb.patch)
 ECO3_PATCHES := $(wildcard eco/eco3_rtl.patch eco/eco3_tb.patch)
+REVD_PATCHES := $(wildcard eco/revd_rtl.patch eco/revd_tb.patch)
+ECO4_PATCHES := $(wildcard eco/eco4_rtl.patch eco/eco4_tb.patch)
 
 # Netlist edits of each ECO
 ECO1_EDITS ?= eco/eco1_edits.tcl
@@ -56,6 +58,21 @@ $(ECO_DIR)/revc/src/patched: $(ECO_DIR)/revb/src/patched $(ECO3_PATCHES)
 	@rm $@
 	$(call apply_patches,$(@D),$(ECO3_PATCHES))
 
+# Revision D's sources: revision C's with the stepping number from tie cells; ECO 4 patches revision D's
+$(ECO_DIR)/revd/src/patched: $(ECO_DIR)/revc/src/patched $(REVD_PATCHES)
+	@rm -rf $(@D)
+	@mkdir -p $(dir $(@D))
+	@cp -r $(ECO_DIR)/revc/src $(@D)
+	@rm $@
+	$(call apply_patches,$(@D),$(REVD_PATCHES))
+
+$(ECO_DIR)/revd1/src/patched: $(ECO_DIR)/revd/src/patched $(ECO4_PATCHES)
+	@rm -rf $(@D)
+	@mkdir -p $(dir $(@D))
+	@cp -r $(ECO_DIR)/revd/src $(@D)
+	@rm $@
+	$(call apply_patches,$(@D),$(ECO4_PATCHES))
+
 # Design description of a copy, with its sources, bench and model inside the copy
 $(ECO_DIR)/%/design.json: $(ECO_DIR)/%/src/patched
 	@python3 -c 'import json, sys; \
@@ -70,7 +87,8 @@ $(ECO_DIR)/%/design.json: $(ECO_DIR)/%/src/patched
 	    json.dump(design, open(out, "w"), indent=2)' $(@D)/src/design.json $(@D)/src $@
 	@echo "wrote $@"
 
-eco-sources: $(ECO_DIR)/eco1/design.json $(ECO_DIR)/revb/design.json $(ECO_DIR)/revc/design.json
+eco-sources: $(ECO_DIR)/eco1/design.json $(ECO_DIR)/revb/design.json $(ECO_DIR)/revc/design.json \
+    $(ECO_DIR)/revd/design.json $(ECO_DIR)/revd1/design.json
 
 # List a design description's RTL files: $(call design_files,DESIGN_JSON)
 design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
