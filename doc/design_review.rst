@@ -389,3 +389,69 @@ the wrap, while the interface description and the RTL count a missed delimiter, 
 its own test. New flip-flops on one clock leaf broke its slew limit in ECO 1, so revision C's are spread over the
 leaves near the grant tracker and kept few. The reserved whitespace lies by the delineator and the register file,
 while the grant tracker sits in the west of the core, so new cells go into free rows there and move no existing cell.
+
+Revision D and ECO 4 review
+---------------------------
+
+The plan for revision D (revision C's function on a new base with spare cells and a stepping byte from tie cells)
+and ECO 4 (BURST_STATUS bit 13 and the new ID, in metal alone) was read once against the requirements, the interface
+description, the register file and burst parser RTL, the flow and ECO scripts and the sign-off documentation. It
+hunted faults in ordinary operation, at limits and mode changes, and against the budgets. No flow or simulation was
+run for it. Two faults of high severity were found, and the plan was fixed before any design work. The runs that
+cover them have not been made yet and are marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 10 24 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RD-1
+     - Bit 13 is set in the cycle that LAST_BURST is loaded, so the spares must tap the burst parser's lb_offset and
+       lb_valid registers. These nets run about 400 um to the register file and use met4, and the reset of the
+       spare flip-flop joins a reset buffer's net. An incremental routing round rips up every net whose pins
+       changed, so the met4 shapes of the tapped nets are rewritten and the check of the frozen layers fails. A
+       tapped net that is rerouted on met1 to met3 behind its old driver can also exceed the 0.5 ns slew limit.
+     - high
+     - Each tapped net keeps its existing wiring as fixed shapes, and only the branch to the new pin is routed, on
+       met1 to met3. The via3 and met4 shapes of every tapped net are compared before routing, and the slew of each
+       tapped net is recorded.
+     - Planned: ECO 4's sign-off with frozen.layers (li1, via3, met4, via4 and met5) in run signoff-revd1-1, the
+       frozen check's bad input with one met4 wire of a tapped net moved, and the slew record of every tapped net.
+   * - RD-2
+     - Nothing in revision D shows that its base can be changed in metal. Synthesis can fold the tie cells' constants
+       into the read multiplexer (the Liberty view gives HI the function 1), the flow's tie repair replaces a tie
+       cell that is not dont_touch with one cell per load, and a dont_touch cell refuses new connections, as in
+       revision C's layouts. Revision D's lock-step and equivalence still pass, because its function is unchanged,
+       and the fault would show only when ECO 4 is built on a committed base.
+     - high
+     - Before ECO 4 is designed, a copy of revision D's final database is changed in metal. ID bit 0 is moved to
+       its cell's LO pin and the copy is proved equal to the RTL with ID 0x47544300. On the same copy, the inputs
+       of one spare NAND2 are tapped to two existing nets, the branches are routed, and the frozen group of
+       sign-off is run against revision D.
+     - Planned: make revd-metal-check on the copy of revision D's database, run in make signoff, with its bad input
+       (an ID bit moved without the RTL change) failing the proof. Revision D itself in run signoff-revd-1.
+
+Lesser points, also taken into the plan:
+
+* The flow repairs setup to 0 and its own extraction reads 0.26 to 0.30 ns pessimistic, so revision D's repair
+  targets the +0.45 ns margin that a change without resizing or buffers needs.
+* The frozen table also holds ports and pin_order, and li1 joins the frozen layers, so that a change confined to
+  mcon to met3 is checked as such. The check of the frozen layers gets a bad input of its own.
+* The spare cells' logic inputs are tied low through tie cells as the flow's tie repair places them, and the
+  record gives their number.
+* The rule that each spare group lies within 100 um of its unit's cells is checked on the final DEF.
+* Spare groups are not shared out in proportion to flip-flops, which would put a third of them in the DBRu queue's
+  storage.
+* The spare flip-flop that ECO 4 uses keeps its instance name, because renaming it would break the frozen
+  placement, so the equivalence check pairs it with its RTL register by a name map.
+* Revision D takes revision C's slot, so its abstract must equal revision C's, and each clock pin's insertion delay
+  must stay within 0.1 ns of revision C's or the difference is stated in the integration notes.
+* ECO 4's bench covers every offset that LAST_BURST reports, -16 to +32.
+* The ID wrapper gets a plain simulation model, because the kit's model of the tie cell drives through pull-ups.
+
+Not taken into the plan: the hold of the read path through the register file's read-data clock gate. It is to be
+read on revision D's layout before delay cells are chosen for ECO 4.

@@ -608,8 +608,8 @@ The memory windows show the state left by the initialization sweep until softwar
    * - 0x000
      - ID
      - RO
-     - 0x47544301
-     - Block identity
+     - See below
+     - Block identity and stepping number
    * - 0x001
      - DELIM_PATTERN
      - RW
@@ -704,6 +704,23 @@ The memory windows show the state left by the initialization sweep until softwar
 The counters at 0x008 to 0x010 are 16 bits wide and saturate at 0xFFFF. The reset column of the three windows gives the
 value that the sweep writes.
 
+ID
+^^
+
+ID holds 0x475443 in bits [31:8] and the stepping number in bits [7:0]. It is a constant of each configuration, so
+neither reset changes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Configuration
+     - ID
+   * - Revision A, ECO 1, revisions B, C and D, the compact and the low-power derivative
+     - 0x47544301
+   * - Revision D1
+     - 0x47544302
+
 BURST_STATUS
 ^^^^^^^^^^^^
 
@@ -738,7 +755,9 @@ BURST_STATUS
    * - 11
      - A frame with a non-user PTI was discarded
    * - 12
-     - A burst's delimiter offset was greater than +8, in revisions B and C only (always 0 in revision A)
+     - A burst's delimiter offset was greater than +8, in revisions B, C, D and D1 only (always 0 in revision A)
+   * - 13
+     - A burst's delimiter offset was less than -8, in revision D1 only (always 0 in every other configuration)
 
 LAST_BURST
 ^^^^^^^^^^
@@ -942,3 +961,28 @@ revision B, the ID register included. Against revision B you can see these diffe
 * After a missed window and the retires behind it, revision C starts the next search earlier than revision B, by the
   two bounds under Delimiter search, so its pops, grant_ready and retire and miss counts can lead revision B's by
   more than one cycle.
+
+Revision D
+----------
+
+Revision D keeps every rule of revision C, the ID register included. It differs from revision C only in its layout,
+so nothing that you can see at its ports and registers tells the two apart.
+
+Revision D1
+-----------
+
+Revision D1 is revision D with ECO 4, and it keeps every other rule of revision D. Against revision D you can see
+these differences only, both in register reads:
+
+* BURST_STATUS bit 13 is set for each burst whose delimiter offset, as LAST_BURST reports it in bits [7:0], is less
+  than -8 as a signed byte count. Of the offsets that LAST_BURST can report, -16 to -9 set the bit, and -8 to +32 do
+  not. Bit 12 keeps its rule, so a burst sets at most one of the two bits, and an offset from -8 to +8 sets neither.
+* ID reads 0x47544302.
+
+Bit 13 is set at the clk_line edge that loads LAST_BURST with the burst, when the burst's Ind byte is parsed. A
+BURST_STATUS read whose access comes after a LAST_BURST read that returned the burst therefore finds the bit set,
+unless a BURST_STATUS read in between has cleared it. The bit then stays set, whatever the offsets of later bursts,
+until a read of BURST_STATUS returns it and clears it. A burst that sets the bit in the cycle of a BURST_STATUS
+read's access follows the rule under Where requests meet, as for bit 12. That read returns bit 13 as it was before
+the burst, and the next read returns it set. rst_line_n clears the bit to 0, and rst_reg_n alone leaves it as it
+is.

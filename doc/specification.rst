@@ -1010,3 +1010,65 @@ C is signed off as configuration gtc_deframer-revc, with the block's limits, in 
 at +0.187 ns, 12 ps under revision B. The worst path is ECO 1's delineator path (syndrome[6] to gp_valid[0]), which
 ECO 3 does not touch. A scan-enable net that repair built for ECO 3's new flip-flops runs beside two of its nets, and
 the coupling slowed the path. Keeping that wiring away from the delineator was not tried.
+
+Revision D
+----------
+
+Revision D is a new base for the next stepping, on which later fixes can be made in metal alone. It has revision C's
+function, every register included, and the lock-step of the two must find every output equal in every cycle. Its
+configuration is gtc_deframer-revd. The flow lays it out in full from the patched RTL, on revision A's outline,
+keep-out, pins, macros and power grid, so that it takes revision C's slot. Setup repair aims at +0.45 ns at ss
+instead of 0, because a change in metal can neither resize a cell nor add a buffer. Its sign-off is planned as run
+signoff-revd-1 and has not been made.
+
+The stepping number in ID[7:0] comes from eight tie cells instead of a constant, so that a later stepping can change
+it in metal. The wrapper metal_id holds one sky130_fd_sc_hd__conb_1 cell for each bit (u_bit0 to u_bit7). A bit wired
+to its cell's HI pin reads 1, and a bit wired to the LO pin reads 0. Revision D wires bit 0 to HI and the others to
+LO, so it reads 0x47544301 like revisions A to C. A stepping changes a bit by moving its wire to the other pin of the
+same cell, so the cells must come through synthesis and the flow's tie repair as the wrapper places them. Simulation
+uses a plain model of the cell (rtl/cells/sky130_fd_sc_hd__conb_1.v), because the kit's model drives its outputs
+through pull-ups.
+
+The RTL change is eco/revd_rtl.patch, which make applies to a copy of revision C's sources
+(build/eco/revd/design.json).
+
+Spare cells
+^^^^^^^^^^^
+
+The base layers carry groups of spare cells, which a later change connects in metal.
+
+ECO 4 (revision D1)
+-------------------
+
+ECO 4 is the first change on revision D, made in metal alone. It gives revision D1, configuration gtc_deframer-revd1,
+with two changes whose visible rules are in the interface description:
+
+#. BURST_STATUS bit 13 is a sticky, clear-on-read bit for a delimiter that arrives more than eight bytes before its
+   grant's start. It is the early side of ECO 2's bit 12 and shows an ONU whose ranging has drifted.
+#. ID reads 0x47544302.
+
+Against revision D, every output is equal in every cycle except in reads of BURST_STATUS bit 13 and of ID.
+
+Register change
+^^^^^^^^^^^^^^^
+
+The RTL change is eco/eco4_rtl.patch and the testbench change eco/eco4_tb.patch, both applied to a copy of revision
+D's sources (build/eco/revd1/design.json). In the register file, STATUS_BITS becomes 14, and the new bit takes
+early_delimiter, which is lb_valid with lb_offset below -8 as a signed byte, beside ECO 2's late_delimiter. It enters
+burst_status through the same clear-on-read logic as the other bits. In metal_id, u_bit0 drives bit 0 from its LO pin
+and u_bit1 drives bit 1 from its HI pin.
+
+Synthesis of the patched RTL gives the new register the name u_reg_file/burst_status[13] (instance
+u_reg_file/burst_status[13]$_DFF_PP0_), as it named ECO 2's bit 12. In the metal change the register is a spare
+clk_line scan flip-flop, which keeps its own instance name because a rename would break the frozen placement. The
+equivalence check therefore pairs the two by a name map.
+
+How the change is made
+^^^^^^^^^^^^^^^^^^^^^^
+
+The change uses only spare cells and the ID tie cells. No cell is added, removed, moved or resized, fill cells
+included. The clock tree and scan chains stay as they are, because a spare flip-flop is already a clock sink and in
+its chain. The layers li1, via3, met4, via4 and met5 stay as in revision D, so the change lies in mcon to met3. A net
+that gains a spare's pin keeps its existing wiring, and only the branch to the new pin is routed, on met1 to met3.
+Setup at ss must stay at 0 or above and no more than 50 ps under revision D's, and hold at ff at 0 or above. The
+netlist edits and the layout of ECO 4 have not been made, and its sign-off is planned as run signoff-revd1-1.
