@@ -19,9 +19,10 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Repair setup at the slow corner, then hold at the fast one
-# The hold margin covers the gap between placement estimates and extracted wires at the fast corner.
+# The hold margin covers the gap between placement estimates and extracted wires at the fast corner. Hold
+# repair keeps the setup margin too, since its delay cells on the scan inputs otherwise spend it.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Legalize
 pad_npc_cells
