@@ -65,6 +65,7 @@ include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/revd_bench.mk
 include flow/compact.mk
 include flow/lp.mk
 include flow/unit_picture.mk

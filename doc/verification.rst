@@ -516,6 +516,89 @@ Not checked for revision B:
 - Of sign-off, only the mutants check was run with these tests, once for
   each revision. The gate-level runs and coverage were not repeated.
 
+Revision D1
+-----------
+
+Revision D has revision C's function, so revision C's bench runs on it as it
+is, with the plain tie-cell model compiled in (``make revd-bench``). For
+revision D1, ``eco/eco4_tb.patch`` follows ``eco/eco4_rtl.patch`` and the
+bench keeps its twelve runs, because the new phases join run registers after
+those of ECO 2. Both models set bit 13 for a delimiter offset under -8, so
+every status check compares 14 bits and every ID check expects 0x47544302. The
+reference model gains revision D1, and ``make vectors`` in the copy writes its
+vectors, whose BURST_STATUS read now holds bit 13. ECO 2's back-to-back and
+timed reads take either bit, and ECO 2's back-to-back phase also checks bit 13
+for its offsets of -16. You run the bench with ``make revd1-bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Rule checked in run registers
+     - Phase
+   * - Offsets of -8 at bits 0 and 7 of their byte, -1, 0 and +8 set neither
+       bit 12 nor bit 13
+     - delimiter offsets -8 to +8
+   * - A single -9 sets bit 13 and leaves bit 12 clear, and the next read
+       returns 0
+     - delimiter exactly -9 bytes
+   * - Bit 13 stays set over later bursts at -8, 0 and +8 until a read clears
+       it
+     - delimiter offset -9, then higher ones
+   * - 160 bursts hold every offset from -16 to +32 at bit 0 and again at bit
+       7, then 62 early offsets at random bits. Under back-to-back reads each
+       of the 78 early and 48 late delimiters shows in exactly one read, and
+       the bit 13 delays (18 values) cover the read period of 17.1 cycles.
+     - delimiter offsets -16 to +32 under back-to-back reads
+   * - 72 bursts at -9 get timed reads as for bit 12. Each event shows in
+       exactly one of its two reads, with 10 reads in the cycle before the
+       event, 13 in its cycle and 12 in the cycle after it.
+     - clearing reads around an early delimiter
+   * - After a -12 delimiter has shown in LAST_BURST, rst_reg_n alone keeps
+       bit 13 and the ID, and rst_line_n alone clears the bit
+     - rst_reg_n after a -12 delimiter, rst_line_n after a -12 delimiter
+
+``make revd1-bench-bad`` builds two bad copies and passes only when run
+registers ends in ``BENCH FAIL`` with the named mismatches. A copy that does
+not build gives no verdict and fails the target. Two more faults were tried
+once in scratch copies of revision D1, which are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Design
+     - Open simulator, twelve runs
+     - Four-state simulator
+   * - revision D, revision C's bench
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - revision D1
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - revision D under the D1 bench
+     - errors, registers, resets, model and searches fail, with ``ID (000)
+       reads 47544301`` and ``bit 13 read set 0 times for 78 early
+       delimiters``
+     - registers fails
+   * - revision D1 with bit 13 set at -8
+       (``tests/cases/eco4/edge_off_by_one.patch``)
+     - registers and searches fail, first with ``BURST_STATUS (004) reads
+       00002000, expected 00000000`` at -8
+     - registers fails
+   * - revision D1 with bit 13 kept over rst_line_n
+     - registers fails, ``BURST_STATUS after rst_line_n (004) reads
+       00002000``
+     - not run
+   * - revision D1 whose clearing read drops a bit 13 event of its cycle
+     - registers fails, 13 timed reads give ``bit 13 as 0, then 0``
+     - not run
+
+The registers run now ends at 904 us of simulated time instead of 587 us, and
+the twelve runs take 19.0 s in the open simulator against 15.2 s on revision
+D. The patches were not run on netlists, and coverage, mutants and the
+lock-step of revisions D and D1 were not run with them.
+
 Mutants
 -------
 
