@@ -68,6 +68,7 @@ include eco/eco.mk
 include eco/revd_bench.mk
 include flow/compact.mk
 include flow/lp.mk
+include flow/revd.mk
 include flow/unit_picture.mk
 include scripts/lockstep.mk
 include scripts/lockstep_revc.mk

@@ -1035,7 +1035,63 @@ The RTL change is eco/revd_rtl.patch, which make applies to a copy of revision C
 Spare cells
 ^^^^^^^^^^^
 
-The base layers carry groups of spare cells, which a later change connects in metal.
+The base layers carry groups of spare cells, which a later change connects in metal. Every group has the same mix
+of 16 cells, so that a change can find each kind near the logic that it mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Cells in a group
+     - Kind
+     - Inputs
+   * - 2
+     - scan flip-flop with reset (sdfrtp_1), on the group's clock
+     - D low, RESET_B high, scan in the chain
+   * - 2 each
+     - NAND2, NOR2, inverter
+     - low
+   * - 1 each
+     - AND2, OR2, XOR2, MUX2, AOI21, OAI21, buffer of drive 4, delay cell (dlygate4sd3_1, for hold)
+     - low
+
+Logic inputs are tied low through tie cells, as the flow's tie repair leaves them, and outputs are left open. The
+logic cells are dont_touch, so that repair neither sizes nor removes them; a change lifts the flag before it
+connects one. The flip-flops are not dont_touch, so that the tree builder makes them clock sinks. They take the
+ungated clk_line (or clk_reg) from the port, D tied low and RESET_B tied high, and scan stitching places them in
+the chains, which stay balanced. Each flip-flop's scan enable joins the enable net of its nearest flip-flop on the
+same clock, so that repair builds no scan-enable net for them.
+
+The groups are placed after global placement by flow/spares.tcl, which reads each unit's flip-flop centroid and
+puts the group compactly on free sites near it. Groups are not allocated in proportion to flip-flops, which would
+put a third of them in the DBRu queue's regular storage. Every unit of more than 150 flip-flops has at least one
+group, each queue of regular storage has one, and the units where ECO 1 to ECO 3 landed have more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Unit
+     - Groups
+     - Clock
+   * - grant tracker, GEM delineator, burst parser, register file
+     - 3 each
+     - clk_line
+   * - reassembly (outside its queues)
+     - 2
+     - clk_line
+   * - reassembly write buffer, packer, output queue; DBRu queue; PLOAMu queue; delimiter search; error counters
+     - 1 each
+     - clk_line
+   * - register port
+     - 2
+     - clk_reg
+
+That gives 23 groups and 368 cells, 1.8% of the 20,384 cells of revision D's synthesis, inside the 1.5 to 2% that
+the plan asks for. No group may lie in the keep-out or within 14 um of a macro (the macro clearance), and every
+cell of a group must lie within 100 um of its unit's cells on the final DEF, after legalization and repair.
+``make revd-spares-check`` checks that rule, the count and the mix on the final DEF, and fails on three bad inputs
+in tests/cases/spares (a spare moved far from its unit, one in the keep-out, one in a macro's clearance).
 
 ECO 4 (revision D1)
 -------------------

@@ -29,7 +29,7 @@ design_json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.lo
 RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(call design_json_files,$(DESIGN_JSON)),$(wildcard rtl/*.v))
 RTL_FILES += $(RTL_EXTRA)
 
-LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(NETLIST)
+LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(NETLIST) STITCH_START=$(STITCH_START)
 
 # Run a layout stage with its own log
 # $(1): stage script name
@@ -116,10 +116,20 @@ $(KEYS_DIR)/global_place.key: $(FLOW_DIR)/scan.def flow/global_place.tcl $(FLOW_
 $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/global_place.def &: $(KEYS_DIR)/global_place.key | $(FLOW_DIR)/scan.odb
 	$(call run_stage,global_place)
 
-$(KEYS_DIR)/scan_stitch.key: $(FLOW_DIR)/global_place.def flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+# Spare cells, placed by unit after global placement where the configuration has them
+SPARES ?=
+STITCH_START := $(if $(SPARES),spares,global_place)
+
+$(KEYS_DIR)/spares.key: $(FLOW_DIR)/global_place.def flow/spares.tcl $(FLOW_SCRIPTS) FORCE
 	$(call refresh_key,$(LAYOUT))
 
-$(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_stitch.def $(FLOW_DIR)/stitched.v &: $(KEYS_DIR)/scan_stitch.key | $(FLOW_DIR)/global_place.odb
+$(FLOW_DIR)/spares.odb $(FLOW_DIR)/spares.def &: $(KEYS_DIR)/spares.key | $(FLOW_DIR)/global_place.odb
+	$(call run_stage,spares)
+
+$(KEYS_DIR)/scan_stitch.key: $(FLOW_DIR)/$(STITCH_START).def flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+	$(call refresh_key,$(LAYOUT))
+
+$(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/scan_stitch.def $(FLOW_DIR)/stitched.v &: $(KEYS_DIR)/scan_stitch.key | $(FLOW_DIR)/$(STITCH_START).odb
 	$(call run_stage,scan_stitch)
 
 # Repair and detailed placement, with the placed timing report

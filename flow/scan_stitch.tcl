@@ -1,7 +1,11 @@
 # gtc_deframer scan stitching
 
 source flow/common.tcl
-open_stage global_place
+set start_stage global_place
+if {[info exists ::env(STITCH_START)] && $::env(STITCH_START) ne ""} {
+    set start_stage $::env(STITCH_START)
+}
+open_stage $start_stage
 read_func_constraints
 set block [ord::get_db_block]
 

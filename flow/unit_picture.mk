@@ -5,12 +5,17 @@ UNIT_PICTURE_DEF ?= $(FINAL_DEF)
 COMPACT_UNIT_PICTURE_DEF ?= $(COMPACT_FINAL)/gtc_deframer.def
 LP_UNIT_PICTURE_DEF ?= $(LP_FINAL)/gtc_deframer.def
 REVC_UNIT_PICTURE_DEF ?= $(REVC_FINAL)/gtc_deframer.def
+REVD_UNIT_PICTURE_DEF ?= $(REVD_FINAL)/gtc_deframer.def
 
 # ECO 3's gates and its 33 flip-flops
 ECO3_MARKS := '^eco3_' \
     '^u_grant_tracker/(next_window|frame_stage1|next_valid|stage1_next|switched|next_(inside|before|relative)_stage1)(\[|\$$)'
 
-.PHONY: unit-picture compact-unit-picture lp-unit-picture revc-unit-picture unit-picture-bad revc-unit-picture-bad
+# Revision D's spare cells, their tie cells left out
+SPARE_MARKS := '^spare_.*_(flop_[ab]|nand_[ab]|nor_[ab]|inv_[ab]|and|or|xor|mux|aoi|oai|buf|delay)$$'
+
+.PHONY: unit-picture compact-unit-picture lp-unit-picture revc-unit-picture revd-unit-picture unit-picture-bad \
+    revc-unit-picture-bad
 
 # Draw one picture and print its unit table
 # The DEF is read where it lies and is not a prerequisite, so a missing layout stops the script with its own
@@ -33,6 +38,10 @@ lp-unit-picture:
 revc-unit-picture:
 	$(call unit_picture,$(REVC_UNIT_PICTURE_DEF),doc/placement_revc.png,revision C,\
 	    $(ECO3_MARKS:%=--mark %) --mark-label 'ECO 3 cells')
+
+revd-unit-picture:
+	$(call unit_picture,$(REVD_UNIT_PICTURE_DEF),doc/placement_revd.png,revision D,\
+	    $(SPARE_MARKS:%=--mark %) --mark-label 'spare cells')
 
 # A truncated DEF and a missing one must both stop the script
 unit-picture-bad:
