@@ -14,6 +14,11 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 set head_load [eco_pin_net $unit/u_head_gate/u_cell GATE]
 
+# Keep each new flip-flop on the scan enable of its clock leaf
+# Its chain link may lie across the block, and that link's scan enable net, stretched to the grant tracker and
+# buffered by repair, coupled onto ECO 1's delineator path (runs/signoff-revc-1.rst).
+set ::eco_leaf_scan_enable 1
+
 # Keep the next grant's window, a cycle late
 # The head register's D pin carries the queue entry at the read pointer.
 set sources [dict create]
@@ -120,6 +125,41 @@ set seen $unit/window_seen
 eco_gate or2_1 eco3_window_counted [list A $seen B $unit/inside_stage2] X $near
 cone_rewire [list [list [eco_flop $unit/ev_grant_retired] D] [list [eco_flop $unit/ev_delim_missed] D]] \
     [dict create $seen eco3_window_counted] eco3_events
+
+# Take the delineator's syndrome buffer to drive 4
+# The chain links of the new flip-flops still cross the delineator and cost its paths from syndrome[6] about
+# 3 ps. This buffer starts all four of them (gp_valid[0], remaining[11], withdraw_state, remaining[10]). It keeps
+# its origin, grows into the fill on its right and is routed again.
+set syndrome u_gem_delineator/u_hec_decoder0/syndrome\[6\]
+set syndrome_buffer ""
+foreach iterm [[eco_net $syndrome] getITerms] {
+    if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set syndrome_buffer [$iterm getInst]
+    }
+}
+if {$syndrome_buffer eq ""} {
+    error "no buffer on $syndrome"
+}
+set old_master [[$syndrome_buffer getMaster] getName]
+$syndrome_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set box [$syndrome_buffer getBBox]
+foreach inst [$::eco_block getInsts] {
+    set other [$inst getBBox]
+    if {$inst eq $syndrome_buffer || [$other yMin] != [$box yMin] || [$other xMax] <= [$box xMin]
+        || [$other xMin] >= [$box xMax]} {
+        continue
+    }
+    if {[[$inst getMaster] getName] ni $::filler_cells} {
+        error "[$syndrome_buffer getName] at drive 4 would overlap [$inst getName]"
+    }
+    odb::dbInst_destroy $inst
+}
+foreach iterm [$syndrome_buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend ::eco_touched_nets [[$iterm getNet] getName]
+    }
+}
+puts "ECO 3: [$syndrome_buffer getName] resized from $old_master to [[$syndrome_buffer getMaster] getName]"
 
 puts "ECO 3: [llength $::eco_new_insts] cells added, [llength $::eco_new_flops] of them flip-flops,\
     [llength [lsort -unique $::eco_touched_nets]] nets touched"

@@ -163,7 +163,9 @@ proc flop_clock {inst chains} {
 # Join each new scan flip-flop to the nearest chain position
 # Only the shortest chains of the flop's own clock are candidates, so that no chain crosses a clock and the
 # clk_line chains stay within one flip-flop of each other. The flop goes in front of the chain link whose detour
-# through it is shortest, and takes its scan enable from that neighbour, a leaf of the scan_en tree.
+# through it is shortest, and takes its scan enable from that neighbour, a leaf of the scan_en tree. Edits that
+# set eco_leaf_scan_enable keep the scan enable that they gave the flop from its clock leaf instead, because a
+# distant link would stretch its scan enable net across the block.
 foreach inst $new_insts {
     if {[$inst findITerm SCD] eq "NULL"} {
         continue
@@ -204,6 +206,9 @@ foreach inst $new_insts {
     }
     set q_net [$new_q getNet]
     set enable_net [[$next findITerm SCE] getNet]
+    if {[info exists ::eco_leaf_scan_enable] && [[$inst findITerm SCE] getNet] ne "NULL"} {
+        set enable_net [[$inst findITerm SCE] getNet]
+    }
     foreach {pin net} [list SCD $link_net SCE $enable_net] {
         set iterm [$inst findITerm $pin]
         if {[$iterm getNet] ne "NULL"} {

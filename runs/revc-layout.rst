@@ -126,3 +126,124 @@ Not checked
 - The path that sets revision C's setup after sign-off is ECO 1's delineator path, slowed by a scan-enable net that
   repair built for the new flip-flops (runs/signoff-revc-1.rst). Keeping that net away from the delineator was not
   tried.
+
+Scan enable off the delineator path
+-----------------------------------
+
+signoff-revc-1 put revision C's setup 12 ps under revision B's +0.199 ns on ECO 1's delineator path, from a
+scan-enable net of ECO 3's flip-flops. The net comes from the scan stitching in eco/finish.tcl. Each new flip-flop
+joins one of the shortest clk_line chains, so that the chains stay within one flip-flop of each other, and it took its
+scan enable from the chain link that it goes in front of. Chains 2 to 7 have no link near the grant tracker (detours
+of 736 to 1,390 um in revc-layout-6), so four flip-flops took the enable of net335, which feeds DBRu queue entries and
+two withdraw_length registers of the delineator between x 1,349 and 1,615 um. Repair buffered the stretched net with a
+clkbuf_16 (wire16642), and its new net net15767 ran from x 901 to 1,615 um through the delineator. On the routed
+OpenRCX wires at ss, the path's net _03421_ gained 0.41 fF and _05108_ 0.46 fF against revision B.
+
+Two layouts were run, each from revision B's final database with the command line of ``make revc`` and in a folder of
+its own. Their setup and hold come from flow/routed_timing.tcl, and the sign-off figures from ``signoff run --only
+slack,frozen`` on a copy of signoff/gtc_deframer_revc.toml pointed at the folder.
+
+revc-layout-7 (build/try/revc-a1-1) keeps each new flip-flop on the scan enable that eco_add_flop gives it, the one
+of its neighbour on the same clock leaf. ECO 3's edits ask for this with eco_leaf_scan_enable, and finish.tcl then
+keeps that net in place of the chain link's. ECO 1 and ECO 2 do not set it. The 33 flip-flops now sit on four enable
+nets between x 807 and 1,193 um. Repair still split one of them near its driver (net15772, within x 807 to 845 um)
+and added 36 buffers in all instead of 49. _03421_ came back to within 0.08 fF of revision B and the path gained
+10 ps, but it stayed 2.8 ps short at +0.1965 ns. The rest comes from the scan data links of chains 6 and 7, which
+the balance rule still takes to withdraw_length[11] (x 1,600 um) and accumulator[47] (x 2,160 um). They cross the
+delineator on met3, so the launch clock net clknet_7_16_0_clk_line gained 0.23 fF of small couplings (1.2 ps) and
+the data path 1.7 ps.
+
+A route kept off the delineator's nets was not run. After revc-layout-7 no scan-enable net of ECO 3 reaches the
+delineator, and the remaining links must still cross the column between x 1,520 and 1,560 um, where the path's nets
+and its launch clock run from y 711 to 1,000 um.
+
+revc-layout-8 (build/try/revc-a1-2) adds to revc-layout-7 the syndrome buffer load_slew11493 at drive 4 (buf_2
+before). It starts all four delineator paths from syndrome[6] (gp_valid[0], remaining[11], withdraw_state and
+remaining[10]), keeps its origin, takes the fill_2 on its right and is routed again. The four endpoints gained 40 ps
+and the layout closed. The flow's own count of start cells leaves this cell out, because it reads the database after
+the edits, and sign-off's frozen check counts it as resized.
+
+::
+
+    ECO 3: load_slew11493 resized from sky130_fd_sc_hd__buf_2 to sky130_fd_sc_hd__buf_4
+    timing: worst setup slack 0.466 ns after repair of the new cells, 29 buffers added
+    timing: worst setup slack 0.466 ns, hold slack 0.143 ns on legal places, 7 more buffers
+    placement: 163 cells added, 0 start cells moved or removed, 0 resized
+    router violations 0
+    antenna violations 0
+    func_ss_100C_1v60 wns_ns 0.236 tns_ns 0.000 hold_ns 0.488 hold_tns_ns 0.000
+    func_ff_n40C_1v95 wns_ns 1.794 tns_ns 0.000 hold_ns 0.104 hold_tns_ns 0.000
+    pass  setup/func/ss_100C_1v60: 0.23625 ns (at least 0), u_gem_delineator/u_hec_decoder0/syndrome[6]$_DFF_P_/Q to u_gem_delineator/gp_valid[0]$_DFF_PP0_/D
+    pass  hold/func/ff_n40C_1v95: 0.10408 ns (at least 0), u_dbru_queue/g_entry[3].value[40]$_DFF_P_/Q to u_dbru_queue/g_entry[4].value[40]$_DFF_P_/SCD
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - Revision B
+     - revc-layout-6
+     - revc-layout-7
+     - revc-layout-8
+   * - Setup, func ss_100C_1v60, routed (ns)
+     - +0.1993
+     - +0.1868
+     - +0.1965
+     - +0.2362
+   * - Setup, sign-off's slack check (ns)
+     - +0.19934
+     - +0.18677
+     - +0.19648
+     - +0.23625
+   * - remaining[11], routed (ns)
+     - +0.2160
+     - +0.1968
+     - +0.1996
+     - +0.2394
+   * - Hold, func ff_n40C_1v95 (ns)
+     - +0.104
+     - +0.104
+     - +0.104
+     - +0.104
+   * - _03421_ and _05108_, routed ss (fF)
+     - 12.95 and 11.42
+     - 13.36 and 11.88
+     - 13.03 and 11.45
+     - 13.03 and 11.45
+   * - Buffers added by repair
+     - 0
+     - 49
+     - 36
+     - 36
+   * - Cells changed (at most 200)
+     - 11
+     - 176
+     - 163
+     - 164
+   * - Router and antenna violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+The revision B figures are from its routed timing and signoff-revb-2 (buffers and cells of ECO 2), and the
+revc-layout-6 figures from its routed timing and signoff-revc-1.
+
+revc-layout-8 is now revision C. With the edits of eco/eco3_edits.tcl and the new finish.tcl, ``make revc`` rebuilt
+ECO 1 and revision B first. Their final DEF and netlist were equal to the earlier ones (cmp), so their GDS was not
+merged again and also compared equal. Revision A's final database was held as built (``make -o`` on its DEF and
+database), because the repair and global-route scripts had changed after it was built and make would have run those
+stages again. Revision C's final DEF and netlist were equal to those of revc-layout-8. ``make revc-equivalence``
+proved the final netlist equal to the netlist synthesized from the patched RTL in 5 s, after synthesis of the patched
+RTL ran again on changed inputs. ``make revc-checks`` passed: scan shift through all 9 chains (5,679 flip-flops,
+longest 700), no control output unknown in 2,465 samples over 1,500 line cycles, and the floorplan check at 47.1%
+utilization.
+
+What was not run:
+
+- The whole sign-off of revision C was not run on revc-layout-8, so signoff/pending still lists its setup.
+- ``make revc-equivalence-bad``, the hand-off views of handoff-revc-1, the placement picture and the power estimate
+  were not made again, and they still follow revc-layout-6.
+- The buffer at drive 4 alone, without the leaf's scan enable, was not laid out.
+- The chain links of chains 6 and 7 still cross the delineator. A stitching that keeps them out would have to leave
+  those chains shorter than the others.

@@ -77,3 +77,5 @@ release-1.3-lp,2026-12-24,08432e3,signoff,0.444,0.000,0.125,0,0,,,same clean bui
 release-1.3-revc,2026-12-24,08432e3,signoff,0.187,0.000,0.104,0,0,,176,same clean build: revision C SIGNOFF PASS under the release bars (31 checks); layout equal to signoff-revc-1's
 ci-10,2026-12-24,cab1bb3,global_place,,,,,,,,make ci from a clean clone after the release records: 21 of 21 steps pass in 409 s
 ci-11,2026-12-24,2167ecf,global_place,,,,,,,,make ci from a clean clone after the shared ECO layout script and prover procedures: 21 of 21 steps pass in 434 s
+revc-layout-7,2026-12-24,a336aec (work tree),final,0.196,0.000,0.104,,0,,,ECO 3 as revc-layout-6 with each new flip-flop on its clock leaf's scan enable (eco_leaf_scan_enable) so that no scan-enable net of ECO 3 reaches the delineator; 163 cells added; 36 repair buffers instead of 49; sign-off's slack check 0.19648 ns; 2.8 ps under revision B from the scan data links of chains 6 and 7 across the delineator; build/try/revc-a1-1; runs/revc-layout.rst
+revc-layout-8,2026-12-24,55c6863 (work tree),final,0.236,0.000,0.104,,0,,,as revc-layout-7 with the syndrome buffer load_slew11493 at drive 4 (buf_4); 163 cells added and 1 resized; sign-off's slack check 0.23625 ns and frozen passed; make revc rebuilt revision C equal to it and ECO 1 and revision B byte for byte; revc-equivalence and revc-checks passed; build/try/revc-a1-2; runs/revc-layout.rst
