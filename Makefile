@@ -45,6 +45,9 @@ help:
 	@echo "make lockstep-window-gap  windows a few words after a missed window, both designs (doc/interface.rst)"
 	@echo "make lockstep-revc  every bench run and directed case on revisions B and C, each difference classed"
 	@echo "make lockstep-revc-bad  the comparison must report the burst that revision B misses in a window-gap case"
+	@echo "make model-differences  the cases where the block and the model differ, on revisions B, C and D; -bad"
+	@echo "make lockstep-revd  revisions C and D equal at every output in every cycle; lockstep-revd-bad (an ID bit moved)"
+	@echo "make lockstep-revd1 revisions D and D1 equal but for bit 13 and ID reads; lockstep-revd1-bad (an early burst)"
 	@echo "make eco-bench      testbench runs on the patched sources of both ECOs"
 	@echo "make eco-equivalence  equivalence of each ECO's netlist with its patched RTL"
 	@echo "make revb-checks    scan shift, reset X and floorplan checks of revision B"
@@ -53,6 +56,9 @@ help:
 	@echo "make revc-bench, revc-equivalence, revc-checks, handoff-revc  revision C's bench, proof, checks and views"
 	@echo "make revc-abstract-check  revision C's abstract against revision B's and its layout; revc-abstract-bad"
 	@echo "make eco-signoff    the whole sign-off of both ECOs"
+	@echo "make revd-layout    revision D in full on revision A's floorplan, with spare cells; revd-spares-check(-bad)"
+	@echo "make revd-bench, revd1-bench, revd1-bench-bad  the benches of revisions D and D1 and ECO 4's bad inputs"
+	@echo "make revd-unit-picture  doc/placement_revd.png with the spare cells marked"
 	@echo "make compact-layout  the compact derivative's layout, on revision A's synthesis"
 	@echo "make compact-checks  floorplan, scan shift and reset X checks of the compact"
 	@echo "make compact-crossings  horizontal crossings of cuts through both macro rows, revision A and compact"
@@ -72,6 +78,8 @@ include flow/revd.mk
 include flow/unit_picture.mk
 include scripts/lockstep.mk
 include scripts/lockstep_revc.mk
+include scripts/model_differences.mk
+include scripts/lockstep_revd.mk
 
 SIGNOFF_CONFIG := signoff/gtc_deframer.toml
 COMPACT_SIGNOFF_CONFIG := signoff/gtc_deframer_compact.toml

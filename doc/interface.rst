@@ -336,15 +336,62 @@ joins the queue too late for the move is not covered by the bound, and that case
 Differences from the reference model
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The block and the reference model resolve three cases differently. Revision B does the same as revision C in each,
-and none of them is tested.
+The block and the reference model resolve two cases differently, and revision B differs from both in a third.
+Revision D behaves as revision C in each. Reads in the table are the first reads after the case, before any later
+grant is served.
 
-* Two grants whose windows end on the same line word. The second grant is retired as late (GRANTS_RETIRED and
-  BURST_STATUS bit 1), where the model counts a missed delimiter.
-* A second window that also crosses the frame's end, behind a first one that passed there with no match. The second
-  grant is retired as stale after the wrap, and the model's outcome differs.
-* A line_frame_start that repeats the current frame number in the middle of a window. The outcome can differ from
-  the model's.
+Two grants whose windows end on the same line word (starts 146 and 147, for example) and that find no burst are
+retired one after the other. The first is retired as missed on its window's last word. The second, whose window has
+then passed, is retired as late. The model searches that last word for the second grant as well and counts two
+missed delimiters.
+
+When a window crosses the frame's end with no match, its grant is retired as missed on the frame's last word. A
+second window that also crosses the frame's end is not searched there. Its grant is judged in the next frame, where
+its frame number is stale, and is retired as stale. The model counts a missed delimiter for each.
+
+A line_frame_start that repeats the current frame number while a window is open restarts the byte count at 0, so
+the window lies ahead again. Nothing is retired or counted at the mark. The grant stays at the head, its window is
+searched again from its first word in the restarted count, and a delimiter there is served with its offset from that
+count. With no delimiter the grant is retired once, as missed, after the window's last word. This holds for a mark
+on any word of the window up to its last word, as in the model. A mark on the line word right after the window's last
+word comes too late for revisions C and D, which have retired the grant as missed on that last word, so a delimiter
+in the window of the restarted count is not searched. Revision B decides on the word after the last one, which the
+mark has moved before the window, so it keeps the grant and searches its window again in the restarted count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Revisions C and D
+     - Reference model
+   * - Two windows end on one line word, no burst
+     - First grant missed, second retired. BURST_STATUS 0x3, DELIM_MISSED 1, GRANTS_RETIRED 1
+     - Both missed. BURST_STATUS 0x1, DELIM_MISSED 2, GRANTS_RETIRED 0
+   * - Two windows cross the frame's end, no burst
+     - First grant missed on the frame's last word, second retired as stale in the next frame. BURST_STATUS 0x3,
+       DELIM_MISSED 1, GRANTS_RETIRED 1
+     - Both missed. BURST_STATUS 0x1, DELIM_MISSED 2, GRANTS_RETIRED 0
+   * - Repeated line_frame_start inside the window, delimiter at offset 0 of the restarted count
+     - Nothing retired at the mark. Burst served, LAST_BURST offset 0, BURSTS 1
+     - The same
+   * - Repeated line_frame_start inside the window, no delimiter
+     - Nothing retired at the mark. Grant missed after the window of the restarted count. BURST_STATUS 0x1,
+       DELIM_MISSED 1
+     - The same
+   * - Repeated line_frame_start on the word after the window's last word, delimiter at offset 0 of the restarted
+       count
+     - Grant missed on the last word, before the mark. BURST_STATUS 0x1, DELIM_MISSED 1. The delimiter is not
+       searched, and no burst is served.
+     - The same as revisions C and D
+
+Revision B gives the outcome of revisions C and D in the first four rows, with the retires a few cycles later as
+described under Configurations with revision A's search. In the last row it serves the burst (LAST_BURST offset 0,
+BURSTS 1, DELIM_MISSED 0), and with no delimiter in the restarted window it retires the grant as missed only after
+that window. In every row a grant queued behind these is searched and served as usual.
+
+The directed cases in tests/cases/model_differences hold one row each and check these outcomes on revisions B, C and
+D with ``make model-differences``.
 
 Configurations with revision A's search
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

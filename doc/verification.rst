@@ -599,6 +599,19 @@ the twelve runs take 19.0 s in the open simulator against 15.2 s on revision
 D. The patches were not run on netlists, and coverage, mutants and the
 lock-step of revisions D and D1 were not run with them.
 
+Revision D lock-step and model differences
+------------------------------------------
+
+``make lockstep-revd`` runs revisions C and D side by side on the twelve runs of revision C's testbench and on every
+directed case, and fails on any difference at any output in any cycle. ``make lockstep-revd1`` does the same for
+revisions D and D1 under revision D1's testbench, where only reads of ID and of BURST_STATUS bit 13 may differ. Their
+bad inputs are a revision D with ID bit 2 tied high (``make lockstep-revd-bad``) and a burst at offset -16
+(``make lockstep-revd1-bad``), each of which must be reported. ``make model-differences`` runs the five cases in
+tests/cases/model_differences on revisions B, C and D and checks each against the outcome that its folder states,
+which doc/interface.rst gives under Differences from the reference model. ``make model-differences-bad`` must fail on
+one of those outcomes altered. The runs and their figures are in runs/lockstep-revd.rst and
+runs/model-differences.rst.
+
 Mutants
 -------
 
