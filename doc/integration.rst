@@ -198,9 +198,9 @@ Hand-off views
 ``make handoff-revb`` writes revision B's into ``build/eco/revb/layout/handoff``, ``make handoff-revc`` revision C's
 into ``build/eco/revc/layout/handoff``, ``make compact-handoff`` the compact's into ``build/compact/handoff``, and
 ``make lp-handoff`` the low-power derivative's into ``build/lp/handoff``. All five have the same file names. Each
-corner's SPEF, Liberty and SDC are written in sessions of their own, one corner a session, so no view mixes corners.
-The clock-to-output of frame_valid in revision A's Liberty views shows it: 4.99 ns at ss, 2.72 ns at tt and 1.78 ns at
-ff.
+corner's SPEF is written in a session of its own, and each mode's Liberty and SDC at each corner in another, so no
+view mixes corners or modes. The clock-to-output of frame_valid in revision A's Liberty views shows it: 4.99 ns at
+ss, 2.72 ns at tt and 1.78 ns at ff.
 
 .. list-table::
    :header-rows: 1
@@ -220,10 +220,11 @@ ff.
        layer by ``flow/handoff_lef.tcl``
      - OpenROAD, against the final DEF
    * - Liberty
-     - ``gtc_deframer_CORNER.lib`` for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - Timing model of the routed design with the func constraints, without the input driver, and that corner's
+     - ``gtc_deframer_CORNER.lib`` (func) and ``gtc_deframer_shift_CORNER.lib`` (shift) for ss_100C_1v60,
+       tt_025C_1v80 and ff_n40C_1v95
+     - Timing model of the routed design with the mode constraints, without the input driver, and that corner's
        SPEF
-     - OpenSTA, port by port against flat timing at ss and ff (tt is written only)
+     - OpenSTA, port by port and clock by clock against flat timing, both modes at the three corners
    * - Netlist
      - ``gtc_deframer.v``
      - The routed design without tap and fill cells
@@ -232,11 +233,11 @@ ff.
      - ``gtc_deframer_CORNER.spef`` for the three corners
      - OpenROAD extraction of the final DEF with the corner's rules (max, nominal, min) and the kit's via
        resistances
-     - OpenSTA read-back at ss and ff
+     - OpenSTA read-back at the three corners
    * - SDC
      - ``gtc_deframer_MODE_CORNER.sdc`` for func and shift at the three corners
      - ``flow/handoff_sdc.tcl`` from the mode constraints on the routed design
-     - OpenSTA read-back at ss and ff (tt is written only)
+     - OpenSTA read-back at the three corners
    * - Mode constraints
      - ``gtc_deframer_common.sdc``, ``gtc_deframer_func.sdc``, ``gtc_deframer_shift.sdc``
      - Copied as they are
@@ -298,8 +299,8 @@ The view leaves out:
 
 - the paths between the block's own registers, except as the minimum period of each clock (12.3135 ns for clk_line
   at ss, within 1 ps of the period less the flat slack of 0.547 ns)
-- shift mode, because the view is written with the func constraints. scan_en and test_mode are held at 0, so no
-  arc starts at them. Time shift with the netlist, the SPEF and the shift SDC.
+- in the func views, scan_en and test_mode, which the func constraints hold at 0, so no arc starts at them. The
+  shift views have scan_en's arcs (see Shift mode below).
 - the bounds of the resets, which ignore clock latency. The reset arcs count from the clock pin, latency included.
 - the exceptions given with ``-to``, as above
 - the resistance of the port nets, which each pin carries only as a capacitance
@@ -307,6 +308,51 @@ The view leaves out:
 - power and leakage
 - a view of its own for the SRAMs at ss and ff. Their typical views with a 10% derate stand in, so the arcs
   through them are estimates.
+
+Shift mode
+~~~~~~~~~~
+
+The shift views are written with the shift constraints, in which both clocks run at 40 ns, test_mode is held at 1
+and scan_en is left free, so that the shift and the slow capture are both timed. Each holds the setup and hold
+arcs of scan_en against clk_line and against clk_reg, and every other port's arcs under the shift budgets. Read a
+shift view with the shift SDC of the same corner. Its port arcs are as faithful as the func view's (see Timing
+models against flat timing below).
+
+One part of shift timing cannot be carried by any Liberty view. The shift constraints time clk_line and clk_reg in
+phase, as the tester drives them, so the block's own paths between the two clocks (the register bridge's holding
+registers and the slow capture) are ordinary paths with a hold check. A view has no arc between two of its clock
+pins, so your timer does not see these paths, and their slack moves with the skew that the chip puts between the
+block's clk_line and clk_reg pins. In shift mode, clk_reg must reach the block's pin within the bounds below of
+clk_line's arrival at its own pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Corner
+     - clk_reg later than clk_line by at most
+     - clk_reg earlier than clk_line by at most
+   * - ss_100C_1v60
+     - 2.855 ns
+     - 1.271 ns
+   * - tt_025C_1v80
+     - 1.522 ns
+     - 0.708 ns
+   * - ff_n40C_1v95
+     - 0.977 ns
+     - 0.427 ns
+
+Each bound is the worst hold slack between the two clocks' registers with both pins in phase, the 0.05 ns hold
+uncertainty included. The first is set by the read data path into the register port (clk_line to clk_reg) and the
+second by the write data and address path into the register bridge (clk_reg to clk_line). Setup on the same paths
+has 35 ns or more to spare. The figures are revision C's, from run handoff-views-2, and the read-back prints each
+layout's own on its ``registers`` lines.
+
+Note that a chip tree that places each clock pin at the insertion delay of its view, as the port budgets ask in
+func mode, leaves clk_reg about 0.93 ns after clk_line at ff (1.31 ns against 0.38 ns), within 0.05 ns of the
+bound. Therefore either give shift mode its own check of the skew between the two pins against the table, or time
+shift with the netlist, the SPEF and the shift SDC, which carry these paths. The func views are not affected,
+because the two clocks are asynchronous in func mode and every path between them is bounded without clock latency.
 
 Constraints
 ~~~~~~~~~~~
@@ -337,7 +383,7 @@ Netlist, SPEF and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The netlist, the corner's SPEF, the kit's cell Liberty of that corner, the SRAMs' Liberty and each SDC are read
-for both modes at ss_100C_1v60 and ff_n40C_1v95. The read-back fails on any warning or error while the views and
+for both modes at each of the three corners. The read-back fails on any warning or error while the views and
 the SDC are read, because a name that matches nothing is only a warning to the timer, which then drops the
 constraint. It also fails on any command that is not plain SDC, and on any endpoint whose setup or hold slack
 differs by more than 1 ps from a session on the same views with the mode constraints. No endpoint differed, and the
@@ -413,8 +459,9 @@ worst slacks equal sign-off's wherever sign-off recorded them.
 
 All figures are in ns. The read-back figures come from ``make handoff`` and ``make handoff-revb`` in the clean build
 of release 1.0 (commit 02f0d62), and sign-off's from that build's runs release-1.0-a and
-release-1.0-revb-release (runs/release-1.0.rst). Run handoff-views-1 (commit b809824) gave the same figures. The tt
-corner was not read back.
+release-1.0-revb-release (runs/release-1.0.rst). Run handoff-views-1 (commit b809824) gave the same figures. Those
+runs did not read tt back. Run handoff-views-2 read revision C's views back at all three corners, with no endpoint
+differing, and gave +1.429 / +0.210 ns in func and +9.970 / +0.210 ns in shift at tt_025C_1v80.
 
 Abstract against the layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -441,14 +488,17 @@ of 3,116,448 um2. Its timing models lay within 9.4 ps of flat timing at ss and 3
 Timing models against flat timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The func read-back session also writes the worst setup and hold slack of every port, for a rising and a falling edge
-at the port. ``flow/handoff_model_check.tcl`` then wraps the corner's timing model in a netlist with the same ports,
-applies the commands of the hand-off SDC that bind to ports and clocks (clocks, uncertainty, port delays, loads,
-drivers, case analysis and derates), and times every port through the model. A port's setup slack measures its input
+Each read-back session also writes the worst setup and hold slack of every port, for a rising and a falling edge at
+the port and for each clock that captures its paths. ``flow/handoff_model_check.tcl`` then wraps the timing model of
+the same mode and corner in a netlist with the same ports, applies the commands of the hand-off SDC that bind to
+ports and clocks (clocks, uncertainty, port delays, loads, drivers, case analysis and derates), and times every port
+through the model. A port's setup slack measures its input
 setup or its late clock-to-output, and its hold slack its input hold or its early clock-to-output. The read-back
-fails when the model's pins differ from the netlist's ports, when a port is timed on one side only, or when any
-slack differs from the flat one by more than 0.020 ns (``HANDOFF_MODEL_TOLERANCE``). It leaves out the clock ports,
-whose slack is that of the inner paths, and the resets, whose bound ignores clock latency.
+fails when the model's pins differ from the netlist's ports, when a port or one of its clocks is timed on one side
+only, or when any slack differs from the flat one by more than 0.020 ns (``HANDOFF_MODEL_TOLERANCE``). It leaves out
+the clock ports, whose slack is that of the inner paths, and the resets, whose bound ignores clock latency. The
+comparison is made clock by clock because scan_en in shift mode is timed against both clocks, and its clk_reg arcs,
+with 2.3 ns more setup slack at ss than its clk_line arcs, would otherwise hide behind them.
 
 The tolerance is twice the largest difference measured (9.2 ps at ss). Most of that difference sits in the model's
 tables. At their own index points (a clock slew of 0 and the table's load), frame_data[48] read 6.2 ps later
@@ -460,54 +510,78 @@ while a table that is 20 ps off fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - Slack
      - ss_100C_1v60
+     - tt_025C_1v80
      - ff_n40C_1v95
    * - Input setup
      - +0.0022 (line_data[14] fall)
+     - +0.0009 (reg_wdata[14] fall), shift -0.0011 (scan_en rise)
      - +0.0006 (line_data[0] fall)
    * - Input hold
      - -0.0040 (line_frame_number[1] fall)
+     - -0.0019 (line_frame_number[1] fall)
      - -0.0007 (line_frame_number[1] fall)
    * - Output setup
      - -0.0092 (dbru_data[27] fall)
+     - -0.0047 (dbru_data[41] fall)
      - -0.0028 (dbru_valid fall)
    * - Output hold
      - +0.0029 (frame_data[56] fall)
-     - -0.0016 (dbru_data[27] rise)
+     - -0.0034 (dbru_data[24] rise)
+     - -0.0015 (dbru_data[27] rise)
 
 The table gives the worst difference of the model's slack from the flat one in ns, at the port named, over 1,332
-slacks of 342 ports at each corner. A negative figure means that the model is pessimistic. They come from run
-handoff-views-1, and revision B gave the same figures to the picosecond, except -0.0015 ns for the output hold at
-ff.
+slacks of 342 ports in func and 1,340 in shift at each corner. A negative figure means that the model is
+pessimistic. The figures are revision C's, from run handoff-views-2, and both modes gave the same ones except where
+shift is named. Revisions A and B gave the same func figures at ss and ff in run handoff-views-1, except -0.0016 ns
+for the output hold at ff on revision A.
 
 Bad inputs
 ^^^^^^^^^^
 
-``make handoff-check-bad`` shows each read-back failing on revision A's views, and passes only if every read fails.
-It renames frame_ready in the func SDC at ss (``tests/cases/handoff/unmatched_port.sed``) and also feeds the mode
-constraints themselves. It rebuilds the abstract as the layout tool writes it, with every layer blocked over the
-whole die (``full_die_obstruction.awk``), and moves the frame_ready pin by 1 um (``moved_pin.awk``). It lowers the
-rising setup table of line_valid in the ss model by 0.1 ns (``altered_arc.awk``). In run handoff-views-1:
+``make handoff-check-bad`` shows each read-back failing on the views of the layout folder (``FLOW_DIR``, revision
+A's by default), and passes only if every read fails, the SDC and model reads with the reason expected. It renames
+frame_ready in the func SDC at ss (``tests/cases/handoff/unmatched_port.sed``), feeds the mode constraints
+themselves, and reads each mode's ss SDC as its tt SDC. It rebuilds the abstract as the layout tool writes it, with
+every layer blocked over the whole die (``full_die_obstruction.awk``), and moves the frame_ready pin by 1 um
+(``moved_pin.awk``). It lowers the rising setup table of line_valid against clk_line in the func model at ss and
+that of scan_en against clk_reg in the shift model at ss by 0.1 ns (``altered_arc.awk``), and reads each mode's ss
+model as its tt model. In run handoff-views-2, on a copy of revision C's layout:
 
 ::
 
-    abstract read-back of build/flow/bad/full_die.lef
-    Error: handoff_lef_check.tcl, 205 obstruction nwell (0.000 0.000) (2545.180 1697.280) enters the keep-out
+    abstract read-back of build/try/handoff/layout/bad/full_die.lef
+    Error: handoff_lef_check.tcl, 199 obstruction nwell (0.000 0.000) (2545.180 1697.280) enters the keep-out
     abstract read-back failed as expected
-    abstract read-back of build/flow/bad/moved_pin.lef
-    Error: handoff_lef_check.tcl, 165 pin frame_ready of the abstract lacks the layout's shape met3 (2544.380 559.150) (2545.180 559.450)
+    abstract read-back of build/try/handoff/layout/bad/moved_pin.lef
+    Error: handoff_lef_check.tcl, 159 pin frame_ready of the abstract lacks the layout's shape met3 (2544.380 559.150) (2545.180 559.450)
     abstract read-back failed as expected
-    model read-back of build/flow/bad/altered_arc_ss_100C_1v60.lib
-    Error: handoff_model_check.tcl, 158 1 port slacks differ by more than 0.020 ns or are timed on one side only, first: line_valid setup rise: slack 4.4028 from the model against 4.3010 flat
+    model read-back of build/try/handoff/layout/bad/altered_arc_ss_100C_1v60.lib in func at ss_100C_1v60
+    Error: handoff_model_check.tcl, 158 1 port slacks differ by more than 0.020 ns or are timed on one side only, first: line_valid setup rise at clk_line: slack 4.3996 from the model against 4.2979 flat
     model read-back failed as expected
-    read-back of build/flow/bad/unmatched_port.sdc
-    Error: handoff_check.tcl, 41 reading the views and build/flow/bad/unmatched_port.sdc gave 3 messages, first: Warning 366: unmatched_port.sdc line 16, port 'frame_ready_late' not found.
+    model read-back of build/try/handoff/layout/bad/altered_arc_shift_ss_100C_1v60.lib in shift at ss_100C_1v60
+    Error: handoff_model_check.tcl, 158 1 port slacks differ by more than 0.020 ns or are timed on one side only, first: scan_en setup rise at clk_reg: slack 17.7910 from the model against 17.6908 flat
+    model read-back failed as expected
+    model read-back of build/try/handoff/layout/handoff/gtc_deframer_ss_100C_1v60.lib in func at tt_025C_1v80
+    Error: handoff_model_check.tcl, 158 1284 port slacks differ by more than 0.020 ns or are timed on one side only, first: dbru_data[0] setup rise at clk_line: slack 2.5301 from the model against 5.0215 flat
+    model read-back failed as expected
+    model read-back of build/try/handoff/layout/handoff/gtc_deframer_shift_ss_100C_1v60.lib in shift at tt_025C_1v80
+    Error: handoff_model_check.tcl, 158 1292 port slacks differ by more than 0.020 ns or are timed on one side only, first: dbru_data[0] setup rise at clk_line: slack 26.0702 from the model against 28.5615 flat
+    model read-back failed as expected
+    read-back of build/try/handoff/layout/bad/unmatched_port.sdc in func at ss_100C_1v60
+    Error: handoff_check.tcl, 35 reading the views and build/try/handoff/layout/bad/unmatched_port.sdc gave 3 messages, first: Warning 366: unmatched_port.sdc line 16, port 'frame_ready_late' not found.
     read-back failed as expected
-    read-back of constraints/gtc_deframer_func.sdc
+    read-back of constraints/gtc_deframer_func.sdc in func at ss_100C_1v60
     Error: handoff_check.tcl, 27 constraints/gtc_deframer_func.sdc: source is no plain SDC command of this hand-off
+    read-back failed as expected
+    read-back of build/try/handoff/layout/handoff/gtc_deframer_func_ss_100C_1v60.sdc in func at tt_025C_1v80
+    Error: handoff_check.tcl, 72 dbru_data[0] setup slack 6.602698 against 5.021487 with the project's constraints
+    read-back failed as expected
+    read-back of build/try/handoff/layout/handoff/gtc_deframer_shift_ss_100C_1v60.sdc in shift at tt_025C_1v80
+    Error: handoff_check.tcl, 72 dbru_data[0] setup slack 30.142702 against 28.561487 with the project's constraints
     read-back failed as expected
 
 Revisions
@@ -647,10 +721,11 @@ same way. The figures below come from run handoff-revc-1, which also rebuilt rev
      - +10.946 / +0.104 ns
 
 These read-back figures equal the flow's routed timing of ``make revc`` within 1 ps, and the whole sign-off
-signoff-revc-1 gave the same worst setup and hold (+0.187 ns at ss in func, +0.104 ns at ff). The tt corner was not
-read back, and the
-hand-off bad inputs were not run on revision C's views. ``make revc-abstract-bad`` shows the abstract comparison
-and its read-back failing on revision C's abstract with frame_ready moved by 1 um.
+signoff-revc-1 gave the same worst setup and hold (+0.187 ns at ss in func, +0.104 ns at ff). Run handoff-views-2
+wrote revision C's views again with the shift Liberty views, on a copy of its final layout, read every mode back at
+tt as well, and ran the hand-off bad inputs on them (see Read-back above). Its ss and ff figures equal those of
+handoff-revc-1. ``make revc-abstract-bad`` shows the abstract comparison and its read-back failing on revision C's
+abstract with frame_ready moved by 1 um.
 
 Low-power derivative
 --------------------

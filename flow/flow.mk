@@ -317,7 +317,6 @@ equivalence-bad: $(EQUIVALENCE_BAD_NETLIST)
 # Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and constraints
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 HANDOFF_SCRIPTS := $(wildcard flow/handoff*.tcl)
@@ -327,8 +326,13 @@ TIMER = sta -no_splash -exit
 # Twice the largest seen on revision A and B at ss_100C_1v60 (0.0092 ns).
 HANDOFF_MODEL_TOLERANCE := 0.020
 
+# Timing view of $mode and $corner in the loops below
+# The func views keep the names that they had before the shift views, which lp-clock-paths reads.
+handoff_model_file = gtc_deframer_$$(test $$mode = func || echo $${mode}_)$$corner.lib
+
 # Hand-off views of a routed layout: $(call handoff_views,FLOW_DIR,LOGS_DIR,GDS)
-# Each corner gets its parasitics, timing view and constraints in sessions of its own.
+# Each corner gets its parasitics, and each mode at each corner its timing view and constraints, in sessions of
+# their own.
 define handoff_views
 	@mkdir -p $(1)/handoff $(1)/handoff_check $(2)
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -336,10 +340,12 @@ define handoff_views
 	    env FLOW_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_CORNER=$$corner HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	        openroad -no_splash -exit flow/handoff_spef.tcl > $(2)/handoff_spef_$$corner.log 2>&1 \
 	        || { tail -20 $(2)/handoff_spef_$$corner.log; exit 1; }; \
-	    env FLOW_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_CORNER=$$corner HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	        $(LAYOUT) flow/handoff.tcl \
-	        > $(2)/handoff_$$corner.log 2>&1 || { tail -20 $(2)/handoff_$$corner.log; exit 1; }; \
 	    for mode in $(HANDOFF_MODES); do \
+	        env FLOW_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	            HANDOFF_MODEL=$(1)/handoff/$(handoff_model_file) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	            $(LAYOUT) flow/handoff.tcl > $(2)/handoff_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(2)/handoff_$${mode}_$$corner.log; exit 1; }; \
+	        grep '^wrote .*\.lib$$' $(2)/handoff_$${mode}_$$corner.log; \
 	        env HANDOFF_DIR=$(1)/handoff HANDOFF_CHECK_DIR=$(1)/handoff_check HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	            $(TIMER) flow/handoff_sdc.tcl > $(2)/handoff_sdc_$${mode}_$$corner.log 2>&1 \
 	            || { tail -20 $(2)/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
@@ -352,20 +358,23 @@ define handoff_views
 endef
 
 # Read-back of the hand-off views in fresh timing sessions: $(call handoff_readback,FLOW_DIR,LOGS_DIR)
+# Every mode at every corner: the netlist, SPEF and SDC against the mode constraints, then its timing view against
+# that flat timing.
 define handoff_readback
-	@for corner in $(HANDOFF_CHECK_CORNERS); do \
+	@for corner in $(HANDOFF_CORNERS); do \
 	    for mode in $(HANDOFF_MODES); do \
 	        env HANDOFF_DIR=$(1)/handoff HANDOFF_CHECK_DIR=$(1)/handoff_check HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	            HANDOFF_SDC=$(1)/handoff/gtc_deframer_$${mode}_$$corner.sdc \
 	            $(TIMER) flow/handoff_check.tcl > $(2)/handoff_check_$${mode}_$$corner.log 2>&1 \
 	            || { tail -20 $(2)/handoff_check_$${mode}_$$corner.log; exit 1; }; \
-	        grep '^read-back\|^compared' $(2)/handoff_check_$${mode}_$$corner.log; \
+	        grep '^read-back\|^compared\|^registers' $(2)/handoff_check_$${mode}_$$corner.log; \
+	        env HANDOFF_CHECK_DIR=$(1)/handoff_check HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	            HANDOFF_MODEL=$(1)/handoff/$(handoff_model_file) HANDOFF_SDC=$(1)/handoff/gtc_deframer_$${mode}_$$corner.sdc \
+	            HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
+	            $(TIMER) flow/handoff_model_check.tcl > $(2)/handoff_model_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(2)/handoff_model_$${mode}_$$corner.log; exit 1; }; \
+	        grep '^model' $(2)/handoff_model_$${mode}_$$corner.log; \
 	    done; \
-	    env HANDOFF_CHECK_DIR=$(1)/handoff_check HANDOFF_CORNER=$$corner HANDOFF_MODEL=$(1)/handoff/gtc_deframer_$$corner.lib \
-	        HANDOFF_SDC=$(1)/handoff/gtc_deframer_func_$$corner.sdc HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
-	        $(TIMER) flow/handoff_model_check.tcl > $(2)/handoff_model_$$corner.log 2>&1 \
-	        || { tail -20 $(2)/handoff_model_$$corner.log; exit 1; }; \
-	    grep '^model' $(2)/handoff_model_$$corner.log; \
 	done
 	@$(call handoff_lef_check,$(1),$(1)/handoff/gtc_deframer.lef,$(1)/handoff_check) > $(2)/handoff_lef_check.log 2>&1 \
 	    || { tail -20 $(2)/handoff_lef_check.log; exit 1; }
@@ -393,20 +402,26 @@ handoff: $(FINAL_GDS) $(FINAL_DEF) $(HANDOFF_SCRIPTS)
 	$(call handoff_views,$(FLOW_DIR),$(LOGS_DIR),$(FINAL_GDS))
 	$(call handoff_readback,$(FLOW_DIR),$(LOGS_DIR))
 
-# The read-back must fail on a constraint that matches nothing, and on the project's own constraints, which
-# source the sign-off helper
+# The read-back must fail on a constraint that matches nothing, on the project's own constraints, which source
+# the sign-off helper, and at tt on each mode's ss constraints, whose port budgets count from the slow clock arrival
 $(FLOW_DIR)/bad/unmatched_port.sdc: $(HANDOFF_DIR)/gtc_deframer_func_ss_100C_1v60.sdc tests/cases/handoff/unmatched_port.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/handoff/unmatched_port.sed $< > $@
 
 handoff-check-bad: $(FLOW_DIR)/bad/unmatched_port.sdc handoff-lef-bad handoff-model-bad
-	@cp $(FLOW_DIR)/handoff_check/func_ss_100C_1v60_project.slack $(FLOW_DIR)/bad/
-	@for sdc in $< constraints/gtc_deframer_func.sdc; do \
-	    echo "read-back of $$sdc"; \
-	    if env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(FLOW_DIR)/bad HANDOFF_MODE=func HANDOFF_CORNER=ss_100C_1v60 \
-	        HANDOFF_SDC=$$sdc $(TIMER) flow/handoff_check.tcl > $(LOGS_DIR)/handoff_check_bad.log 2>&1; then \
-	        echo "read-back passed $$sdc"; exit 1; \
-	    else grep '^Error' $(LOGS_DIR)/handoff_check_bad.log; echo "read-back failed as expected"; fi; \
+	@cp $(FLOW_DIR)/handoff_check/*_project.slack $(FLOW_DIR)/bad/
+	@for case in "func ss_100C_1v60 $< messages" "func ss_100C_1v60 constraints/gtc_deframer_func.sdc plain" \
+	        "func tt_025C_1v80 $(HANDOFF_DIR)/gtc_deframer_func_ss_100C_1v60.sdc slack" \
+	        "shift tt_025C_1v80 $(HANDOFF_DIR)/gtc_deframer_shift_ss_100C_1v60.sdc slack"; do \
+	    set -- $$case; \
+	    echo "read-back of $$3 in $$1 at $$2"; \
+	    if env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(FLOW_DIR)/bad HANDOFF_MODE=$$1 HANDOFF_CORNER=$$2 \
+	        HANDOFF_SDC=$$3 $(TIMER) flow/handoff_check.tcl > $(LOGS_DIR)/handoff_check_bad.log 2>&1; then \
+	        echo "read-back passed $$3"; exit 1; \
+	    fi; \
+	    grep '^Error' $(LOGS_DIR)/handoff_check_bad.log | cut -c1-240; \
+	    if grep -q "^Error.*$$4" $(LOGS_DIR)/handoff_check_bad.log; then echo "read-back failed as expected"; \
+	    else echo "read-back failed without the expected '$$4'"; exit 1; fi; \
 	done
 
 # The abstract's read-back must fail on the abstract as the layout tool writes it, with every layer blocked over
@@ -428,20 +443,40 @@ handoff-lef-bad: $(FLOW_DIR)/bad/full_die.lef $(FLOW_DIR)/bad/moved_pin.lef
 	    else grep '^Error' $(LOGS_DIR)/handoff_lef_bad.log; echo "abstract read-back failed as expected"; fi; \
 	done
 
-# The timing model's read-back must fail on a model whose setup table of line_valid promises 0.1 ns too much
+# The timing model's read-back must fail on a func model whose setup table of line_valid promises 0.1 ns too much,
+# on a shift model whose setup table of scan_en against clk_reg does the same, and on each mode's ss model read as
+# its tt model
+# scan_en's clk_line arc is the worse of its two in shift mode, so only a comparison clock by clock sees the
+# altered clk_reg arc.
 $(FLOW_DIR)/bad/altered_arc_ss_100C_1v60.lib: $(HANDOFF_DIR)/gtc_deframer_ss_100C_1v60.lib tests/cases/handoff/altered_arc.awk
 	@mkdir -p $(@D)
-	awk -f tests/cases/handoff/altered_arc.awk $< > $@
+	awk -v port=line_valid -v clock=clk_line -f tests/cases/handoff/altered_arc.awk $< > $@
 	@if cmp -s $< $@; then echo "no setup table of line_valid altered in $@"; rm $@; exit 1; fi
 
-handoff-model-bad: $(FLOW_DIR)/bad/altered_arc_ss_100C_1v60.lib
-	@cp $(FLOW_DIR)/handoff_check/func_ss_100C_1v60_ports.slack $(FLOW_DIR)/bad/
-	@echo "model read-back of $<"
-	@if env HANDOFF_CHECK_DIR=$(FLOW_DIR)/bad HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODEL=$< \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/gtc_deframer_func_ss_100C_1v60.sdc HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
-	    $(TIMER) flow/handoff_model_check.tcl > $(LOGS_DIR)/handoff_model_bad.log 2>&1; then \
-	    echo "model read-back passed $<"; exit 1; \
-	else grep '^Error' $(LOGS_DIR)/handoff_model_bad.log; echo "model read-back failed as expected"; fi
+$(FLOW_DIR)/bad/altered_arc_shift_ss_100C_1v60.lib: $(HANDOFF_DIR)/gtc_deframer_shift_ss_100C_1v60.lib \
+        tests/cases/handoff/altered_arc.awk
+	@mkdir -p $(@D)
+	awk -v port=scan_en -v clock=clk_reg -f tests/cases/handoff/altered_arc.awk $< > $@
+	@if cmp -s $< $@; then echo "no setup table of scan_en against clk_reg altered in $@"; rm $@; exit 1; fi
+
+handoff-model-bad: $(FLOW_DIR)/bad/altered_arc_ss_100C_1v60.lib $(FLOW_DIR)/bad/altered_arc_shift_ss_100C_1v60.lib
+	@cp $(FLOW_DIR)/handoff_check/*_ports.slack $(FLOW_DIR)/bad/
+	@for case in "func ss_100C_1v60 $(FLOW_DIR)/bad/altered_arc_ss_100C_1v60.lib" \
+	        "shift ss_100C_1v60 $(FLOW_DIR)/bad/altered_arc_shift_ss_100C_1v60.lib" \
+	        "func tt_025C_1v80 $(HANDOFF_DIR)/gtc_deframer_ss_100C_1v60.lib" \
+	        "shift tt_025C_1v80 $(HANDOFF_DIR)/gtc_deframer_shift_ss_100C_1v60.lib"; do \
+	    set -- $$case; \
+	    echo "model read-back of $$3 in $$1 at $$2"; \
+	    if env HANDOFF_CHECK_DIR=$(FLOW_DIR)/bad HANDOFF_MODE=$$1 HANDOFF_CORNER=$$2 HANDOFF_MODEL=$$3 \
+	        HANDOFF_SDC=$(HANDOFF_DIR)/gtc_deframer_$$1_$$2.sdc HANDOFF_MODEL_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
+	        $(TIMER) flow/handoff_model_check.tcl > $(LOGS_DIR)/handoff_model_bad.log 2>&1; then \
+	        echo "model read-back passed $$3"; exit 1; \
+	    fi; \
+	    grep '^Error' $(LOGS_DIR)/handoff_model_bad.log | cut -c1-240; \
+	    if grep -q '^Error.*port slacks differ' $(LOGS_DIR)/handoff_model_bad.log; then \
+	        echo "model read-back failed as expected"; \
+	    else echo "model read-back failed without a port slack difference"; exit 1; fi; \
+	done
 
 # The check must fail on a routed wire in the keep-out
 $(FLOW_DIR)/bad/wire_in_keepout.def: $(FINAL_DEF) tests/cases/check_floorplan/wire_in_keepout.sed

@@ -73,9 +73,20 @@ dict for {pin slacks} $expected {
 puts [format "compared %d endpoints with the project's constraints: largest difference %.4f ns" \
     [dict size $expected] $largest]
 
-# Write every port's slacks for the read-back of the timing model, which holds the func mode only
-if {$mode eq "func"} {
-    source flow/handoff_ports.tcl
-    write_port_slacks $check_dir/${mode}_${corner}_ports.slack
-    puts "wrote the slacks of [llength [get_ports *]] ports"
+# Report the worst paths between the registers of two clocks
+# A timing view holds no path between its own clock pins. In shift mode the two clocks are timed in phase, so
+# these slacks bound the skew that the chip may put between clk_line and clk_reg at the block's pins.
+foreach {launch capture} {clk_line clk_reg clk_reg clk_line} {
+    set slacks {}
+    foreach delay {max min} {
+        set path_ends [find_timing_paths -from [all_registers -clock $launch -clock_pins] \
+            -to [all_registers -clock $capture -data_pins] -path_delay $delay]
+        lappend slacks [expr {[llength $path_ends] ? [format %.3f [get_property [lindex $path_ends 0] slack]] : "-"}]
+    }
+    puts [format "registers %s %s from %s to %s: setup %s hold %s" $mode $corner $launch $capture {*}$slacks]
 }
+
+# Write every port's slacks for the read-back of the mode's timing model
+source flow/handoff_ports.tcl
+write_port_slacks $check_dir/${mode}_${corner}_ports.slack
+puts "wrote the slacks of [llength [get_ports *]] ports"

@@ -1,5 +1,6 @@
-# gtc_deframer read-back of the hand-off timing model of one corner
+# gtc_deframer read-back of the hand-off timing model of one mode and corner
 
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set check_dir $::env(HANDOFF_CHECK_DIR)
 set model_path $::env(HANDOFF_MODEL)
@@ -8,7 +9,7 @@ set tolerance $::env(HANDOFF_MODEL_TOLERANCE)
 source flow/handoff_ports.tcl
 
 # Read the flat timing of every port under the same constraints
-set flat [read_port_slacks $check_dir/func_${corner}_ports.slack]
+set flat [read_port_slacks $check_dir/${mode}_${corner}_ports.slack]
 
 # Wrap the model in a netlist with the block's ports
 set widths [dict create]
@@ -31,7 +32,7 @@ dict for {name direction} $directions {
     lappend declarations "    $direction $range$name;"
     lappend connections [format ".%s(%s)" $name $name]
 }
-set wrapper_path $check_dir/model_$corner.v
+set wrapper_path $check_dir/model_${mode}_$corner.v
 set wrapper [open $wrapper_path w]
 puts $wrapper "module gtc_deframer_model ([join [dict keys $directions] {, }]);"
 puts $wrapper [join $declarations \n]
@@ -59,14 +60,14 @@ foreach line [split $text \n] {
     }
     set command ""
 }
-set model_sdc $check_dir/model_func_$corner.sdc
+set model_sdc $check_dir/model_${mode}_$corner.sdc
 set constraints [open $model_sdc w]
 puts $constraints [join $kept \n]
 close $constraints
 
 # Read the kit's cells, the model and its constraints, and fail on every message that the reading gives
 source flow/handoff_messages.tcl
-read_without_messages $check_dir/model_${corner}_read.log "reading $model_path and its constraints" {
+read_without_messages $check_dir/model_${mode}_${corner}_read.log "reading $model_path and its constraints" {
     read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
     read_liberty $model_path
     read_verilog $wrapper_path
@@ -101,11 +102,11 @@ foreach command $kept {
 set left_out [lsort -unique $left_out]
 
 # Time every port through the model
-set model_path_slacks $check_dir/model_func_${corner}_ports.slack
+set model_path_slacks $check_dir/model_${mode}_${corner}_ports.slack
 write_port_slacks $model_path_slacks
 set model [read_port_slacks $model_path_slacks]
 
-# Compare each port's setup and hold slack, by edge, with the flat design's
+# Compare each port's setup and hold slack, by clock and edge, with the flat design's
 set checks {setup rise setup fall hold rise hold fall}
 set worst [dict create]
 set faults {}
@@ -120,29 +121,34 @@ dict for {name info} $flat {
         continue
     }
     set found [lindex [dict get $model $name] 1]
-    foreach want $expected got $found {check edge} $checks {
-        if {$want eq "-" && $got eq "-"} {
-            continue
-        }
-        if {$want eq "-" || $got eq "-"} {
-            lappend faults "$name $check $edge: slack $got from the model against $want flat"
-            continue
-        }
-        incr compared
-        set difference [expr {$got - $want}]
-        set group "$direction $check"
-        if {![dict exists $worst $group] || abs($difference) > abs([lindex [dict get $worst $group] 0])} {
-            dict set worst $group [list $difference "$name $edge"]
-        }
-        if {abs($difference) > $tolerance} {
-            lappend faults [format "%s %s %s: slack %.4f from the model against %.4f flat" $name $check $edge $got $want]
+    foreach clock [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+        set want_slacks [expr {[dict exists $expected $clock] ? [dict get $expected $clock] : {- - - -}}]
+        set got_slacks [expr {[dict exists $found $clock] ? [dict get $found $clock] : {- - - -}}]
+        foreach want $want_slacks got $got_slacks {check edge} $checks {
+            if {$want eq "-" && $got eq "-"} {
+                continue
+            }
+            if {$want eq "-" || $got eq "-"} {
+                lappend faults "$name $check $edge at $clock: slack $got from the model against $want flat"
+                continue
+            }
+            incr compared
+            set difference [expr {$got - $want}]
+            set group "$direction $check"
+            if {![dict exists $worst $group] || abs($difference) > abs([lindex [dict get $worst $group] 0])} {
+                dict set worst $group [list $difference "$name $edge at $clock"]
+            }
+            if {abs($difference) > $tolerance} {
+                lappend faults [format "%s %s %s at %s: slack %.4f from the model against %.4f flat" \
+                    $name $check $edge $clock $got $want]
+            }
         }
     }
 }
-puts [format "model %s: %d slacks of %d ports compared, left out: %s" $corner $compared \
+puts [format "model %s %s: %d slacks of %d ports compared, left out: %s" $mode $corner $compared \
     [expr {[dict size $flat] - [llength $left_out]}] [join $left_out {, }]]
 dict for {group item} [lsort -stride 2 -index 0 $worst] {
-    puts [format "model %s %s: worst difference %+.4f ns at %s" $corner $group {*}$item]
+    puts [format "model %s %s %s: worst difference %+.4f ns at %s" $mode $corner $group {*}$item]
 }
 if {$compared == 0} {
     error "no port slack compared"
@@ -150,4 +156,4 @@ if {$compared == 0} {
 if {[llength $faults]} {
     error "[llength $faults] port slacks differ by more than $tolerance ns or are timed on one side only, first: [lindex $faults 0]"
 }
-puts "model $corner within $tolerance ns of flat timing at every port"
+puts "model $mode $corner within $tolerance ns of flat timing at every port"
