@@ -1,7 +1,7 @@
 # gtc_deframer fill, final database and routed timing
 
 source flow/common.tcl
-open_stage detail_route corners
+open_stage [expr {[info exists ::env(FINAL_START)] && $::env(FINAL_START) ne "" ? $::env(FINAL_START) : "detail_route"}] corners
 set ::clock_tree_built 1
 read_mode_constraints
 

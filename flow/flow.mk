@@ -29,7 +29,8 @@ design_json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.lo
 RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(call design_json_files,$(DESIGN_JSON)),$(wildcard rtl/*.v))
 RTL_FILES += $(RTL_EXTRA)
 
-LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(NETLIST) STITCH_START=$(STITCH_START)
+LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(NETLIST) STITCH_START=$(STITCH_START) \
+    FINAL_START=$(FINAL_START)
 
 # Run a layout stage with its own log
 # $(1): stage script name
@@ -184,10 +185,29 @@ FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/gtc_deframer.def
 FINAL_GDS := $(FINAL_DIR)/gtc_deframer.gds
 
-$(KEYS_DIR)/final.key: $(FLOW_DIR)/detail_route.def flow/final.tcl scripts/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+# Hold cells on the scan inputs stepped down where they cost the setup margin, in configurations that ask for it
+# The plan is made in a session of its own, since extraction drops the router's metal patches.
+TRIM ?=
+FINAL_START := $(if $(TRIM),trim,detail_route)
+
+$(KEYS_DIR)/trim_plan.key: $(FLOW_DIR)/detail_route.def flow/trim_plan.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
 	$(call refresh_key,$(LAYOUT))
 
-$(FINAL_DIR)/gtc_deframer.odb $(FINAL_DEF) $(FINAL_DIR)/gtc_deframer.v &: $(KEYS_DIR)/final.key | $(FLOW_DIR)/detail_route.odb
+$(FLOW_DIR)/trim/plan.txt: $(KEYS_DIR)/trim_plan.key | $(FLOW_DIR)/detail_route.odb
+	$(call run_stage,trim_plan)
+	@grep '^trim:' $(LOGS_DIR)/trim_plan.log
+
+$(KEYS_DIR)/trim.key: $(FLOW_DIR)/detail_route.def $(FLOW_DIR)/trim/plan.txt flow/trim.tcl $(FLOW_SCRIPTS) FORCE
+	$(call refresh_key,$(LAYOUT))
+
+$(FLOW_DIR)/trim.odb $(FLOW_DIR)/trim.def &: $(KEYS_DIR)/trim.key | $(FLOW_DIR)/detail_route.odb
+	$(call run_stage,trim)
+	@grep -E '^(trim:|router violations)' $(LOGS_DIR)/trim.log
+
+$(KEYS_DIR)/final.key: $(FLOW_DIR)/$(FINAL_START).def flow/final.tcl scripts/clock_report.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+	$(call refresh_key,$(LAYOUT))
+
+$(FINAL_DIR)/gtc_deframer.odb $(FINAL_DEF) $(FINAL_DIR)/gtc_deframer.v &: $(KEYS_DIR)/final.key | $(FLOW_DIR)/$(FINAL_START).odb
 	$(call run_stage,final)
 	@cat $(FLOW_DIR)/final_clock.rpt
 

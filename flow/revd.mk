@@ -10,7 +10,7 @@ REVD_PIN_ORDER := $(FINAL_DEF)
 # The flow's own stages, run in revision D's folder from its patched sources
 # The design description is written first, since the stage rules read its file list when make starts.
 REVD_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(REVD_DIR) FLOW_CONFIG=$(REVD_CONFIG) DESIGN_JSON=$(REVD_DESIGN) \
-    VIEWS_DIR=$(VIEWS_DIR) PIN_ORDER_DEF=$(REVD_PIN_ORDER) SPARES=1
+    VIEWS_DIR=$(VIEWS_DIR) PIN_ORDER_DEF=$(REVD_PIN_ORDER) SPARES=1 TRIM=1
 
 .PHONY: revd-synth revd-place revd-cts revd-global-route revd-layout revd-routed-timing revd-equivalence
 
