@@ -52,20 +52,20 @@ gtc_deframer-revb,wire_length_um,1.79194e+06
 gtc_deframer-revc,bench_cycles,8954
 gtc_deframer-revc,bench_line_words_per_cycle,1
 gtc_deframer-revc,bench_payload_latency_cycles,12
-gtc_deframer-revc,cell_area_um2,336057
-gtc_deframer-revc,cells_changed,176
+gtc_deframer-revc,cell_area_um2,335893
+gtc_deframer-revc,cells_changed,164
 gtc_deframer-revc,core_area_um2,4.23059e+06
 gtc_deframer-revc,die_area_um2,4.31988e+06
 gtc_deframer-revc,excepted_endpoints,1470
 gtc_deframer-revc,exceptions,13
-gtc_deframer-revc,hold_slack_ns,0.104336
+gtc_deframer-revc,hold_slack_ns,0.10408
 gtc_deframer-revc,max_delays_ns,12.86
 gtc_deframer-revc,period_ns,12.86
-gtc_deframer-revc,power_mw,49.6382
-gtc_deframer-revc,setup_slack_ns,0.186774
+gtc_deframer-revc,power_mw,49.6364
+gtc_deframer-revc,setup_slack_ns,0.236248
 gtc_deframer-revc,synth_cells,20500
 gtc_deframer-revc,timed_endpoints,30946
-gtc_deframer-revc,wire_length_um,1.81591e+06
+gtc_deframer-revc,wire_length_um,1.81143e+06
 gtc_deframer_compact,bench_cycles,8954
 gtc_deframer_compact,bench_line_words_per_cycle,1
 gtc_deframer_compact,bench_payload_latency_cycles,12
