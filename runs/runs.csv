@@ -79,3 +79,10 @@ ci-10,2026-12-24,cab1bb3,global_place,,,,,,,,make ci from a clean clone after th
 ci-11,2026-12-24,2167ecf,global_place,,,,,,,,make ci from a clean clone after the shared ECO layout script and prover procedures: 21 of 21 steps pass in 434 s
 revc-layout-7,2026-12-24,a336aec (work tree),final,0.196,0.000,0.104,,0,,,ECO 3 as revc-layout-6 with each new flip-flop on its clock leaf's scan enable (eco_leaf_scan_enable) so that no scan-enable net of ECO 3 reaches the delineator; 163 cells added; 36 repair buffers instead of 49; sign-off's slack check 0.19648 ns; 2.8 ps under revision B from the scan data links of chains 6 and 7 across the delineator; build/try/revc-a1-1; runs/revc-layout.rst
 revc-layout-8,2026-12-24,55c6863 (work tree),final,0.236,0.000,0.104,,0,,,as revc-layout-7 with the syndrome buffer load_slew11493 at drive 4 (buf_4); 163 cells added and 1 resized; sign-off's slack check 0.23625 ns and frozen passed; make revc rebuilt revision C equal to it and ECO 1 and revision B byte for byte; revc-equivalence and revc-checks passed; build/try/revc-a1-2; runs/revc-layout.rst
+revd-probe-1,2026-12-24,a336aec (work tree),final,-0.009,-0.009,0.119,,0,,,revision D without spares at setup margin 0.45; worst paths scan_in to the chains' first SCD behind hold delay cells; build/try/revd0; runs/revd-layout.rst
+revd-probe-2,2026-12-24,5ef8233,final,0.226,0.000,0.120,,0,,,hold repair keeps the setup margin; sign-off's slack check 0.22579 ns; scan_in paths worst; build/try/revd0
+revd-probe-3,2026-12-24,5ef8233 (work tree),final,0.283,0.000,0.119,,0,,,setup margin 0.70; build/try/revd0m
+revd-probe-4,2026-12-24,5ef8233 (work tree),final,0.277,0.000,0.120,,0,,,margin 0.45 with the coarse delay cells barred from hold repair; build/try/revd0m
+revd-layout-1,2026-12-24,a204a18,final,0.415,0.000,0.125,,0,1972891,,23 spare groups (368 cells); three scan_in paths under 0.45 ns; build/revd
+revd-layout-2,2026-12-24,a204a18 (work tree),final,0.415,0.000,0.125,,0,,,trim stage stepped three delay cells down; scan_in[6] left at 0.41 ns with no delay cell to step
+revd-layout-3,2026-12-24,090139f,final,0.505,0.000,0.125,,0,,,trim stage also removes a hold buffer where no step is left; 0 router violations; revd-checks passed
