@@ -66,6 +66,22 @@ gtc_deframer-revc,setup_slack_ns,0.236248
 gtc_deframer-revc,synth_cells,20500
 gtc_deframer-revc,timed_endpoints,30946
 gtc_deframer-revc,wire_length_um,1.81143e+06
+gtc_deframer-revd,bench_cycles,8954
+gtc_deframer-revd,bench_line_words_per_cycle,1
+gtc_deframer-revd,bench_payload_latency_cycles,12
+gtc_deframer-revd,cell_area_um2,355687
+gtc_deframer-revd,core_area_um2,4.23059e+06
+gtc_deframer-revd,die_area_um2,4.31988e+06
+gtc_deframer-revd,excepted_endpoints,1470
+gtc_deframer-revd,exceptions,13
+gtc_deframer-revd,hold_slack_ns,0.125269
+gtc_deframer-revd,max_delays_ns,12.86
+gtc_deframer-revd,period_ns,12.86
+gtc_deframer-revd,power_mw,51.0245
+gtc_deframer-revd,setup_slack_ns,0.504601
+gtc_deframer-revd,synth_cells,20376
+gtc_deframer-revd,timed_endpoints,31084
+gtc_deframer-revd,wire_length_um,1.84113e+06
 gtc_deframer_compact,bench_cycles,8954
 gtc_deframer_compact,bench_line_words_per_cycle,1
 gtc_deframer_compact,bench_payload_latency_cycles,12
