@@ -8,6 +8,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Layout: laypnr runs the OpenROAD scripts under flow/
 LAYOUT = laypnr -threads $(TOOL_THREADS) -no_splash -exit
 
+# Timing settings of the session that writes the hand-off timing models
+export HANDOFF_TIMING_HOOK := tools/handoff_timing.tcl
+
 # Global routing overflow: laypnr accepts edges over the adjusted capacity that still have free tracks and
 # reports them as GRT-9010; the flow stops on any
 GLOBAL_ROUTE_OVERFLOW = grep -h 'GRT-9010'
