@@ -618,8 +618,8 @@ Revision C
 Revision C is revision B with ECO 3, made on revision B's routed database for the next stepping. It takes revision
 B's slot as it is. Its abstract equals revision B's byte for byte, with the same 348 pins and 470 pin shapes, the
 same obstructions and keep-out and the same pin antenna figures, so the LEF that fits revisions A and B fits it too.
-ECO 3 adds 176 cells to revision B's layout and moves, resizes or removes none: 127 edits beside the grant tracker,
-33 of them flip-flops, and 49 buffers from repair. The macros, pins, power grid and clock tree are revision B's, but
+ECO 3 adds 163 cells to revision B's layout and resizes one (the delineator's buffer after syndrome[6], at drive
+4), moving or removing none: 127 edits beside the grant tracker, 33 of them flip-flops, and 36 buffers from repair. The macros, pins, power grid and clock tree are revision B's, but
 the netlist, timing models, SPEF and GDS are revision C's own, and you must take all four from revision C's views.
 
 Function
@@ -661,8 +661,8 @@ and setup slack 0.09 ns higher (0.04 ns and 0.03 ns at ff). Twelve of ECO 3's fl
 of the line input's frame number and word index registers, whose fanout went from 4 and 6 to 11 each, so the clock
 reaches those registers 0.10 ns later at ss. Their hold slack stays at +0.67 ns or more at ss and +0.17 ns at ff.
 grant_ready's clock-to-output is 23 ps later at ss. The worst port slack of each kind (setup and hold, rise and fall)
-lies within 10 ps of revision B's at ss and ff. Inside the block, setup at ss is +0.187 ns against revision B's
-+0.199 ns.
+lies within 10 ps of revision B's at ss and ff (run handoff-revc-1, on the first layout of ECO 3). Inside the block,
+setup at ss is +0.236 ns against revision B's +0.199 ns (signoff-revc-2).
 
 Views
 ~~~~~
@@ -726,6 +726,52 @@ wrote revision C's views again with the shift Liberty views, on a copy of its fi
 tt as well, and ran the hand-off bad inputs on them (see Read-back above). Its ss and ff figures equal those of
 handoff-revc-1. ``make revc-abstract-bad`` shows the abstract comparison and its read-back failing on revision C's
 abstract with frame_ready moved by 1 um.
+
+Revision D
+----------
+
+Revision D has revision C's function and is a new layout in revision C's slot, for a stepping that takes later fixes
+in metal alone. Its abstract equals revision C's, with the same 348 pins and 470 pin shapes, the same obstructions
+and keep-out. Only the pin antenna figures differ (771 of them), because they follow each layout's own wiring, so
+the chip's antenna check must read revision D's own LEF. Every other view (netlist, Liberty, SPEF, GDS) is revision
+D's own. The ID register reads 0x47544301 as in revisions A to C, and the lock-step of the two revisions' RTL finds
+every output equal in every cycle (run lockstep-revd).
+
+The base carries 23 groups of spare cells (368 cells, of them 46 scan flip-flops in the chains) and a stepping
+number in metal. A later revision made from it, such as revision D1, changes only mcon to met3 and keeps every cell,
+pin and the clock tree, so its abstract and clock pins stay as revision D's.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Revision D's clk_line tree has 13 levels and 865 buffers against 12 and about 750 in revisions A to C, because the
+layout is its own, and its clock arrives later than revision C's. The clock tree paths of the timing models differ by
+more than the 0.1 ns that a chip tree balanced to revision C could absorb:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - clk_line, min and max paths
+     - clk_reg
+     - Mean clk_line arrival at the flip-flops
+   * - ss_100C_1v60
+     - +0.37 to +0.52 ns
+     - +0.02 to +0.05 ns
+     - 3.86 ns (revision C 3.41 ns)
+   * - tt_025C_1v80
+     - +0.23 to +0.27 ns
+     - 0.00 to +0.03 ns
+     -
+   * - ff_n40C_1v95
+     - +0.16 to +0.18 ns
+     - 0.00 to +0.02 ns
+     -
+
+If you move from revision C to revision D, rebalance the chip's clk_line tree to revision D's Liberty views, which
+carry these paths, and time the port paths again. The figures come from ``make revd-clock-paths`` on the views of
+revision D's signed-off layout (signoff-revd-1).
 
 Low-power derivative
 --------------------

@@ -27,6 +27,13 @@ set ::clock_tree_built 1
 read_sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
 read_spef $handoff_dir/gtc_deframer_$corner.spef
 
+# Time gates as the chip's timer does
+# The tool-specific settings live in the file that HANDOFF_TIMING_HOOK names.
+if {![info exists ::env(HANDOFF_TIMING_HOOK)] || ![file readable $::env(HANDOFF_TIMING_HOOK)]} {
+    error "HANDOFF_TIMING_HOOK names no readable file"
+}
+source $::env(HANDOFF_TIMING_HOOK)
+
 # Write the timing view under the library name of its file
 set model_path $::env(HANDOFF_MODEL)
 write_timing_model -library_name [file rootname [file tail $model_path]] $model_path
