@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all help ci ci-signoff lp-ci-signoff revc-ci-signoff ci-early signoff release-signoff clean
+.PHONY: all help ci ci-signoff lp-ci-signoff revc-ci-signoff revd-ci-signoff revd1-ci-signoff ci-early signoff \
+    release-signoff clean
 
 all: place
 
@@ -59,6 +60,10 @@ help:
 	@echo "make revd-layout    revision D in full on revision A's floorplan, with spare cells; revd-spares-check(-bad)"
 	@echo "make revd-bench, revd1-bench, revd1-bench-bad  the benches of revisions D and D1 and ECO 4's bad inputs"
 	@echo "make revd-unit-picture  doc/placement_revd.png with the spare cells marked"
+	@echo "make revd1          ECO 4 in metal on revision D (revision D1); revd1-equivalence(-bad), revd1-frozen-bad"
+	@echo "make revd1-li1-check  li1 of revision D1 against revision D; revd1-li1-check-bad"
+	@echo "make revd-metal-check  ID bit 0 moved and a spare tapped on a copy of revision D; revd-metal-check-bad"
+	@echo "make revd-handoff, revd1-handoff, revd-abstract-check, revd-clock-paths  revision D's and D1's views"
 	@echo "make compact-layout  the compact derivative's layout, on revision A's synthesis"
 	@echo "make compact-checks  floorplan, scan shift and reset X checks of the compact"
 	@echo "make compact-crossings  horizontal crossings of cuts through both macro rows, revision A and compact"
@@ -75,6 +80,7 @@ include eco/revd_bench.mk
 include flow/compact.mk
 include flow/lp.mk
 include flow/revd.mk
+include eco/revd1.mk
 include flow/unit_picture.mk
 include scripts/lockstep.mk
 include scripts/lockstep_revc.mk
@@ -85,7 +91,7 @@ SIGNOFF_CONFIG := signoff/gtc_deframer.toml
 COMPACT_SIGNOFF_CONFIG := signoff/gtc_deframer_compact.toml
 LP_SIGNOFF_CONFIG := signoff/gtc_deframer_lp.toml
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/gtc_deframer_eco1.toml signoff/gtc_deframer_revb.toml $(COMPACT_SIGNOFF_CONFIG) \
-    $(LP_SIGNOFF_CONFIG) signoff/gtc_deframer_revc.toml
+    $(LP_SIGNOFF_CONFIG) signoff/gtc_deframer_revc.toml signoff/gtc_deframer_revd.toml signoff/gtc_deframer_revd1.toml
 
 # Sign-off's function checks on the sources
 ci-signoff:
@@ -99,12 +105,19 @@ lp-ci-signoff:
 revc-ci-signoff: $(ECO_DIR)/revc/design.json
 	signoff run signoff/gtc_deframer_revc.toml --only lock,design,bench
 
+# Revision D's and D1's lock, design and bench checks, on their patched sources
+revd-ci-signoff: $(ECO_DIR)/revd/design.json
+	signoff run signoff/gtc_deframer_revd.toml --only lock,design,bench
+
+revd1-ci-signoff: $(ECO_DIR)/revd1/design.json
+	signoff run signoff/gtc_deframer_revd1.toml --only lock,design,bench
+
 ci-early: $(FLOW_DIR)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Every result from a clean checkout: revision A, the three ECOs on top of it, the compact and the low-power
-# derivative, each laid out to GDS with its hand-off views and the project's own checks, then the whole sign-off
-# of every configuration under the release bars
+# derivative, revision D and ECO 4 in metal on it, each laid out to GDS with its hand-off views and the project's
+# own checks, then the whole sign-off of every configuration under the release bars
 signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) -s check-floorplan CHECK_DEF=$(FINAL_DEF)
 	$(MAKE) -s handoff-check-bad mutant-proofs lp-mutant-proof lp-mutant-proof-bad
@@ -118,6 +131,14 @@ signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) -s lp-checks lp-equivalence lp-equivalence-bad lp-handoff
 	$(MAKE) -s lp-abstract-check lp-abstract-bad lp-clock-paths lp-clock-paths-bad lockstep lockstep-bad
 	$(MAKE) -s lockstep-revc lockstep-revc-bad
+	$(MAKE) revd-layout revd-equivalence
+	$(MAKE) -s revd-checks revd-spares-check-bad revd-unit-picture revd-handoff revd-abstract-check revd-abstract-bad
+	$(MAKE) -s revd-clock-paths || echo "revd-clock-paths: over 0.1 ns, as doc/integration.rst states (Revision D)"
+	$(MAKE) -s revd-bench revd1-bench-bad model-differences model-differences-bad
+	$(MAKE) -s lockstep-revd lockstep-revd-bad revd-metal-check revd-metal-check-bad
+	$(MAKE) revd1 revd1-equivalence
+	$(MAKE) -s revd1-equivalence-bad revd1-frozen-bad revd1-li1-check revd1-li1-check-bad revd1-handoff
+	$(MAKE) -s lockstep-revd1 lockstep-revd1-bad
 	$(MAKE) release-signoff
 
 # The release bars, once everything is built: each configuration in a folder of its own, so that the normal

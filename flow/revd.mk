@@ -124,3 +124,10 @@ doc/layout_revd.png: $(REVD_FINAL)/gtc_deframer.def flow/picture.tcl
 
 .PHONY: revd-picture
 revd-picture: doc/layout_revd.png
+
+# Hand-off views of revision D1, made in metal on revision D
+.PHONY: revd1-handoff
+revd1-handoff: $(ECO_DIR)/revd1/layout/final/gtc_deframer.gds $(ECO_DIR)/revd1/layout/final/gtc_deframer.def \
+    $(HANDOFF_SCRIPTS)
+	$(call handoff_views,$(ECO_DIR)/revd1/layout,$(ECO_DIR)/revd1/logs,$(ECO_DIR)/revd1/layout/final/gtc_deframer.gds)
+	$(call handoff_readback,$(ECO_DIR)/revd1/layout,$(ECO_DIR)/revd1/logs)
