@@ -50,6 +50,8 @@ fi
     step signoff-function make -s ci-signoff
     step lp-signoff-function make -s lp-ci-signoff
     step revc-signoff-function make -s revc-ci-signoff
+    step revd-signoff-function make -s revd-ci-signoff
+    step revd1-signoff-function make -s revd1-ci-signoff
 ) &
 
 # Flow lane: through global placement, then the checks on the placed design
@@ -74,6 +76,12 @@ flow_lane=$!
     step lockstep-window-gap make -s lockstep-window-gap
     step lockstep-revc make -s lockstep-revc
     step lockstep-revc-bad-input make -s lockstep-revc-bad
+    step model-differences make -s model-differences
+    step model-differences-bad-input make -s model-differences-bad
+    step lockstep-revd make -s lockstep-revd
+    step lockstep-revd-bad-input make -s lockstep-revd-bad
+    step lockstep-revd1 make -s lockstep-revd1
+    step lockstep-revd1-bad-input make -s lockstep-revd1-bad
     while [ ! -e "$ci_dir/flow.result" ] && kill -0 "$flow_lane" 2> /dev/null; do
         sleep 1
     done
@@ -86,8 +94,10 @@ flow_lane=$!
 wait
 
 # Print each step's log, then the results in the order of the plan
-steps="model-test signoff-function lp-signoff-function revc-signoff-function lockstep lockstep-bad-input lockstep-window-gap lockstep-revc
-    lockstep-revc-bad-input flow equivalence early-signoff
+steps="model-test signoff-function lp-signoff-function revc-signoff-function revd-signoff-function
+    revd1-signoff-function lockstep lockstep-bad-input lockstep-window-gap lockstep-revc lockstep-revc-bad-input
+    model-differences model-differences-bad-input lockstep-revd lockstep-revd-bad-input lockstep-revd1
+    lockstep-revd1-bad-input flow equivalence early-signoff
     floorplan-check floorplan-check-bad-input flow-checks-bad-input equivalence-bad-input scan-shift
     scan-shift-bad-input reset-x-check reset-x-check-bad-input mutant-proofs"
 for name in $steps; do
