@@ -419,8 +419,9 @@ cover them have not been made yet and are marked as planned.
      - Each tapped net keeps its existing wiring as fixed shapes, and only the branch to the new pin is routed, on
        met1 to met3. The via3 and met4 shapes of every tapped net are compared before routing, and the slew of each
        tapped net is recorded.
-     - Planned: ECO 4's sign-off with frozen.layers (li1, via3, met4, via4 and met5) in run signoff-revd1-1, the
-       frozen check's bad input with one met4 wire of a tapped net moved, and the slew record of every tapped net.
+     - Run signoff-revd1-1 with frozen layers via3, met4, via4 and met5 (li1 is held by make revd1-li1-check,
+       because sign-off counts a new mcon pad as an li1 change); make revd1-frozen-bad with a met4 wire of net1387
+       moved; the slews of the changed nets in runs/eco4-layout.rst (worst tap 0.424 ns).
    * - RD-2
      - Nothing in revision D shows that its base can be changed in metal. Synthesis can fold the tie cells' constants
        into the read multiplexer (the Liberty view gives HI the function 1), the flow's tie repair replaces a tie
@@ -432,8 +433,9 @@ cover them have not been made yet and are marked as planned.
        its cell's LO pin and the copy is proved equal to the RTL with ID 0x47544300. On the same copy, the inputs
        of one spare NAND2 are tapped to two existing nets, the branches are routed, and the frozen group of
        sign-off is run against revision D.
-     - Planned: make revd-metal-check on the copy of revision D's database, run in make signoff, with its bad input
-       (an ID bit moved without the RTL change) failing the proof. Revision D itself in run signoff-revd-1.
+     - make revd-metal-check (proof with ID 0x47544300, equiv and frozen groups, li1 step), run in make signoff.
+       Its bad input, the ID bit moved without the RTL change, fails sign-off's equiv group; the proof from reset
+       gave no verdict on it in 3,594 s. Revision D itself in run signoff-revd-1.
 
 Lesser points, also taken into the plan:
 

@@ -773,6 +773,17 @@ If you move from revision C to revision D, rebalance the chip's clk_line tree to
 carry these paths, and time the port paths again. The figures come from ``make revd-clock-paths`` on the views of
 revision D's signed-off layout (signoff-revd-1).
 
+Revision D1
+-----------
+
+Revision D1 is revision D with ECO 4, made in metal alone: BURST_STATUS bit 13 and the ID 0x47544302, as the
+interface description gives them. Every cell, pin, the clock tree and the scan chains are revision D's, and only
+mcon, met1, via, met2, via2 and met3 change, so revision D's abstract fits it and its clock pins keep revision D's
+insertion delay. Take the netlist, Liberty views and SPEF from revision D1's own views (``make revd1-handoff``),
+because 28 nets are routed differently. Against revision D, the lock-step of the RTL finds only reads of
+BURST_STATUS bit 13 and of ID different (run lockstep-revd1). Software that reads ID tells the two steppings apart
+by its low byte.
+
 Low-power derivative
 --------------------
 

@@ -1018,8 +1018,9 @@ Revision D is a new base for the next stepping, on which later fixes can be made
 function, every register included, and the lock-step of the two must find every output equal in every cycle. Its
 configuration is gtc_deframer-revd. The flow lays it out in full from the patched RTL, on revision A's outline,
 keep-out, pins, macros and power grid, so that it takes revision C's slot. Setup repair aims at +0.45 ns at ss
-instead of 0, because a change in metal can neither resize a cell nor add a buffer. Its sign-off is planned as run
-signoff-revd-1 and has not been made.
+instead of 0, because a change in metal can neither resize a cell nor add a buffer. A trim stage after routing
+steps down hold cells on the scan inputs that cost that margin (runs/revd-layout.rst). Run signoff-revd-1 signed it
+off with +0.505 ns.
 
 The stepping number in ID[7:0] comes from eight tie cells instead of a constant, so that a later stepping can change
 it in metal. The wrapper metal_id holds one sky130_fd_sc_hd__conb_1 cell for each bit (u_bit0 to u_bit7). A bit wired
@@ -1127,4 +1128,4 @@ included. The clock tree and scan chains stay as they are, because a spare flip-
 its chain. The layers li1, via3, met4, via4 and met5 stay as in revision D, so the change lies in mcon to met3. A net
 that gains a spare's pin keeps its existing wiring, and only the branch to the new pin is routed, on met1 to met3.
 Setup at ss must stay at 0 or above and no more than 50 ps under revision D's, and hold at ff at 0 or above. The
-netlist edits and the layout of ECO 4 have not been made, and its sign-off is planned as run signoff-revd1-1.
+layout is made by make revd1 and was signed off in run signoff-revd1-1 (runs/eco4-layout.rst).
