@@ -157,3 +157,11 @@ The second moves the NAND's bit-3 pin to a copy of lb_offset[6] in the final DEF
 (tests/cases/eco4_layout/wrong_net_def.awk). The proof from reset is therefore not seen to fail on a bad input of
 this kind. ``make revd1-frozen-bad`` failed as required on a used spare moved by one site (base_layers and
 placement) and on a met4 wire of net1387 moved by one track (layer met4).
+
+Hand-off views
+--------------
+
+``make revd1-handoff`` wrote and read back revision D1's views: every mode and corner within the 20 ps model
+tolerance (worst +9.3 ps at ss, at grant_data[0]), setup +0.505 ns and hold +0.489 ns at ss through the hand-off
+netlist, SPEF and constraints. Its abstract holds the same lines as revision D's, the pin antenna figures included,
+but lists the supply pins first; it reads back against revision D's layout (348 pins, 470 shapes, the keep-out free).
