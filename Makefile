@@ -132,7 +132,7 @@ signoff: layout routed-timing handoff scan-shift reset-x-check
 	$(MAKE) -s lp-abstract-check lp-abstract-bad lp-clock-paths lp-clock-paths-bad lockstep lockstep-bad
 	$(MAKE) -s lockstep-revc lockstep-revc-bad
 	$(MAKE) revd-layout revd-equivalence
-	$(MAKE) -s revd-checks revd-spares-check-bad revd-unit-picture revd-handoff revd-abstract-check revd-abstract-bad
+	$(MAKE) -s revd-checks revd-spares-check-bad revd-handoff revd-abstract-check revd-abstract-bad
 	$(MAKE) -s revd-clock-paths || echo "revd-clock-paths: over 0.1 ns, as doc/integration.rst states (Revision D)"
 	$(MAKE) -s revd-bench revd1-bench-bad model-differences model-differences-bad
 	$(MAKE) -s lockstep-revd lockstep-revd-bad revd-metal-check revd-metal-check-bad

@@ -86,3 +86,5 @@ revd-probe-4,2026-12-24,5ef8233 (work tree),final,0.277,0.000,0.120,,0,,,margin 
 revd-layout-1,2026-12-24,a204a18,final,0.415,0.000,0.125,,0,1972891,,23 spare groups (368 cells); three scan_in paths under 0.45 ns; build/revd
 revd-layout-2,2026-12-24,a204a18 (work tree),final,0.415,0.000,0.125,,0,,,trim stage stepped three delay cells down; scan_in[6] left at 0.41 ns with no delay cell to step
 revd-layout-3,2026-12-24,090139f,final,0.505,0.000,0.125,,0,,,trim stage also removes a hold buffer where no step is left; 0 router violations; revd-checks passed
+revd1-layout-1,2026-12-25,75c563f,final,0.504,0.000,0.125,,0,,,ECO 4 in metal on revd-layout-3: 11 spares and 2 ID cells used; 30 nets changed; taps keep their wiring (lb_offset met4 kept); decode copied by a spare AND2 after a 0.589 ns slew; sign-off 0.50448 ns; runs/eco4-layout.rst
+ci-12,2026-12-25,5edc29b,global_place,,,,,,,,make ci from a clean clone with revisions D and D1: 29 of 29 steps pass in 1016 s
