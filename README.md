@@ -83,6 +83,8 @@ Closed:
   ([runs/handoff-views-2.rst](runs/handoff-views-2.rst)). Configurations whose views were last built before this
   (release 1.3) hold func views only, tt not read back, until the next release build.
 
+- CI passes 29 of 29 steps in 1,016 s on a clean clone of commit 5edc29b (run ci-12).
+
 Open:
 
 - Release 1.4 is not built: `make signoff` from a clean clone with revisions D and D1 has not been run.
