@@ -149,7 +149,7 @@ $(ECO_KEYS)/eco1.gds.key: $(ECO1_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRA
 $(ECO1_FINAL)/gtc_deframer.gds: $(ECO_KEYS)/eco1.gds.key
 	$(call merge_eco_gds,$(ECO1_FINAL),$(ECO_DIR)/eco1/logs/gds.log)
 
-$(ECO_KEYS)/eco1.routed_timing.key: $(ECO1_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
+$(ECO_KEYS)/eco1.routed_timing.key: $(ECO1_FINAL)/gtc_deframer.def flow/routed_timing.tcl flow/cut_resistances.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
     $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
 	@mkdir -p $(@D)
 	$(call refresh_key,openroad)
@@ -174,7 +174,7 @@ $(ECO_KEYS)/revb.gds.key: $(REVB_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRA
 $(REVB_FINAL)/gtc_deframer.gds: $(ECO_KEYS)/revb.gds.key
 	$(call merge_eco_gds,$(REVB_FINAL),$(ECO_DIR)/revb/logs/gds.log)
 
-$(ECO_KEYS)/revb.routed_timing.key: $(REVB_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
+$(ECO_KEYS)/revb.routed_timing.key: $(REVB_FINAL)/gtc_deframer.def flow/routed_timing.tcl flow/cut_resistances.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
     $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
 	@mkdir -p $(@D)
 	$(call refresh_key,openroad)
@@ -199,7 +199,7 @@ $(ECO_KEYS)/revc.gds.key: $(REVC_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRA
 $(REVC_FINAL)/gtc_deframer.gds: $(ECO_KEYS)/revc.gds.key
 	$(call merge_eco_gds,$(REVC_FINAL),$(ECO_DIR)/revc/logs/gds.log)
 
-$(ECO_KEYS)/revc.routed_timing.key: $(REVC_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
+$(ECO_KEYS)/revc.routed_timing.key: $(REVC_FINAL)/gtc_deframer.def flow/routed_timing.tcl flow/cut_resistances.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
     $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
 	@mkdir -p $(@D)
 	$(call refresh_key,openroad)
@@ -286,7 +286,8 @@ define eco_bench
 	    print(" ".join(["+incdir+" + path for path in bench["inc"]] + bench["files"]))' $(ECO_DIR)/$(1)/design.json); \
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
 	    --top-module $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(ECO_DIR)/$(1)/design.json) \
-	    -Mdir $(ECO_DIR)/$(1)/bench/verilator $$files $(ECO_DIR)/$(1)/src/tb/cells/*.v \
+	    -Mdir $(ECO_DIR)/$(1)/bench/verilator $$files \
+	    $(ECO_DIR)/$(1)/src/tb/cells/*.v $(ECO_DIR)/$(1)/src/rtl/cells/*.v \
 	    $(call design_files,$(ECO_DIR)/$(1)/design.json) $(TB_SRAMS) > $(ECO_DIR)/$(1)/logs/bench_build.log 2>&1 \
 	    || { tail -30 $(ECO_DIR)/$(1)/logs/bench_build.log; exit 1; }
 	@failed=0; \
@@ -378,10 +379,8 @@ REVC_ABSTRACT_CHECK := $(ECO_DIR)/revc/abstract_check
 
 .PHONY: revc-abstract-check revc-abstract-bad
 revc-abstract-check: $(REVC_ABSTRACT) $(REVB_ABSTRACT)
-	@$(call compare_abstracts,$(REVC_ABSTRACT),$(REVB_ABSTRACT),$(REVC_ABSTRACT_CHECK),revision B's)
-	@$(call handoff_lef_check,$(ECO_DIR)/revb/layout,$(REVC_ABSTRACT),$(REVC_ABSTRACT_CHECK)) \
-	    > $(ECO_DIR)/revc/logs/abstract_check.log 2>&1 || { tail -20 $(ECO_DIR)/revc/logs/abstract_check.log; exit 1; }
-	@grep '^keep-out\|^pins\|^obstructions' $(ECO_DIR)/revc/logs/abstract_check.log
+	$(call slot_abstract_check,$(REVC_ABSTRACT),$(REVB_ABSTRACT),$(ECO_DIR)/revb/layout,$(REVC_ABSTRACT_CHECK),\
+	    $(ECO_DIR)/revc/logs/abstract_check.log,revision B's)
 
 # Both must fail on revision C's abstract with a pin moved
 $(ECO_DIR)/revc/bad/abstract_moved_pin.lef: $(REVC_ABSTRACT) tests/cases/handoff/moved_pin.awk
@@ -390,11 +389,8 @@ $(ECO_DIR)/revc/bad/abstract_moved_pin.lef: $(REVC_ABSTRACT) tests/cases/handoff
 	@if cmp -s $< $@; then echo "no frame_ready pin moved in $@"; rm $@; exit 1; fi
 
 revc-abstract-bad: $(ECO_DIR)/revc/bad/abstract_moved_pin.lef $(REVB_ABSTRACT)
-	@if { $(call compare_abstracts,$<,$(REVB_ABSTRACT),$(REVC_ABSTRACT_CHECK),revision B's); }; then \
-	    echo "comparison passed $<"; exit 1; else echo "comparison failed as expected"; fi
-	@if $(call handoff_lef_check,$(ECO_DIR)/revb/layout,$<,$(ECO_DIR)/revc/bad) \
-	    > $(ECO_DIR)/revc/logs/abstract_check_bad.log 2>&1; then echo "abstract read-back passed $<"; exit 1; \
-	else grep '^Error' $(ECO_DIR)/revc/logs/abstract_check_bad.log; echo "abstract read-back failed as expected"; fi
+	$(call slot_abstract_bad,$<,$(REVB_ABSTRACT),$(ECO_DIR)/revb/layout,$(REVC_ABSTRACT_CHECK),$(ECO_DIR)/revc/bad,\
+	    $(ECO_DIR)/revc/logs/abstract_check_bad.log,revision B's)
 
 # Picture of the revision C layout
 doc/layout_revc.png: $(REVC_FINAL)/gtc_deframer.def flow/picture.tcl

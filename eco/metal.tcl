@@ -356,6 +356,17 @@ proc joined_terms {term_shapes shape_terms neighbours cut} {
     lsort -integer [dict keys $seen_terms]
 }
 
+# Whether a met1 pad lies within spacing of a contact already handed to another net
+proc pad_crowded {pad target} {
+    foreach handed $::metal_handed {
+        lassign $handed other_target other_pad
+        if {$other_target ne $target && [boxes_touch [list $pad] [list [bloat_box $other_pad $::met1_spacing]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Clearance kept around a lost pin and its vias: each layer's spacing
 proc layer_spacing {name} {
     [[ord::get_db_tech] findLayer $name] getSpacing
@@ -558,14 +569,7 @@ dict for {net_name before} $::metal_before {
                 continue
             }
             set pad [lsearch -inline -index 0 [lindex $shapes $i] met1]
-            set crowded 0
-            foreach handed $::metal_handed {
-                lassign $handed other_target other_pad
-                if {$other_target ne $target && [boxes_touch [list $pad] [list [bloat_box $other_pad $::met1_spacing]]]} {
-                    set crowded 1
-                }
-            }
-            if {$crowded} {
+            if {[pad_crowded $pad $target]} {
                 puts "net: [plain_name $net] keeps no contact for $pin, too close to another net's"
             } else {
                 lappend ::metal_handed [list $target [bloat_box $pad -1]]
@@ -586,15 +590,8 @@ dict for {net_name before} $::metal_before {
                 continue
             }
             set pad [lsearch -inline -index 0 [lindex $shapes $i] met1]
-            set crowded 0
-            foreach handed $::metal_handed {
-                lassign $handed other_target other_pad
-                if {$other_target ne $net_name && [boxes_touch [list $pad] [list [bloat_box $other_pad $::met1_spacing]]]} {
-                    set crowded 1
-                }
-            }
             set pin [lindex $kept_names [lindex $terms 0]]
-            if {!$crowded && $pin ne "" && $pin ni [lmap line $pads_of_net {lindex $line 0}]} {
+            if {![pad_crowded $pad $net_name] && $pin ne "" && $pin ni [lmap line $pads_of_net {lindex $line 0}]} {
                 dict unset cut $i
                 lappend pads_of_net [list $pin]
                 lappend ::metal_handed [list $net_name [bloat_box $pad -1]]

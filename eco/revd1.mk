@@ -81,7 +81,7 @@ $(REVD1_FINAL)/gtc_deframer.gds: $(ECO_KEYS)/revd1.gds.key
 	@mkdir -p $(REVD1_DIR)/logs
 	$(call merge_eco_gds,$(REVD1_FINAL),$(REVD1_DIR)/logs/gds.log)
 
-$(ECO_KEYS)/revd1.routed_timing.key: $(REVD1_FINAL)/gtc_deframer.def flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
+$(ECO_KEYS)/revd1.routed_timing.key: $(REVD1_FINAL)/gtc_deframer.def flow/routed_timing.tcl flow/cut_resistances.tcl $(FLOW_SCRIPTS) $(SDC_FILES) \
     $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
 	$(call refresh_key,openroad)
 

@@ -1,12 +1,5 @@
 # Benches of revisions D and D1
 
-# Add the tie cell model to each build
-# eco_bench compiles the SRAM models last, so the copy's rtl/cells models join that list for these targets alone.
-revd-bench: private TB_SRAMS += $(ECO_DIR)/revd/src/rtl/cells/*.v
-revd1-bench: private TB_SRAMS += $(ECO_DIR)/revd1/src/rtl/cells/*.v
-revd1-bad-base-bench: private TB_SRAMS += $(ECO_DIR)/revd1_bad_base/src/rtl/cells/*.v
-revd1-bad-edge-bench: private TB_SRAMS += $(ECO_DIR)/revd1_bad_edge/src/rtl/cells/*.v
-
 .PHONY: revd-bench revd1-bench revd1-bench-bad revd1-bad-base-bench revd1-bad-edge-bench
 revd-bench: $(ECO_DIR)/revd/design.json $(TB_SRAMS)
 	$(call eco_bench,revd)

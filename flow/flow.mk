@@ -190,7 +190,7 @@ FINAL_GDS := $(FINAL_DIR)/gtc_deframer.gds
 TRIM ?=
 FINAL_START := $(if $(TRIM),trim,detail_route)
 
-$(KEYS_DIR)/trim_plan.key: $(FLOW_DIR)/detail_route.def flow/trim_plan.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
+$(KEYS_DIR)/trim_plan.key: $(FLOW_DIR)/detail_route.def flow/trim_plan.tcl flow/cut_resistances.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
 	$(call refresh_key,$(LAYOUT))
 
 $(FLOW_DIR)/trim/plan.txt: $(KEYS_DIR)/trim_plan.key | $(FLOW_DIR)/detail_route.odb
@@ -237,7 +237,7 @@ define routed_timing
 	@cat $(1)/routed_timing.rpt
 endef
 
-$(KEYS_DIR)/routed_timing.key: $(FINAL_DEF) flow/routed_timing.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
+$(KEYS_DIR)/routed_timing.key: $(FINAL_DEF) flow/routed_timing.tcl flow/cut_resistances.tcl $(FLOW_SCRIPTS) $(SDC_FILES) $(SRAM_LIBERTY) $(SRAM_LEF) FORCE
 	$(call refresh_key,openroad)
 
 $(FLOW_DIR)/routed_timing.rpt: $(KEYS_DIR)/routed_timing.key
@@ -416,6 +416,26 @@ define compare_abstracts
 	if cmp $(3)/abstract.lef $(3)/reference.lef; then \
 	    echo "abstract equal to $(4) in $$(wc -l < $(3)/reference.lef) lines; $$antenna pin antenna figures differ"; \
 	else false; fi
+endef
+
+# An abstract that takes another configuration's slot: equal to that one's, pin antenna figures apart, and read
+# back against that layout
+# $(call slot_abstract_check,LEF,REFERENCE_LEF,REFERENCE_LAYOUT,CHECK_DIR,LOG,REFERENCE_NAME)
+define slot_abstract_check
+	@mkdir -p $(dir $(5))
+	@$(call compare_abstracts,$(1),$(2),$(4),$(6))
+	@$(call handoff_lef_check,$(3),$(1),$(4)) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+	@grep '^keep-out\|^pins\|^obstructions' $(5)
+endef
+
+# Both must fail on a bad abstract
+# $(call slot_abstract_bad,LEF,REFERENCE_LEF,REFERENCE_LAYOUT,CHECK_DIR,BAD_DIR,LOG,REFERENCE_NAME)
+define slot_abstract_bad
+	@mkdir -p $(dir $(6))
+	@if { $(call compare_abstracts,$(1),$(2),$(4),$(7)); }; then echo "comparison passed $(1)"; exit 1; \
+	else echo "comparison failed as expected"; fi
+	@if $(call handoff_lef_check,$(3),$(1),$(5)) > $(6) 2>&1; then echo "abstract read-back passed $(1)"; exit 1; \
+	else grep '^Error' $(6); echo "abstract read-back failed as expected"; fi
 endef
 
 handoff: $(FINAL_GDS) $(FINAL_DEF) $(HANDOFF_SCRIPTS)

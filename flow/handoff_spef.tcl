@@ -15,11 +15,7 @@ foreach master $sram_masters {
 read_def $build_dir/final/gtc_deframer.def
 
 # Give every cut the kit's resistance
-# The database gives via3 and via4 about a ninth and a sixty-fifth of the kit's figures. Sign-off extracts with the
-# kit's, and the hand-off parasitics must give its slack.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+source flow/cut_resistances.tcl
 
 # Extract with the corner's rules
 set corner_rules [dict create ss_100C_1v60 $rc_rules_max tt_025C_1v80 $rc_rules_nom ff_n40C_1v95 $rc_rules_min]

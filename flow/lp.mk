@@ -62,10 +62,8 @@ LP_ABSTRACT := $(LP_DIR)/handoff/gtc_deframer.lef
 LP_ABSTRACT_CHECK := $(LP_DIR)/abstract_check
 
 lp-abstract-check: $(LP_ABSTRACT) $(HANDOFF_DIR)/gtc_deframer.lef
-	@$(call compare_abstracts,$(LP_ABSTRACT),$(HANDOFF_DIR)/gtc_deframer.lef,$(LP_ABSTRACT_CHECK),revision A's)
-	@$(call handoff_lef_check,$(FLOW_DIR),$(LP_ABSTRACT),$(LP_ABSTRACT_CHECK)) > $(LP_DIR)/logs/abstract_check.log 2>&1 \
-	    || { tail -20 $(LP_DIR)/logs/abstract_check.log; exit 1; }
-	@grep '^keep-out\|^pins\|^obstructions' $(LP_DIR)/logs/abstract_check.log
+	$(call slot_abstract_check,$(LP_ABSTRACT),$(HANDOFF_DIR)/gtc_deframer.lef,$(FLOW_DIR),$(LP_ABSTRACT_CHECK),\
+	    $(LP_DIR)/logs/abstract_check.log,revision A's)
 
 # Both must fail on the derivative's abstract with a pin moved
 $(LP_DIR)/bad/abstract_moved_pin.lef: $(LP_ABSTRACT) tests/cases/handoff/moved_pin.awk
@@ -74,11 +72,8 @@ $(LP_DIR)/bad/abstract_moved_pin.lef: $(LP_ABSTRACT) tests/cases/handoff/moved_p
 	@if cmp -s $< $@; then echo "no frame_ready pin moved in $@"; rm $@; exit 1; fi
 
 lp-abstract-bad: $(LP_DIR)/bad/abstract_moved_pin.lef $(HANDOFF_DIR)/gtc_deframer.lef
-	@if { $(call compare_abstracts,$<,$(HANDOFF_DIR)/gtc_deframer.lef,$(LP_ABSTRACT_CHECK),revision A's); }; then echo "comparison passed $<"; exit 1; \
-	else echo "comparison failed as expected"; fi
-	@if $(call handoff_lef_check,$(FLOW_DIR),$<,$(LP_DIR)/bad) > $(LP_DIR)/logs/abstract_check_bad.log 2>&1; then \
-	    echo "abstract read-back passed $<"; exit 1; \
-	else grep '^Error' $(LP_DIR)/logs/abstract_check_bad.log; echo "abstract read-back failed as expected"; fi
+	$(call slot_abstract_bad,$<,$(HANDOFF_DIR)/gtc_deframer.lef,$(FLOW_DIR),$(LP_ABSTRACT_CHECK),$(LP_DIR)/bad,\
+	    $(LP_DIR)/logs/abstract_check_bad.log,revision A's)
 
 # Clock tree paths of the derivative's timing models against revision A's, corner by corner
 # A difference over 0.1 ns is reported, and the integration notes state it.

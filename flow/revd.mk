@@ -91,10 +91,8 @@ REVD_ABSTRACT := $(REVD_DIR)/handoff/gtc_deframer.lef
 REVD_ABSTRACT_CHECK := $(REVD_DIR)/abstract_check
 
 revd-abstract-check: $(REVD_ABSTRACT) $(REVC_ABSTRACT)
-	@$(call compare_abstracts,$(REVD_ABSTRACT),$(REVC_ABSTRACT),$(REVD_ABSTRACT_CHECK),revision C's)
-	@$(call handoff_lef_check,$(ECO_DIR)/revc/layout,$(REVD_ABSTRACT),$(REVD_ABSTRACT_CHECK)) \
-	    > $(REVD_DIR)/logs/abstract_check.log 2>&1 || { tail -20 $(REVD_DIR)/logs/abstract_check.log; exit 1; }
-	@grep '^keep-out\|^pins\|^obstructions' $(REVD_DIR)/logs/abstract_check.log
+	$(call slot_abstract_check,$(REVD_ABSTRACT),$(REVC_ABSTRACT),$(ECO_DIR)/revc/layout,$(REVD_ABSTRACT_CHECK),\
+	    $(REVD_DIR)/logs/abstract_check.log,revision C's)
 
 # Both must fail on revision D's abstract with a pin moved
 $(REVD_DIR)/bad/abstract_moved_pin.lef: $(REVD_ABSTRACT) tests/cases/handoff/moved_pin.awk
@@ -103,11 +101,8 @@ $(REVD_DIR)/bad/abstract_moved_pin.lef: $(REVD_ABSTRACT) tests/cases/handoff/mov
 	@if cmp -s $< $@; then echo "no frame_ready pin moved in $@"; rm $@; exit 1; fi
 
 revd-abstract-bad: $(REVD_DIR)/bad/abstract_moved_pin.lef $(REVC_ABSTRACT)
-	@if { $(call compare_abstracts,$<,$(REVC_ABSTRACT),$(REVD_ABSTRACT_CHECK),revision C's); }; then \
-	    echo "comparison passed $<"; exit 1; else echo "comparison failed as expected"; fi
-	@if $(call handoff_lef_check,$(ECO_DIR)/revc/layout,$<,$(REVD_DIR)/bad) \
-	    > $(REVD_DIR)/logs/abstract_check_bad.log 2>&1; then echo "abstract read-back passed $<"; exit 1; \
-	else grep '^Error' $(REVD_DIR)/logs/abstract_check_bad.log; echo "abstract read-back failed as expected"; fi
+	$(call slot_abstract_bad,$<,$(REVC_ABSTRACT),$(ECO_DIR)/revc/layout,$(REVD_ABSTRACT_CHECK),$(REVD_DIR)/bad,\
+	    $(REVD_DIR)/logs/abstract_check_bad.log,revision C's)
 
 # Each clock pin's insertion delay in revision D's timing models against revision C's, corner by corner
 # A difference over 0.1 ns is reported, and the integration notes state it.

@@ -20,12 +20,8 @@ foreach master $sram_masters {
 read_def $routed_def
 puts "read $routed_def"
 
-# Give every cut layer its resistance
-# The technology LEF gives the cuts none. Sign-off extracts with these values, in ohms a cut.
-set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-foreach {layer ohms} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+# Give every cut the kit's resistance
+source flow/cut_resistances.tcl
 
 # Extract the corner's bound with OpenRCX
 # The router's own extraction finds about 6% more capacitance on the same rules, which put setup 0.26 ns

@@ -5,12 +5,10 @@ open_stage detail_route
 
 # Extract the routed wires at the slow corner
 # Extraction drops the router's metal patches, so this session only writes the plan, which the trim stage
-# applies to the routed database. Repair sees the scan inputs' port delays from one reference register for both corners, so its hold cells on
-# those paths overshoot at ff and take setup at ss. Only a session of one corner times them as sign-off does.
-set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-foreach {layer ohms} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+# applies to the routed database. Repair sees the scan inputs' port delays from one reference register for both
+# corners, so its hold cells on those paths overshoot at ff and take setup at ss. Only a session of one corner times
+# them as sign-off does.
+source flow/cut_resistances.tcl
 file mkdir $build_dir/trim
 set spef $build_dir/trim/gtc_deframer_$slow_corner.spef
 define_process_corner -ext_model_index 0 trim

@@ -95,6 +95,31 @@ def verdict(log):
     return f"{found[-1]} with {counts[-1]}" if counts else found[-1]
 
 
+def read_runs(name, trace_first, log_first, trace_second, log_second):
+    """Both runs' traces and verdicts, or None after a FAIL line where one can't be compared.
+
+    The locked bench stops without the trace's end line when it fails, so only a passing run must have it.
+    """
+    try:
+        first = Trace(trace_first)
+        second = Trace(trace_second)
+        if first.names != second.names:
+            raise ValueError("the traces name different ports")
+    except (OSError, ValueError, IndexError) as error:
+        print(f"lockstep {name}: FAIL, trace missing or unreadable ({error})", flush=True)
+        return None
+    verdicts = (verdict(log_first), verdict(log_second))
+    if None in verdicts:
+        print(f"lockstep {name}: FAIL, a run ended without its verdict line", flush=True)
+        return None
+    for trace, run_verdict in zip((first, second), verdicts):
+        if not trace.ended and " FAIL" not in run_verdict:
+            print(f"lockstep {name}: FAIL, {trace.path} stops after clk_line cycle {trace.last_cycle()} without its "
+                  "end line", flush=True)
+            return None
+    return first, second, verdicts
+
+
 def stimulus_divergence(trace_b, trace_c):
     """First clk_line cycle in which the bench drives the two designs differently, apart from the grant port."""
     for record_b, record_c in zip(trace_b.records, trace_c.records):
@@ -302,24 +327,10 @@ def main():
     name = arguments.name
 
     # Read both runs, each finished with its verdict
-    # The locked bench stops without the trace's end line when it fails, as it does for some runs on both revisions.
-    try:
-        trace_b = Trace(arguments.trace_b)
-        trace_c = Trace(arguments.trace_c)
-        if trace_b.names != trace_c.names:
-            raise ValueError("the traces name different ports")
-    except (OSError, ValueError, IndexError) as error:
-        print(f"lockstep {name}: FAIL, trace missing or unreadable ({error})", flush=True)
+    runs = read_runs(name, arguments.trace_b, arguments.log_b, arguments.trace_c, arguments.log_c)
+    if runs is None:
         return BROKEN
-    verdicts = (verdict(arguments.log_b), verdict(arguments.log_c))
-    if None in verdicts:
-        print(f"lockstep {name}: FAIL, a run ended without its verdict line", flush=True)
-        return BROKEN
-    for trace, run_verdict in zip((trace_b, trace_c), verdicts):
-        if not trace.ended and " FAIL" not in run_verdict:
-            print(f"lockstep {name}: FAIL, {trace.path} stops after clk_line cycle {trace.last_cycle()} without its "
-                  "end line", flush=True)
-            return BROKEN
+    trace_b, trace_c, verdicts = runs
 
     # Compare up to the cycle in which the bench, reacting to a difference, starts to drive other inputs
     diverged, inputs = stimulus_divergence(trace_b, trace_c)

@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lockstep_revc import Trace, verdict  # noqa: E402
+from lockstep_revc import Trace, read_runs  # noqa: E402
 
 EQUAL, EXPECTED, UNEXPECTED, BROKEN, DIVERGED = 0, 1, 2, 3, 4
 
@@ -163,24 +163,10 @@ def main():
     names = ("revision D", "revision D1") if arguments.eco4 else ("revision C", "revision D")
 
     # Read both runs, each finished with its verdict
-    # A run that fails stops without the trace's end line, so only a passing run must have it.
-    try:
-        first = Trace(arguments.trace_first)
-        second = Trace(arguments.trace_second)
-        if first.names != second.names:
-            raise ValueError("the traces name different ports")
-    except (OSError, ValueError, IndexError) as error:
-        print(f"lockstep {name}: FAIL, trace missing or unreadable ({error})", flush=True)
+    runs = read_runs(name, arguments.trace_first, arguments.log_first, arguments.trace_second, arguments.log_second)
+    if runs is None:
         return BROKEN
-    verdicts = (verdict(arguments.log_first), verdict(arguments.log_second))
-    if None in verdicts:
-        print(f"lockstep {name}: FAIL, a run ended without its verdict line", flush=True)
-        return BROKEN
-    for trace, run_verdict in zip((first, second), verdicts):
-        if not trace.ended and " FAIL" not in run_verdict:
-            print(f"lockstep {name}: FAIL, {trace.path} stops after clk_line cycle {trace.last_cycle()} without its "
-                  "end line", flush=True)
-            return BROKEN
+    first, second, verdicts = runs
 
     # Compare, under ECO 4 only up to the cycle in which the bench, reacting to a read, drives other inputs
     diverged, inputs = input_divergence(first, second) if arguments.eco4 else (None, [])
