@@ -96,3 +96,4 @@ model-differences-1,2026-12-24,8ed88ff,rtl,,,,,,,,five directed cases on revisio
 lockstep-revd-1,2026-12-24,8ed88ff,rtl,,,,,,,,revision C against D equal in every cycle of 12 bench runs and 10 directed cases; D against D1 differ only in bit 13 and ID reads; bad inputs reported; runs/lockstep-revd.rst
 revd-metal-check-1,2026-12-25,75c563f,final,0.531,0.000,0.128,,0,,,ID bit 0 moved and a spare NAND2 tapped on a copy of revision D: proved equal to the RTL with ID 0x47544300; frozen passes without li1; bad input undecided for the proof from reset after 3594 s and failed by the equiv group; runs/eco4-layout.rst
 signoff-revd1-1,2026-12-25,75c563f,signoff,0.504,0.000,0.125,0,0,355690,,revision D1 whole sign-off with --record: SIGNOFF PASS 30 checks; cells changed 0; 28 nets rerouted; li1 out of the frozen layers (pending row); runs/signoff-revd1-1.rst
+ci-13,2026-12-25,713f67a,global_place,,,,,,,,make ci from a clean clone after the repeated-code removal: 29 of 29 steps pass in 911 s

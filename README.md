@@ -83,7 +83,7 @@ Closed:
   ([runs/handoff-views-2.rst](runs/handoff-views-2.rst)). Configurations whose views were last built before this
   (release 1.3) hold func views only, tt not read back, until the next release build.
 
-- CI passes 29 of 29 steps in 1,016 s on a clean clone of commit 5edc29b (run ci-12).
+- CI passes 29 of 29 steps in 911 s on a clean clone of commit 713f67a (run ci-13; 1,016 s on 5edc29b, ci-12).
 
 Open:
 
