@@ -397,8 +397,8 @@ The plan for revision D (revision C's function on a new base with spare cells an
 and ECO 4 (BURST_STATUS bit 13 and the new ID, in metal alone) was read once against the requirements, the interface
 description, the register file and burst parser RTL, the flow and ECO scripts and the sign-off documentation. It
 hunted faults in ordinary operation, at limits and mode changes, and against the budgets. No flow or simulation was
-run for it. Two faults of high severity were found, and the plan was fixed before any design work. The runs that
-cover them have not been made yet and are marked as planned.
+run for it. Two faults of high severity were found, and the plan was fixed before any design work. The table names
+the runs that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,9 @@ cover them have not been made yet and are marked as planned.
      - high
      - Each tapped net keeps its existing wiring as fixed shapes, and only the branch to the new pin is routed, on
        met1 to met3. The via3 and met4 shapes of every tapped net are compared before routing, and the slew of each
-       tapped net is recorded.
+       tapped net is recorded. The exception is a net whose spliced wiring the router's check faults, which loses
+       its kept wiring and is routed anew on met1 to met3, with its shapes on via3 to met5 counted. In ECO 4 that was
+       the reset buffer net net8656, which faulted after the first splice and had no wiring on via3 to met5.
      - Run signoff-revd1-1 with frozen layers via3, met4, via4 and met5 (li1 is held by make revd1-li1-check,
        because sign-off counts a new mcon pad as an li1 change); make revd1-frozen-bad with a met4 wire of net1387
        moved; the slews of the changed nets in runs/eco4-layout.rst (worst tap 0.424 ns).
@@ -441,8 +443,11 @@ Lesser points, also taken into the plan:
 
 * The flow repairs setup to 0 and its own extraction reads 0.26 to 0.30 ns pessimistic, so revision D's repair
   targets the +0.45 ns margin that a change without resizing or buffers needs.
-* The frozen table also holds ports and pin_order, and li1 joins the frozen layers, so that a change confined to
-  mcon to met3 is checked as such. The check of the frozen layers gets a bad input of its own.
+* The frozen table also holds ports and pin_order, and li1 was to join the frozen layers, so that a change confined
+  to mcon to met3 is checked as such. Sign-off counts each new mcon via's li1 pad as an li1 change, so li1 is held
+  by make revd1-li1-check instead (signoff/pending, row revd1_frozen_li1). That check fails on an added li1 wire and
+  samples nine points of each new via's pad against the li1 rectangles of a cell pin under it. Removed vias are not
+  checked. The check of the frozen layers gets a bad input of its own.
 * The spare cells' logic inputs are tied low through tie cells as the flow's tie repair places them, and the
   record gives their number.
 * The rule that each spare group lies within 100 um of its unit's cells is checked on the final DEF.
@@ -455,5 +460,9 @@ Lesser points, also taken into the plan:
 * ECO 4's bench covers every offset that LAST_BURST reports, -16 to +32.
 * The ID wrapper gets a plain simulation model, because the kit's model of the tie cell drives through pull-ups.
 
-Not taken into the plan: the hold of the read path through the register file's read-data clock gate. It is to be
-read on revision D's layout before delay cells are chosen for ECO 4.
+Not taken into the plan: the hold of the read path through the register file's read-data clock gate. Sign-off's
+timing of revision D at ff_n40C_1v95 in func (run signoff-revd-1) gives it. The gate's enable
+(u_reg_file/u_rdata_gate, from u_reg_bridge/rf_req) has +0.373 ns of hold, and the 32 rf_rdata flip-flops on the
+gated clock have at least +0.256 ns at their D pins (rf_rdata[31], from last_burst[23]), with rf_rdata[13] at
++0.354 ns. ECO 4 used no delay cell, and in run signoff-revd1-1 rf_rdata[13], now fed from the spare flip-flop, has
++0.365 ns.

@@ -618,6 +618,9 @@ Revision C
 Revision C is revision B with ECO 3, made on revision B's routed database for the next stepping. It takes revision
 B's slot as it is. Its abstract equals revision B's byte for byte, with the same 348 pins and 470 pin shapes, the
 same obstructions and keep-out and the same pin antenna figures, so the LEF that fits revisions A and B fits it too.
+That comparison was made in run handoff-revc-1 on revc-layout-6, the earlier layout of ECO 3 that signoff-revc-1
+signed off. Revision C's layout is now revc-layout-8 (signoff-revc-2), and its abstract has not been compared with
+revision B's in a recorded run.
 ECO 3 adds 163 cells to revision B's layout and resizes one (the delineator's buffer after syndrome[6], at drive
 4), moving or removing none: 127 edits beside the grant tracker, 33 of them flip-flops, and 36 buffers from repair. The macros, pins, power grid and clock tree are revision B's, but
 the netlist, timing models, SPEF and GDS are revision C's own, and you must take all four from revision C's views.
@@ -661,14 +664,18 @@ and setup slack 0.09 ns higher (0.04 ns and 0.03 ns at ff). Twelve of ECO 3's fl
 of the line input's frame number and word index registers, whose fanout went from 4 and 6 to 11 each, so the clock
 reaches those registers 0.10 ns later at ss. Their hold slack stays at +0.67 ns or more at ss and +0.17 ns at ff.
 grant_ready's clock-to-output is 23 ps later at ss. The worst port slack of each kind (setup and hold, rise and fall)
-lies within 10 ps of revision B's at ss and ff (run handoff-revc-1, on the first layout of ECO 3). Inside the block,
-setup at ss is +0.236 ns against revision B's +0.199 ns (signoff-revc-2).
+lies within 10 ps of revision B's at ss and ff. These figures come from run handoff-revc-1 on revc-layout-6, the
+earlier layout of ECO 3. The views of the current layout, revc-layout-8, are written again by the next release build
+(``make handoff-revc``), and no run record holds their figures yet. Inside the block, setup at ss is +0.236 ns
+against revision B's +0.199 ns (signoff-revc-2).
 
 Views
 ~~~~~
 
 The views are written by the scripts that write revision B's, from revision C's routed database, and read back the
 same way. The figures below come from run handoff-revc-1, which also rebuilt revision B's views for the comparison.
+That run read revc-layout-6, not the current layout revc-layout-8, so its setup figures are those of the older
+layout. The next release build writes and reads back the views of revc-layout-8.
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +687,7 @@ same way. The figures below come from run handoff-revc-1, which also rebuilt rev
    * - GDS
      - ``make revc``, KLayout merge of the final DEF with the macros' GDS
      - Not read back. Sign-off's drc and lvs passed on it in the whole sign-off signoff-revc-1 (236 KLayout rules, 11
-       LVS items).
+       LVS items), and on revc-layout-8's GDS in signoff-revc-2.
    * - LEF
      - ``make handoff-revc``, with the keep-out cut out by ``flow/handoff_lef.tcl``
      - Against revision C's final DEF and, by ``make revc-abstract-check``, against revision B's abstract and final
@@ -720,12 +727,13 @@ same way. The figures below come from run handoff-revc-1, which also rebuilt rev
      - +10.946 / +0.104 ns
      - +10.946 / +0.104 ns
 
-These read-back figures equal the flow's routed timing of ``make revc`` within 1 ps, and the whole sign-off
-signoff-revc-1 gave the same worst setup and hold (+0.187 ns at ss in func, +0.104 ns at ff). Run handoff-views-2
-wrote revision C's views again with the shift Liberty views, on a copy of its final layout, read every mode back at
-tt as well, and ran the hand-off bad inputs on them (see Read-back above). Its ss and ff figures equal those of
-handoff-revc-1. ``make revc-abstract-bad`` shows the abstract comparison and its read-back failing on revision C's
-abstract with frame_ready moved by 1 um.
+These read-back figures are those of revc-layout-6. They equal that layout's routed timing within 1 ps, and the
+whole sign-off signoff-revc-1 gave the same worst setup and hold (+0.187 ns at ss in func, +0.104 ns at ff). On
+revc-layout-8, signoff-revc-2 gives +0.236 ns at ss and +0.104 ns at ff. Run handoff-views-2 wrote revision C's
+views again with the shift Liberty views, on a copy of revc-layout-6, read every mode back at tt as well, and ran
+the hand-off bad inputs on them (see Read-back above). Its ss and ff figures equal those of handoff-revc-1.
+``make revc-abstract-bad`` shows the abstract comparison and its read-back failing on revision C's abstract with
+frame_ready moved by 1 um.
 
 Revision D
 ----------
@@ -735,7 +743,7 @@ in metal alone. Its abstract equals revision C's, with the same 348 pins and 470
 and keep-out. Only the pin antenna figures differ (771 of them), because they follow each layout's own wiring, so
 the chip's antenna check must read revision D's own LEF. Every other view (netlist, Liberty, SPEF, GDS) is revision
 D's own. The ID register reads 0x47544301 as in revisions A to C, and the lock-step of the two revisions' RTL finds
-every output equal in every cycle (run lockstep-revd).
+every output equal in every cycle (run lockstep-revd-1).
 
 The base carries 23 groups of spare cells (368 cells, of them 46 scan flip-flops in the chains) and a stepping
 number in metal. A later revision made from it, such as revision D1, changes only mcon to met3 and keeps every cell,
@@ -780,9 +788,10 @@ Revision D1 is revision D with ECO 4, made in metal alone: BURST_STATUS bit 13 a
 interface description gives them. Every cell, pin, the clock tree and the scan chains are revision D's, and only
 mcon, met1, via, met2, via2 and met3 change, so revision D's abstract fits it and its clock pins keep revision D's
 insertion delay. Take the netlist, Liberty views and SPEF from revision D1's own views (``make revd1-handoff``),
-because 28 nets are routed differently. Against revision D, the lock-step of the RTL finds only reads of
-BURST_STATUS bit 13 and of ID different (run lockstep-revd1). Software that reads ID tells the two steppings apart
-by its low byte.
+because ECO 4 changes the connections of 30 nets (20 of revision D's and 10 new ones) and the wiring of 28 of them.
+The 28 are sign-off's count of nets rerouted. The other two are ID tie nets that only give up a pin and carry no
+wiring. Against revision D, the lock-step of the RTL finds only reads of BURST_STATUS bit 13 and of ID different
+(run lockstep-revd-1). Software that reads ID tells the two steppings apart by its low byte.
 
 Low-power derivative
 --------------------

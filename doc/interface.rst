@@ -396,8 +396,8 @@ D with ``make model-differences``.
 Configurations with revision A's search
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Revision A, ECO 1, revision B, the compact derivative and the low-power derivative keep revision A's search, and
-revision C alone searches as described above. In these configurations a grant whose window passes with no burst is
+Revisions C, D and D1 search as described above. Revision A, ECO 1, revision B, the compact derivative and the
+low-power derivative keep revision A's search. In these configurations a grant whose window passes with no burst is
 retired one word after its window's last word, and the search resumes with the fourth line word after that last
 word. When the next grant's window opens with two line words or fewer between it and the missed window, a delimiter
 that ends in its first one to three words is therefore not found, and that grant is retired as missed too

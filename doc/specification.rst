@@ -1002,14 +1002,21 @@ grant tracker and the existing scan chains, spread over the leaves, because twel
 its slew to 0.78 ns against the 0.5 ns limit in ECO 1 (run eco1-8).
 
 Before the layout, the design was estimated at 33 flip-flops and about 130 cells before repair buffers. The layout
-added 127 cells from the edits, 33 of them flip-flops, and 49 buffers from repair, 176 cells in all, and moved, resized
-or removed none. The 33 flip-flops lie on seven clock leaves, at most 7 on one.
+(revc-layout-8) adds 127 cells from the edits, 33 of them flip-flops, and 36 buffers from repair, 163 cells in all,
+and resizes one existing cell, the buffer after syndrome[6] in the delineator (load_slew11493, buf_2 to buf_4). It
+moves or removes none, so 164 cells change against the limit of 200. The 33 flip-flops lie on seven clock leaves, at
+most 7 on one.
+
+Each new flip-flop takes the scan enable of its neighbour on the same clock leaf (eco_leaf_scan_enable), not that of
+the chain link that it joins. In the first signed-off layout (revc-layout-6, run signoff-revc-1, +0.187 ns) four
+of them had taken a scan-enable net that repair then stretched through the delineator, and its coupling slowed
+ECO 1's delineator path (syndrome[6] to gp_valid[0]), which ECO 3 does not touch, to 12 ps under revision B. With
+the neighbours' enables no scan-enable net of ECO 3 reaches the delineator, and the larger buffer gives the four
+paths from syndrome[6] 40 ps.
 
 Setup at ss was to stay at revision B's +0.199 ns or above, or the shortfall was to be stated with its cause. Revision
-C is signed off as configuration gtc_deframer-revc, with the block's limits, in run signoff-revc-1 (commit b610090),
-at +0.187 ns, 12 ps under revision B. The worst path is ECO 1's delineator path (syndrome[6] to gp_valid[0]), which
-ECO 3 does not touch. A scan-enable net that repair built for ECO 3's new flip-flops runs beside two of its nets, and
-the coupling slowed the path. Keeping that wiring away from the delineator was not tried.
+C is signed off as configuration gtc_deframer-revc, with the block's limits, in run signoff-revc-2 (commit 4399385),
+at +0.236 ns, 37 ps above revision B. Hold at ff is +0.104 ns (runs/revc-layout.rst, runs/signoff-revc-2.rst).
 
 Revision D
 ----------
@@ -1088,9 +1095,11 @@ group, each queue of regular storage has one, and the units where ECO 1 to ECO 3
      - 2
      - clk_reg
 
-That gives 23 groups and 368 cells, 1.8% of the 20,384 cells of revision D's synthesis, inside the 1.5 to 2% that
-the plan asks for. No group may lie in the keep-out or within 14 um of a macro (the macro clearance), and every
-cell of a group must lie within 100 um of its unit's cells on the final DEF, after legalization and repair.
+That gives 23 groups and 368 cells, 1.8% of the 20,376 standard cells of revision D's synthesis, inside the 1.5 to 2%
+that the plan asks for. Synthesis reports 20,384 cells because it counts the eight SRAM macros as well, and sign-off's
+synth_cells (20,376) leaves them out. No group may lie in the keep-out or within 14 um of a macro (the macro
+clearance), and every cell of a group must lie within 100 um of its unit's cells on the final DEF, after legalization
+and repair.
 ``make revd-spares-check`` checks that rule, the count and the mix on the final DEF, and fails on three bad inputs
 in tests/cases/spares (a spare moved far from its unit, one in the keep-out, one in a macro's clearance).
 
@@ -1125,7 +1134,17 @@ How the change is made
 
 The change uses only spare cells and the ID tie cells. No cell is added, removed, moved or resized, fill cells
 included. The clock tree and scan chains stay as they are, because a spare flip-flop is already a clock sink and in
-its chain. The layers li1, via3, met4, via4 and met5 stay as in revision D, so the change lies in mcon to met3. A net
-that gains a spare's pin keeps its existing wiring, and only the branch to the new pin is routed, on met1 to met3.
+its chain. The layers li1, via3, met4, via4 and met5 stay as in revision D, so the change lies in mcon to met3.
+Sign-off's frozen layers hold via3, met4, via4 and met5. They would count each new mcon via's li1 pad as an li1
+change, so li1 is held by ``make revd1-li1-check`` instead. That check fails on any added li1 wire, and for each new
+mcon via it samples nine points of the via's 0.17 um pad (corners, edge midpoints and centre) against the li1
+rectangles of one pin of a cell under it. It does not look at vias that the change removes.
+
+A net that gains a spare's pin keeps its existing wiring, and only the branch to the new pin is routed, on met1 to
+met3. The exception is a net whose spliced wiring the router's check faults. Such a net loses its kept wiring and is
+routed anew on met1 to met3, and the log counts the shapes on via3 to met5 that it loses, which would then fail
+sign-off's frozen layers. In ECO 4 this happened to net8656, the reset buffer net tapped for the spare flip-flop's
+RESET_B. It faulted after the first splice and had no wiring on via3 to met5, so routing it anew left the frozen
+layers unchanged (runs/eco4-layout.rst).
 Setup at ss must stay at 0 or above and no more than 50 ps under revision D's, and hold at ff at 0 or above. The
 layout is made by make revd1 and was signed off in run signoff-revd1-1 (runs/eco4-layout.rst).

@@ -596,8 +596,13 @@ once in scratch copies of revision D1, which are not kept.
 
 The registers run now ends at 904 us of simulated time instead of 587 us, and
 the twelve runs take 19.0 s in the open simulator against 15.2 s on revision
-D. The patches were not run on netlists, and coverage, mutants and the
-lock-step of revisions D and D1 were not run with them.
+D. With the patches, the whole sign-off of revision D1 (run signoff-revd1-1)
+passed the twelve runs on the synthesized and the final netlist, coverage
+(99.8% of lines, 99.0% of branches) and mutants (29 of 30, 20 of 20 in
+control logic). ``make lockstep-revd1`` was first run with the patches as
+they stood in the work tree (run lockstep-revd-1). CI has run it and its bad
+input on the committed patches since commit 5edc29b, and runs ci-12 and ci-13
+passed all 29 steps.
 
 Revision D lock-step and model differences
 ------------------------------------------

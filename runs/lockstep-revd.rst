@@ -51,16 +51,16 @@ Run or case              clk_line cycles C against D          D against D1
 ======================== =============== ==================== ======================================================
 workload                 8,955           equal                equal
 hec                      13,086          equal                equal
-errors                   21,086          equal                2 reads, D fails D1's bench
-registers                45,666 / 70,302 equal                178 reads after the replay from cycle 61,301
+errors                   21,086          equal                1 read, D's run stops (D fails D1's bench)
+registers                45,666 / 70,302 equal                178 reads, replayed from cycle 61,301 (D fails)
 backpressure             22,815          equal                equal
-resets                   44,459          equal                23 reads
+resets                   44,459          equal                22 reads, D's run stops (D fails)
 latency                  12,425          equal                equal
-model                    31,140          equal                3 reads
+model                    31,140          equal                2 reads, D's run stops (D fails)
 grants                   10,224          equal                equal
 gaps                     13,585          equal                equal
 alloc                    27,299          equal                equal
-searches                 144,659         equal                21 reads
+searches                 144,659         equal                20 reads, D's run stops (D fails)
 delimiter_first_word     1,958           equal                2 reads (offset -16)
 hec_lane0                1,882           equal                equal
 gap2_first_word          1,921           equal                1 read (offset -16)
@@ -70,7 +70,12 @@ model difference cases   2,056 to 11,395 equal                equal
 ======================== =============== ==================== ======================================================
 
 The registers run is 45,666 cycles under revision C's testbench and 70,302 under revision D1's. In total the D1
-comparison expected 202 reads of BURST_STATUS, 26 of ID and 4 failing runs on revision D, and found nothing else.
+comparison reported 232 differences, all of them expected: 228 reads (202 of BURST_STATUS and 26 of ID) and, in four
+runs (errors, resets, model and searches), revision D's run stopping without its end line because its testbench
+failed on those reads. The log counts such a stop as a difference of the run, so its per-run figures are one higher
+than the reads in these four rows. Revision D also fails the registers run under revision D1's testbench (BENCH FAIL
+with 85 mismatches), so it fails five runs in all. That run is compared on replayed inputs to its end and counts no
+stop. Nothing else was found.
 Every run of revision C's testbench passes on both revisions C and D. The directed bench checks against the
 reference model, which knows neither ECO 1 nor the model differences, so two of the model difference cases fail on
 both designs, in the same way.
@@ -108,6 +113,9 @@ Not run
 - The comparisons are on RTL only. Revision D's and revision D1's netlists were not simulated here.
 - The ECO 4 patches were still being written during these runs. ``make lockstep-revd1`` must be run again on the
   committed patches.
+
+  Later (runs ci-12 and ci-13, commits 5edc29b and 713f67a): CI runs ``make lockstep-revd1`` and
+  ``make lockstep-revd1-bad`` on the committed patches, and both runs passed all 29 steps.
 - The locked testbench in tb/ was not run in these pairs. Revision C's own testbench holds every run of it, with
   revision B's and C's rules.
 - Only the registers run needed the replay, so the replay of the D1 pair was exercised on that run alone.

@@ -4,7 +4,9 @@ Revision D layout
 Revision D is laid out in full by ``make revd-layout`` (flow/revd.mk, settings flow/revd.tcl) from revision C's RTL
 with the stepping-number wrapper, on revision A's outline, keep-out, pins, macros and power grid. The 23 spare groups
 are placed after global placement (flow/spares.tcl). The plan asks for +0.45 ns of setup at ss, which a metal-only
-change needs, and the flow's repair was set to that margin. Synthesis gives 20,384 cells, 5,679 registers.
+change needs, and the flow's repair was set to that margin. Synthesis gives 20,384 cells, 5,679 registers. The
+20,384 include the eight SRAM macros. Sign-off's synth_cells of 20,376 (runs/signoff-revd-1.rst) counts the same
+netlist without them.
 
 Runs
 ----

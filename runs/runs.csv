@@ -90,10 +90,10 @@ revd1-layout-1,2026-12-25,75c563f,final,0.504,0.000,0.125,,0,,,ECO 4 in metal on
 ci-12,2026-12-25,5edc29b,global_place,,,,,,,,make ci from a clean clone with revisions D and D1: 29 of 29 steps pass in 1016 s
 signoff-revc-2,2026-12-24,4399385,signoff,0.236,0.000,0.104,0,0,335893,,revision C whole sign-off with --record on revc-layout-8: SIGNOFF PASS 30 checks; 164 cells changed; pending row removed; runs/signoff-revc-2.rst
 signoff-revd-1,2026-12-24,090139f,signoff,0.505,0.000,0.125,0,0,355690,33618,revision D whole sign-off with --record on revd-layout-3: SIGNOFF PASS 29 checks; goal +0.45 ns met; runs/signoff-revd-1.rst
-handoff-revd-1,2026-12-24,c1be376,handoff,0.505,0.000,0.125,,,,,revision D's views: first read-back stopped on line_frame_start hold 32 ps pessimistic (joint gate inputs in the view session); with inputs timed one at a time every mode and corner within 9.3 ps; runs/handoff-revd-1.rst
-handoff-views-2,2026-12-24,33a5a16,handoff,0.187,0.000,0.104,,,,,func and shift Liberty views at ss tt ff on a copy of revision C's first layout; all read back within 9.2 ps; nine bad inputs fail; runs/handoff-views-2.rst
+handoff-revd-1,2026-12-24,6347fb4,handoff,0.505,0.000,0.125,,,,,revision D's views written on 6347fb4: first read-back stopped on line_frame_start hold 32 ps pessimistic (joint gate inputs in the view session); with inputs timed one at a time (hook of 718da30; flow/handoff.tcl and record in c1be376) every mode and corner within 9.3 ps; runs/handoff-revd-1.rst
+handoff-views-2,2026-12-24,5ef8233 (work tree),handoff,0.187,0.000,0.104,,,,,func and shift Liberty views at ss tt ff on a copy of revision C's first layout (revc-layout-6); run on the work tree of 5ef8233 and committed in 33a5a16; all read back within 9.2 ps; nine bad inputs fail; runs/handoff-views-2.rst
 model-differences-1,2026-12-24,8ed88ff,rtl,,,,,,,,five directed cases on revisions B C D against their stated outcomes: all pass; repeated frame start differs from the model only on B; runs/model-differences.rst
-lockstep-revd-1,2026-12-24,8ed88ff,rtl,,,,,,,,revision C against D equal in every cycle of 12 bench runs and 10 directed cases; D against D1 differ only in bit 13 and ID reads; bad inputs reported; runs/lockstep-revd.rst
+lockstep-revd-1,2026-12-24,55c6863 (work tree),rtl,,,,,,,,revision C against D equal in every cycle of 12 bench runs and 10 directed cases; D against D1 differ only in bit 13 and ID reads; bad inputs reported; run on the work tree with the ECO 4 patches and comparison scripts as they stood before commit 8ed88ff; runs/lockstep-revd.rst
 revd-metal-check-1,2026-12-25,75c563f,final,0.531,0.000,0.128,,0,,,ID bit 0 moved and a spare NAND2 tapped on a copy of revision D: proved equal to the RTL with ID 0x47544300; frozen passes without li1; bad input undecided for the proof from reset after 3594 s and failed by the equiv group; runs/eco4-layout.rst
 signoff-revd1-1,2026-12-25,75c563f,signoff,0.504,0.000,0.125,0,0,355690,,revision D1 whole sign-off with --record: SIGNOFF PASS 30 checks; cells changed 0; 28 nets rerouted; li1 out of the frozen layers (pending row); runs/signoff-revd1-1.rst
 ci-13,2026-12-25,713f67a,global_place,,,,,,,,make ci from a clean clone after the repeated-code removal: 29 of 29 steps pass in 911 s

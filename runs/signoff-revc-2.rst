@@ -27,3 +27,6 @@ Setup now clears revision B's +0.199 ns by 37 ps, so the pending row for revisio
 frozen, equivalence and cell-count checks passed as before. Not remade for this layout: the hand-off views of
 handoff-revc-1 (they are rebuilt by ``make handoff-revc`` in the release), revc-equivalence-bad, the placement
 picture doc/placement_revc.png and the lock-step, which runs on the RTL and is unchanged.
+
+Later (commit 322b79c): doc/placement_revc.png and doc/layout_revc.png were made again from this layout
+(revc-layout-8). No run record covers the hand-off views or revc-equivalence-bad on this layout.

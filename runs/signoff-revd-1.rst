@@ -39,3 +39,8 @@ layout (``make revd-abstract-check``; its bad input, a moved pin, fails both com
 The hand-off views were written, but the Liberty read-back at func ss stopped on one port: line_frame_start's hold
 through the model is 32 ps under flat timing (1.419 against 1.452 ns), over the 20 ps tolerance
 (runs/handoff-revd-1.rst).
+
+Later (run handoff-revd-1, commit c1be376): with the view session timing each gate input on its own (the tools hook
+of commit 718da30), ``make revd-handoff`` passed on this layout. Every read-back at ss, tt and ff in both modes is
+within the tolerance, the worst model difference +9.3 ps at ss (grant_data[0] hold), and the abstract read back as
+well.
