@@ -32,8 +32,8 @@ and no li1 wire added. The masks that change are mcon, met1, via, met2, via2 and
 
 Sign-off's figure of 28 nets rerouted counts the nets whose wiring differs from revision D's. ECO 4 changes the
 connections of 30 nets, and the other two are ID tie nets that give up their only pin and carry no wiring. Sign-off's
-14 li1 changes (counted in a later run without li1 left out, sign-off 1.6d) are the 12 new mcon pads and 2 removed
-ones, on the spare flip-flop's D and RESET_B tie nets (runs/eco4-layout.rst).
+14 li1 changes (counted in a later run with li1 in the layers, sign-off 1.6d) are counted by net: 12 nets gain a new
+mcon pad, and two more, the spare flip-flop's D and RESET_B tie nets, only lose one (runs/eco4-layout.rst).
 
 The equivalence check of sign-off compared the final netlist with revision D1's resynthesized RTL and passed;
 ``make revd1-equivalence`` proved the netlist with the spare flip-flop renamed after burst_status[13] equal in 5 s.
