@@ -11,8 +11,11 @@ METAL_SCRIPTS := eco/metal.tcl eco/metal_route.tcl eco/metal_finish.tcl eco/meta
     $(SRAM_LEF) $(SRAM_LIBERTY)
 METAL_LOWER_TOP := met2
 
+# The stop applies outside revision D's own flow, whose final stage makes these files.
+ifneq ($(FLOW_DIR),$(REVD_DIR))
 $(REVD_FINAL)/gtc_deframer.odb $(REVD_FINAL)/gtc_deframer.def:
 	@echo "revision D's layout is missing: make revd-layout first"; exit 1
+endif
 
 # One layout session of a metal-only ECO: $(call metal_session,FOLDER,SCRIPT,LOG,ENVIRONMENT)
 metal_session = env FLOW_DIR=$(1) VIEWS_DIR=$(VIEWS_DIR) $(4) $(LAYOUT) $(2) > $(1)/logs/$(3).log 2>&1 \
