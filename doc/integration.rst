@@ -619,8 +619,8 @@ Revision C is revision B with ECO 3, made on revision B's routed database for th
 B's slot as it is. Its abstract equals revision B's byte for byte, with the same 348 pins and 470 pin shapes, the
 same obstructions and keep-out and the same pin antenna figures, so the LEF that fits revisions A and B fits it too.
 That comparison was made in run handoff-revc-1 on revc-layout-6, the earlier layout of ECO 3 that signoff-revc-1
-signed off. Revision C's layout is now revc-layout-8 (signoff-revc-2), and its abstract has not been compared with
-revision B's in a recorded run.
+signed off. On the current layout, revc-layout-8 (signoff-revc-2), the release 1.4 build found the abstract equal to
+revision B's again, in 2,950 lines with no pin antenna figure different (runs/release-1.4.rst).
 ECO 3 adds 163 cells to revision B's layout and resizes one (the delineator's buffer after syndrome[6], at drive
 4), moving or removing none: 127 edits beside the grant tracker, 33 of them flip-flops, and 36 buffers from repair. The macros, pins, power grid and clock tree are revision B's, but
 the netlist, timing models, SPEF and GDS are revision C's own, and you must take all four from revision C's views.
@@ -665,9 +665,9 @@ of the line input's frame number and word index registers, whose fanout went fro
 reaches those registers 0.10 ns later at ss. Their hold slack stays at +0.67 ns or more at ss and +0.17 ns at ff.
 grant_ready's clock-to-output is 23 ps later at ss. The worst port slack of each kind (setup and hold, rise and fall)
 lies within 10 ps of revision B's at ss and ff. These figures come from run handoff-revc-1 on revc-layout-6, the
-earlier layout of ECO 3. The views of the current layout, revc-layout-8, are written again by the next release build
-(``make handoff-revc``), and no run record holds their figures yet. Inside the block, setup at ss is +0.236 ns
-against revision B's +0.199 ns (signoff-revc-2).
+earlier layout of ECO 3. The release 1.4 build wrote the views of the current layout, revc-layout-8
+(``make handoff-revc``), and read each back within 20 ps of flat timing at every port, 9.2 ps at worst in func at
+ss. Inside the block, setup at ss is +0.236 ns against revision B's +0.199 ns (signoff-revc-2).
 
 Views
 ~~~~~
@@ -675,7 +675,7 @@ Views
 The views are written by the scripts that write revision B's, from revision C's routed database, and read back the
 same way. The figures below come from run handoff-revc-1, which also rebuilt revision B's views for the comparison.
 That run read revc-layout-6, not the current layout revc-layout-8, so its setup figures are those of the older
-layout. The next release build writes and reads back the views of revc-layout-8.
+layout. The release 1.4 build wrote and read back the views of revc-layout-8 (runs/release-1.4.rst).
 
 .. list-table::
    :header-rows: 1

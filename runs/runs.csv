@@ -97,3 +97,13 @@ lockstep-revd-1,2026-12-24,55c6863 (work tree),rtl,,,,,,,,revision C against D e
 revd-metal-check-1,2026-12-25,75c563f,final,0.531,0.000,0.128,,0,,,ID bit 0 moved and a spare NAND2 tapped on a copy of revision D: proved equal to the RTL with ID 0x47544300; frozen passes without li1; bad input undecided for the proof from reset after 3594 s and failed by the equiv group; runs/eco4-layout.rst
 signoff-revd1-1,2026-12-25,75c563f,signoff,0.504,0.000,0.125,0,0,355690,,revision D1 whole sign-off with --record: SIGNOFF PASS 30 checks; cells changed 0; 28 nets rerouted; li1 out of the frozen layers (pending row); runs/signoff-revd1-1.rst
 ci-13,2026-12-25,713f67a,global_place,,,,,,,,make ci from a clean clone after the repeated-code removal: 29 of 29 steps pass in 911 s
+release-1.4-first,2026-12-25,0a5be04,signoff,,,,,,,,make signoff from a clean clone stopped after 3834 s at revision D's final stage (the missing-layout stop of eco/revd1.mk overrode the stage's rule); fixed in 7537fc8; runs/release-1.4.rst
+ci-14,2026-12-25,7537fc8,global_place,,,,,,,,make ci from a clean clone of the release commit on 7 cores beside the release build: 29 of 29 steps pass in 1090 s; runs/release-1.4.rst
+release-1.4-a,2026-12-25,7537fc8,signoff,0.547,0.000,0.104,0,0,332169,,make signoff from a clean clone (exit 0 in 12752 s): revision A SIGNOFF PASS under the release bars (30 checks); layout equal to release 1.3's; runs/release-1.4.rst
+release-1.4-eco1,2026-12-25,7537fc8,signoff,0.199,0.000,0.104,0,0,333788,140,same clean build: ECO 1 SIGNOFF PASS under the release bars (31 checks); layout equal to release 1.3's
+release-1.4-revb,2026-12-25,7537fc8,signoff,0.199,0.000,0.104,0,0,333910,11,same clean build: revision B SIGNOFF PASS under the release bars (31 checks); layout equal to release 1.3's
+release-1.4-compact,2026-12-25,7537fc8,signoff,0.301,0.000,0.109,0,0,335020,,same clean build: compact SIGNOFF PASS under the release bars (30 checks); layout equal to release 1.3's
+release-1.4-lp,2026-12-25,7537fc8,signoff,0.444,0.000,0.125,0,0,331264,,same clean build: derivative SIGNOFF PASS under the release bars (31 checks); layout equal to release 1.3's
+release-1.4-revc,2026-12-25,7537fc8,signoff,0.236,0.000,0.104,0,0,335893,164,same clean build: revision C SIGNOFF PASS under the release bars (31 checks); layout equal to signoff-revc-2's
+release-1.4-revd,2026-12-25,7537fc8,signoff,0.505,0.000,0.125,0,0,355687,,same clean build: revision D SIGNOFF PASS under the release bars (30 checks); layout equal to signoff-revd-1's
+release-1.4-revd1,2026-12-25,7537fc8,signoff,0.504,0.000,0.125,0,0,355687,0,same clean build: revision D1 SIGNOFF PASS under the release bars (31 checks); DEF and netlist equal to signoff-revd1-1's

@@ -16,26 +16,40 @@ Port-ID map macros in the north row and the counter and context macros in the so
 
 | Configuration | What it is | Released in | Sign-off runs |
 |---|---|---|---|
-| Revision A | the block as frozen at RTL freeze | 1.0 | release-1.0-a-release, release-1.3-a |
-| ECO 1 | revision A with the pre-sync and sync rules of the first ECO | 1.0 | release-1.3-eco1 |
-| Revision B | ECO 1 with BURST_STATUS bit 12 (ECO 2) | 1.0 | release-1.3-revb |
-| Revision C | revision B with ECO 3, the delimiter search after a retired grant | 1.3 | release-1.3-revc, signoff-revc-2 |
-| Compact | revision A in the next chip's 3,300,000 um2 outline | 1.1 | release-1.3-compact |
-| Low-power derivative | revision A's function in its footprint, with gated SRAM ports and registers | 1.2 | release-1.3-lp |
-| Revision D | revision C's function laid out anew with 23 spare-cell groups and the stepping byte in metal | not yet | signoff-revd-1 |
-| Revision D1 | ECO 4 in metal alone on revision D: BURST_STATUS bit 13, ID 0x47544302 | not yet | signoff-revd1-1 |
+| Revision A | the block as frozen at RTL freeze | 1.0 | release-1.4-a |
+| ECO 1 | revision A with the pre-sync and sync rules of the first ECO | 1.0 | release-1.4-eco1 |
+| Revision B | ECO 1 with BURST_STATUS bit 12 (ECO 2) | 1.0 | release-1.4-revb |
+| Revision C | revision B with ECO 3, the delimiter search after a retired grant | 1.3, new layout in 1.4 | release-1.4-revc, signoff-revc-2 |
+| Compact | revision A in the next chip's 3,300,000 um2 outline | 1.1 | release-1.4-compact |
+| Low-power derivative | revision A's function in its footprint, with gated SRAM ports and registers | 1.2 | release-1.4-lp |
+| Revision D | revision C's function laid out anew with 23 spare-cell groups and the stepping byte in metal | 1.4 | release-1.4-revd, signoff-revd-1 |
+| Revision D1 | ECO 4 in metal alone on revision D: BURST_STATUS bit 13, ID 0x47544302 | 1.4 | release-1.4-revd1, signoff-revd1-1 |
 
-Every run named gave SIGNOFF PASS; the release runs under the release bars, signoff-revc-2 (layout of commit
+Every run named gave SIGNOFF PASS; the release runs under the release bars, signoff-revc-2 (scripts of commit
 4399385), signoff-revd-1 (090139f) and signoff-revd1-1 (75c563f) under the block's limits with `--record`. The
-figures are in [runs/signoff.csv](runs/signoff.csv). Releases 1.0 (2c2f5e7), 1.1 (61168f9), 1.2 (a08eca0) and 1.3
-(08432e3) were each built and signed off from a clean clone ([release 1.3](runs/release-1.3.rst) and the records
-before it). Release 1.4, with revisions D and D1 and revision C's new layout, has not been built from a clean clone
-yet; revision C's layout now differs from release 1.3's (164 cells changed instead of 176).
+recorded figures are in [runs/signoff.csv](runs/signoff.csv). Release 1.4 is commit 7537fc8: one `make signoff`
+from a clean clone with an empty build folder and home built all eight configurations and signed each off under
+the release bars ([runs/release-1.4.rst](runs/release-1.4.rst)). Five layouts equal release 1.3's byte for byte;
+revision C's is its new one (164 cells changed instead of 176), and revisions D and D1 equal the layouts of their
+`--record` runs. Releases 1.0 (2c2f5e7) to 1.3 (08432e3) were built the same way.
 
 <img src="doc/layout_revd.png" alt="Routed layout of revision D" width="400">
 
 Revision D's routed layout (`make revd-picture`); [doc/placement_revd.png](doc/placement_revd.png) marks its spare
 cells, and [doc/layout.png](doc/layout.png) shows revision A's.
+
+## Revisions D and D1 for the chip
+
+| Item | Revision D | Revision D1 |
+|---|---|---|
+| ID register | 0x47544301, as revisions A to C | 0x47544302 |
+| masks against revision D | all new | mcon, met1, via, met2, via2 and met3 |
+| spare cells | 368 in 23 groups | 11 used, all in spare_reg_file_1 and spare_reg_file_2 |
+| views to take | its own | its own netlist, SPEF and Liberty; revision D's LEF |
+| clock insertion | clk_line 0.16 to 0.52 ns later than revision C's | revision D's |
+
+The LEF of revision D differs from revision C's only in pin antenna figures (771), so the chip's antenna check must
+read revision D's. The [integration notes](doc/integration.rst) give the rest.
 
 ## Targets and results
 
@@ -70,8 +84,7 @@ corrected to 20,200 cells, and nothing was added or removed to move the count
 
 Closed:
 
-- The six released configurations were signed off under the release bars from one clean build of release 1.3.
-  Revision C, D and D1 pass the whole sign-off on the current layouts (runs above).
+- All eight configurations were signed off under the release bars from one clean build of release 1.4.
 - Revision C clears revision B's setup bar after its scan-enable fix ([runs/revc-layout.rst](runs/revc-layout.rst)).
 - Revision D keeps +0.505 ns of setup for metal changes after the scan inputs' hold cells were trimmed
   ([runs/revd-layout.rst](runs/revd-layout.rst)); its abstract equals revision C's but for pin antenna figures.
@@ -79,21 +92,22 @@ Closed:
   ([runs/eco4-layout.rst](runs/eco4-layout.rst)). The metal-change check on revision D's copy passes.
 - Revision D equals revision C, and D1 equals D but for bit 13 and ID reads, at every output in every cycle of every
   bench run (`make lockstep-revd`, `lockstep-revd1`); the model differences are tested on B, C and D.
-- Hand-off Liberty views exist for func and shift at ss, tt and ff and are read back within 20 ps
-  ([runs/handoff-views-2.rst](runs/handoff-views-2.rst)). Configurations whose views were last built before this
-  (release 1.3) hold func views only, tt not read back, until the next release build.
-
-- CI passes 29 of 29 steps in 911 s on a clean clone of commit 713f67a (run ci-13; 1,016 s on 5edc29b, ci-12).
+- Every configuration's hand-off (ECO 1 has none) holds Liberty views of func and shift at ss, tt and ff, each
+  written in a session of its own and read back within 20 ps of flat timing in the release build
+  ([runs/handoff-revd-1.rst](runs/handoff-revd-1.rst) gives the method).
+- CI passes 29 of 29 steps in 1,090 s on a clean clone of the release commit 7537fc8 (run ci-14, on 7 cores beside
+  the release build; 911 s on 713f67a with all 15, ci-13).
 
 Open:
 
-- Release 1.4 is not built: `make signoff` from a clean clone with revisions D and D1 has not been run.
 - Sign-off's frozen layers count a new mcon via's li1 pad as an li1 change, so li1 is held by
-  `make revd1-li1-check` instead (signoff/pending, row revd1_frozen_li1).
+  `make revd1-li1-check` instead (signoff/pending, row revd1_frozen_li1; seen again on sign-off 1.6d).
 - The proof from reset gives no verdict on ECO 4's and the metal check's bad inputs, which show only in register
   reads; those bad inputs run through sign-off's equiv group ([runs/eco4-layout.rst](runs/eco4-layout.rst)).
 - Revision D's clk_line arrives 0.16 to 0.52 ns later than revision C's, over the plan's 0.1 ns; the integration
-  notes state it ([doc/integration.rst](doc/integration.rst)).
+  notes state it ([doc/integration.rst](doc/integration.rst)), and `make signoff` goes on past
+  `make revd-clock-paths`, which reports it.
+- The lock-step comparisons of revisions C, D and D1 run on RTL only.
 - After back-to-back retires revision C can still miss the first words of the next window within a stated bound
   ([interface](doc/interface.rst), Delimiter search); earlier configurations keep revision A's search.
 - One mutant survives sign-off's draw (29 of 30), proved invisible at its module's ports only
