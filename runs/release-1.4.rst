@@ -133,6 +133,8 @@ CI ran on a clean clone of commit 7537fc8 as CI runs it, held to 7 of the 15 cor
 29 steps passed, 0 failed, in 1,090 s (1,095 s with the package install), against the aim of 1,200 s (run ci-14).
 The steps for revisions D and D1 were their lock, design and bench checks (50 s and 53 s), ``make lockstep-revd``
 (154 s) and its bad input (95 s), and ``make lockstep-revd1`` (240 s) and its bad input (2 s).
+CI on commit 3e50f02, which adds this record and changes documents only, passed 29 of 29 steps in 667 s with
+all 15 cores and nothing else running (run ci-15).
 
 After the release
 -----------------

@@ -107,3 +107,4 @@ release-1.4-lp,2026-12-25,7537fc8,signoff,0.444,0.000,0.125,0,0,331264,,same cle
 release-1.4-revc,2026-12-25,7537fc8,signoff,0.236,0.000,0.104,0,0,335893,164,same clean build: revision C SIGNOFF PASS under the release bars (31 checks); layout equal to signoff-revc-2's
 release-1.4-revd,2026-12-25,7537fc8,signoff,0.505,0.000,0.125,0,0,355687,,same clean build: revision D SIGNOFF PASS under the release bars (30 checks); layout equal to signoff-revd-1's
 release-1.4-revd1,2026-12-25,7537fc8,signoff,0.504,0.000,0.125,0,0,355687,0,same clean build: revision D1 SIGNOFF PASS under the release bars (31 checks); DEF and netlist equal to signoff-revd1-1's
+ci-15,2026-12-25,3e50f02,global_place,,,,,,,,make ci from a clean clone of the release record commit (documents only after 7537fc8) with all 15 cores: 29 of 29 steps pass in 667 s; runs/release-1.4.rst

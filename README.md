@@ -96,7 +96,7 @@ Closed:
   written in a session of its own and read back within 20 ps of flat timing in the release build
   ([runs/handoff-revd-1.rst](runs/handoff-revd-1.rst) gives the method).
 - CI passes 29 of 29 steps in 1,090 s on a clean clone of the release commit 7537fc8 (run ci-14, on 7 cores beside
-  the release build; 911 s on 713f67a with all 15, ci-13).
+  the release build) and in 667 s on 3e50f02, which adds the release record, with all 15 cores (ci-15).
 
 Open:
 
