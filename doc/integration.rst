@@ -666,8 +666,8 @@ reaches those registers 0.10 ns later at ss. Their hold slack stays at +0.67 ns 
 grant_ready's clock-to-output is 23 ps later at ss. The worst port slack of each kind (setup and hold, rise and fall)
 lies within 10 ps of revision B's at ss and ff. These figures come from run handoff-revc-1 on revc-layout-6, the
 earlier layout of ECO 3. The release 1.4 build wrote the views of the current layout, revc-layout-8
-(``make handoff-revc``), and read each back within 20 ps of flat timing at every port, 9.2 ps at worst in func at
-ss. Inside the block, setup at ss is +0.236 ns against revision B's +0.199 ns (signoff-revc-2).
+(``make handoff-revc``), and read each back within 20 ps of flat timing at every port, 9.2 ps at worst, at ss in
+both modes. Inside the block, setup at ss is +0.236 ns against revision B's +0.199 ns (signoff-revc-2).
 
 Views
 ~~~~~

@@ -5,7 +5,7 @@ Release 1.4 is commit 7537fc8, named by its commit only. It adds revision D, rev
 on revision A's floorplan with 23 spare-cell groups and the stepping number in eight tie cells, and revision D1,
 ECO 4 made in metal alone on revision D's routed database (BURST_STATUS bit 13 and ID 0x47544302). It also gives
 revision C its new layout (the scan-enable fix of signoff-revc-2, 164 cells changed instead of 176), Liberty views
-of func and shift at ss, tt and ff for every configuration, each read back, the directed cases of the model
+of func and shift at ss, tt and ff for every configuration with a hand-off, each read back, the directed cases of the model
 differences, and the stop that names PDK_ROOT or FLOW_HOME when either is unset.
 
 A fresh clone of commit 7537fc8, beside the locked limits, ran ``make signoff`` from an empty build folder with an
