@@ -1,4 +1,4 @@
-# Revision B: ECO 1 on the revision A layout, ECO 2 on ECO 1; revision C: ECO 3 on revision B
+# ECO 1 on the revision A layout, then ECO 5; revision B: ECO 2 on ECO 1; revision C: ECO 3 on revision B
 
 $(if $(FINAL_DEF),,$(error eco/eco.mk needs flow/flow.mk included before it))
 
@@ -7,7 +7,10 @@ ECO_KEYS := $(ECO_DIR)/keys
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -name '*.pyc') design.json
 
 # Patches of each ECO, RTL before testbench; the testbench patches join once they exist
-ECO1_PATCHES := $(wildcard eco/eco1_rtl.patch eco/eco1_tb.patch)
+# ECO 5, the PLOAMu queue's three slots, goes with ECO 1 on revision A.
+ECO5_PATCHES := $(wildcard eco/eco5_rtl.patch eco/eco5_tb.patch)
+ECO1_BASE_PATCHES := $(wildcard eco/eco1_rtl.patch eco/eco1_tb.patch)
+ECO1_PATCHES := $(ECO1_BASE_PATCHES) $(ECO5_PATCHES)
 ECO2_PATCHES := $(wildcard eco/eco2_rtl.patch eco/eco2_tb.patch)
 ECO3_PATCHES := $(wildcard eco/eco3_rtl.patch eco/eco3_tb.patch)
 REVD_PATCHES := $(wildcard eco/revd_rtl.patch eco/revd_tb.patch)
@@ -15,10 +18,12 @@ ECO4_PATCHES := $(wildcard eco/eco4_rtl.patch eco/eco4_tb.patch)
 
 # Netlist edits of each ECO
 ECO1_EDITS ?= eco/eco1_edits.tcl
+ECO5_EDITS ?= eco/eco5_edits.tcl
 ECO2_EDITS ?= eco/eco2_edits.tcl
 ECO3_EDITS ?= eco/eco3_edits.tcl
 ECO_EDIT_HELPERS := $(wildcard eco/edits.tcl)
 
+ECO1_BASE_FINAL := $(ECO_DIR)/eco1_base/layout/final
 ECO1_FINAL := $(ECO_DIR)/eco1/layout/final
 REVB_FINAL := $(ECO_DIR)/revb/layout/final
 REVC_FINAL := $(ECO_DIR)/revc/layout/final
@@ -58,11 +63,18 @@ $(ECO_DIR)/revc/src/patched: $(ECO_DIR)/revb/src/patched $(ECO3_PATCHES)
 	@rm $@
 	$(call apply_patches,$(@D),$(ECO3_PATCHES))
 
-# Revision D's sources: revision C's with the stepping number from tie cells; ECO 4 patches revision D's
-$(ECO_DIR)/revd/src/patched: $(ECO_DIR)/revc/src/patched $(REVD_PATCHES)
+# Revision C as it was before ECO 5, which revision D lays out anew
+$(ECO_DIR)/revc_base/src/patched: $(ECO_SOURCES) $(ECO1_BASE_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r rtl tb model tests design.json $(@D)/
+	$(call apply_patches,$(@D),$(ECO1_BASE_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES))
+
+# Revision D's sources: revision C's before ECO 5, with the stepping number from tie cells; ECO 4 patches revision D's
+$(ECO_DIR)/revd/src/patched: $(ECO_DIR)/revc_base/src/patched $(REVD_PATCHES)
 	@rm -rf $(@D)
 	@mkdir -p $(dir $(@D))
-	@cp -r $(ECO_DIR)/revc/src $(@D)
+	@cp -r $(ECO_DIR)/revc_base/src $(@D)
 	@rm $@
 	$(call apply_patches,$(@D),$(REVD_PATCHES))
 
@@ -134,14 +146,24 @@ endef
 
 ECO_LAYOUT_SCRIPTS := eco/finish.tcl $(FLOW_SCRIPTS) scripts/clock_report.tcl $(SDC_FILES) $(ECO_EDIT_HELPERS)
 
-# ECO 1 on the revision A layout
-$(ECO_KEYS)/eco1.key: $(FINAL_DEF) eco/layout.tcl $(ECO1_EDITS) $(ECO_LAYOUT_SCRIPTS) FORCE
+# ECO 1 on the revision A layout, as released before ECO 5
+$(ECO_KEYS)/eco1_base.key: $(FINAL_DEF) eco/layout.tcl $(ECO1_EDITS) $(ECO_LAYOUT_SCRIPTS) FORCE
+	@mkdir -p $(@D)
+	$(call refresh_key,$(LAYOUT))
+
+$(ECO1_BASE_FINAL)/gtc_deframer.odb $(ECO1_BASE_FINAL)/gtc_deframer.def $(ECO1_BASE_FINAL)/gtc_deframer.v &: \
+    $(ECO_KEYS)/eco1_base.key | $(FINAL_DIR)/gtc_deframer.odb
+	$(call run_eco,eco1_base,eco1,$(FINAL_DIR)/gtc_deframer.odb,$(ECO1_EDITS))
+
+# ECO 5 on the ECO 1 layout, which gives the ECO 1 configuration
+# A session of its own keeps ECO 1's repair as it was, since the new cells of both would share one repair.
+$(ECO_KEYS)/eco1.key: $(ECO1_BASE_FINAL)/gtc_deframer.def eco/layout.tcl $(ECO5_EDITS) eco/cone.tcl $(ECO_LAYOUT_SCRIPTS) FORCE
 	@mkdir -p $(@D)
 	$(call refresh_key,$(LAYOUT))
 
 $(ECO1_FINAL)/gtc_deframer.odb $(ECO1_FINAL)/gtc_deframer.def $(ECO1_FINAL)/gtc_deframer.v &: $(ECO_KEYS)/eco1.key \
-    | $(FINAL_DIR)/gtc_deframer.odb
-	$(call run_eco,eco1,eco1,$(FINAL_DIR)/gtc_deframer.odb,$(ECO1_EDITS))
+    | $(ECO1_BASE_FINAL)/gtc_deframer.odb
+	$(call run_eco,eco1,eco5,$(ECO1_BASE_FINAL)/gtc_deframer.odb,$(ECO5_EDITS))
 
 $(ECO_KEYS)/eco1.gds.key: $(ECO1_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRAM_LEF) FORCE
 	$(call refresh_key,$(PYTHON_EXE))

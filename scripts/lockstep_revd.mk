@@ -1,11 +1,11 @@
-# Lock-step comparisons of revision C with revision D and of revision D with revision D1
+# Lock-step comparisons of revision C before ECO 5 with revision D, and of revision D with revision D1
 
 $(if $(LONG_BENCH),,$(error scripts/lockstep_revd.mk needs scripts/model_differences.mk included before it))
 $(if $(LOCKSTEP_REPLAY_SOURCES),,$(error scripts/lockstep_revd.mk needs scripts/lockstep_revc.mk included before it))
 
 # Build one revision's testbench around a design, with the trace monitor
 # $(call revision_bench_build,FOLDER,BENCH,DESIGN,DESIGN_JSON). Both designs of a pair run the same testbench:
-# revision C's for revisions C and D, revision D1's for revisions D and D1.
+# revision C's before ECO 5 for revisions C and D, revision D1's for revisions D and D1.
 define revision_bench_build
 	@mkdir -p $(1)
 	@echo "lockstep: building $(1)"
@@ -21,8 +21,8 @@ $(LOCKSTEP_DIR)/$(1)/bench_$(2)/simulator: $(ECO_DIR)/$(1)/design.json $(ECO_DIR
     scripts/lockstep_monitor.sv $(TB_SRAMS)
 	$$(call revision_bench_build,$$(@D),$(2),$(1),$(ECO_DIR)/$(1)/design.json)
 endef
-$(eval $(call revision_bench_simulator,revc,revc))
-$(eval $(call revision_bench_simulator,revd,revc))
+$(eval $(call revision_bench_simulator,revc_base,revc_base))
+$(eval $(call revision_bench_simulator,revd,revc_base))
 $(eval $(call revision_bench_simulator,revd,revd1))
 $(eval $(call revision_bench_simulator,revd1,revd1))
 
@@ -61,17 +61,17 @@ revd_lockstep_runs = LOCKSTEP_COMPARE="$(4)" LOCKSTEP_TIMEOUT=$(TB_TIMEOUT) LOCK
 
 .PHONY: lockstep-revd lockstep-revd-bad lockstep-revd1 lockstep-revd1-bad
 
-# Revision C against revision D: equal at every output in every cycle
+# Revision C before ECO 5 against revision D: equal at every output in every cycle
 REVD_PAIR := $(LOCKSTEP_DIR)/pair_revd
-REVD_SIMULATORS := $(foreach design,revc revd,$(LOCKSTEP_DIR)/$(design)/bench_revc/simulator \
+REVD_SIMULATORS := $(foreach design,revc_base revd,$(LOCKSTEP_DIR)/$(design)/bench_revc_base/simulator \
     $(LOCKSTEP_DIR)/$(design)/long/simulator)
 
 lockstep-revd: $(REVD_SIMULATORS)
-	$(call lockstep_side,$(REVD_PAIR)/revc,revc,revc)
-	$(call lockstep_side,$(REVD_PAIR)/revd,revd,revc)
+	$(call lockstep_side,$(REVD_PAIR)/revc,revc_base,revc_base)
+	$(call lockstep_side,$(REVD_PAIR)/revd,revd,revc_base)
 	@start=$$(date +%s); \
-	$(call revd_lockstep_runs,$(REVD_PAIR)/revc,$(REVD_PAIR)/revd,revc,scripts/lockstep_revd.py,\
-	    $(call bench_runs,$(ECO_DIR)/revc/design.json) $(REVD_DIRECTED)); status=$$?; \
+	$(call revd_lockstep_runs,$(REVD_PAIR)/revc,$(REVD_PAIR)/revd,revc_base,scripts/lockstep_revd.py,\
+	    $(call bench_runs,$(ECO_DIR)/revc_base/design.json) $(REVD_DIRECTED)); status=$$?; \
 	echo "lockstep-revd: $$(( $$(date +%s) - start )) s of runs"; \
 	case $$status in \
 	  0) echo "lockstep-revd: revisions C and D equal in every run";; \
@@ -91,15 +91,15 @@ $(REVD_BAD_JSON): $(ECO_DIR)/revd/design.json
 	    echo "lockstep-revd bad input: no ID bit 2 on a LO pin in $(ECO_DIR)/revd/src/rtl/metal_id.v"; exit 1; fi
 	@sed 's#$(ECO_DIR)/revd/src/#$(REVD_BAD_DIR)/src/#' $< > $@
 
-$(REVD_BAD_DIR)/bench_revc/simulator: $(REVD_BAD_JSON) $(ECO_DIR)/revc/design.json scripts/lockstep_monitor.sv \
+$(REVD_BAD_DIR)/bench_revc_base/simulator: $(REVD_BAD_JSON) $(ECO_DIR)/revc_base/design.json scripts/lockstep_monitor.sv \
     $(TB_SRAMS)
-	$(call revision_bench_build,$(@D),revc,revd,$(REVD_BAD_JSON))
+	$(call revision_bench_build,$(@D),revc_base,revd,$(REVD_BAD_JSON))
 
-lockstep-revd-bad: $(REVD_SIMULATORS) $(REVD_BAD_DIR)/bench_revc/simulator
-	$(call lockstep_side,$(REVD_PAIR)/revc,revc,revc)
-	@mkdir -p $(REVD_BAD_DIR)/side; ln -sfn $(abspath $(REVD_BAD_DIR)/bench_revc) $(REVD_BAD_DIR)/side/bench
-	@$(call revd_lockstep_runs,$(REVD_PAIR)/revc,$(REVD_BAD_DIR)/side,revc,scripts/lockstep_revd.py,\
-	    $(call bench_runs,$(ECO_DIR)/revc/design.json)) | tee $(REVD_BAD_DIR)/compare.log; \
+lockstep-revd-bad: $(REVD_SIMULATORS) $(REVD_BAD_DIR)/bench_revc_base/simulator
+	$(call lockstep_side,$(REVD_PAIR)/revc,revc_base,revc_base)
+	@mkdir -p $(REVD_BAD_DIR)/side; ln -sfn $(abspath $(REVD_BAD_DIR)/bench_revc_base) $(REVD_BAD_DIR)/side/bench
+	@$(call revd_lockstep_runs,$(REVD_PAIR)/revc,$(REVD_BAD_DIR)/side,revc_base,scripts/lockstep_revd.py,\
+	    $(call bench_runs,$(ECO_DIR)/revc_base/design.json)) | tee $(REVD_BAD_DIR)/compare.log; \
 	status=$${PIPESTATUS[0]}; \
 	case $$status in \
 	  0) echo "lockstep-revd bad input: no difference reported for ID bit 2 tied high"; exit 1;; \

@@ -22,7 +22,7 @@ $(LOCKSTEP_DIR)/$(1)/long/simulator: $(ECO_DIR)/$(1)/design.json $(LONG_BENCH_SO
 	$$(call lockstep_build,$$(@D),lockstep_directed,$$(call design_files,$$<) $(call revision_cells,$(1)) \
 	    $(LONG_BENCH_SOURCES))
 endef
-$(foreach revision,revb revc revd revd1,$(eval $(call long_simulator,$(revision))))
+$(foreach revision,revb revc revc_base revd revd1,$(eval $(call long_simulator,$(revision))))
 
 # Each case on revisions B, C and D, checked against the outcome that its folder states for the revision
 # The checker exits with 0 when the outcome is as stated, 1 when it differs and 2 when it cannot tell.

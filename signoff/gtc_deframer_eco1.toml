@@ -98,8 +98,9 @@ reason = "held by the bridge while the acknowledge is raised, taken once the syn
 start = "build/flow/final/gtc_deframer.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_gem_delineator.corrected_event$_DFF_PP0_", "u_gem_delineator.ev_overrun_reject*",
-          "u_gem_delineator.summary_delayed$_DFF_PP0_", "u_gem_delineator.withdraw_*"]
-reason = "ECO 1 adds delineator flip-flops (corrected_event, ev_overrun_reject and its copies, summary_delayed, withdraw_state, withdraw_found, withdraw_length) on existing clk_line leaf nets, so the clock tree gains these sinks and nothing else."
+          "u_gem_delineator.summary_delayed$_DFF_PP0_", "u_gem_delineator.withdraw_*",
+          "u_ploam_queue.refused$_DFF_PP0_"]
+reason = "ECO 1 adds delineator flip-flops (corrected_event, ev_overrun_reject and its copies, summary_delayed, withdraw_state, withdraw_found, withdraw_length) and ECO 5 the PLOAMu queue's refused flip-flop, all on existing clk_line leaf nets, so the clock tree gains these sinks and nothing else."
 
 # ECO size targets
 [[goal]]
