@@ -130,21 +130,43 @@ class Burst:
         self.ind = 0
 
 
+# Revisions whose PLOAMu queue gives a message its slot at its first byte
+FIRST_BYTE_REVISIONS = ()
+
+
 class PloamQueue:
-    """Messages are counted from their CRC byte until their fourth beat is loaded into the output register."""
+    """Messages are counted from their CRC byte until their fourth beat is loaded into the output register.
+
+    With four message buffers the decision is made at the CRC byte. With three slots (first_byte) a message takes
+    its slot at its first byte, and one that found no free slot then is dropped at its CRC byte."""
 
     # The message being delivered and two whole messages
     HELD = 3
 
-    def __init__(self):
+    def __init__(self, first_byte=False):
+        self.first_byte = first_byte
         self.count = 0
         self.beat = 0
         self.valid = False
+        self.slot_taken = False
 
-    def cycle(self, ready, committed):
-        """One cycle of the queue; returns whether a message committed in it is accepted."""
-        accepted = committed and self.count < self.HELD
+    def cycle(self, ready, committed, started=False):
+        """One cycle of the queue; returns whether a message committed in it is accepted. started tells that a
+        message's first byte was parsed in the cycle."""
+        if self.first_byte:
+            accepted = committed and self.slot_taken
+        else:
+            accepted = committed and self.count < self.HELD
         load = (not self.valid or ready) and self.count > 0
+        released = load and self.beat == 3
+
+        # A slot is free while fewer than three are counted, the message committed in this cycle included
+        # A release in this cycle frees the delivered message's slot from the next cycle on.
+        if started:
+            self.slot_taken = self.count + int(accepted) < self.HELD
+        elif committed:
+            self.slot_taken = False
+
         if load:
             self.valid = True
             if self.beat == 3:
@@ -172,8 +194,9 @@ class Deframer:
         self.frame_words = []
         self.dbru_reports = []
         self.ploam_beats = []
-        self.ploam_queue = PloamQueue()
+        self.ploam_queue = PloamQueue(first_byte=revision in FIRST_BYTE_REVISIONS)
         self.ploam_message = None
+        self.ploam_started = False
 
         self.locked = False
         self.position = 0
@@ -257,7 +280,8 @@ class Deframer:
 
     def run(self, line, grants, ploam_ready=None):
         """line: (valid, frame_start, frame_number, data) per cycle; grants: (cycle, value); ploam_ready: 0 or 1
-        per cycle, 1 when omitted. A PLOAMu message reaches the queue in the cycle of its CRC byte's line word."""
+        per cycle, 1 when omitted. A PLOAMu message reaches the queue in the cycle of its CRC byte's line word, and
+        its first byte in the cycle of that byte's line word."""
         offered = deque(grants)
         for cycle, word in enumerate(line):
             if offered and offered[0][0] <= cycle and len(self.queue) < GRANT_QUEUE:
@@ -268,7 +292,8 @@ class Deframer:
 
     def _ploam_cycle(self, ready):
         message, self.ploam_message = self.ploam_message, None
-        if self.ploam_queue.cycle(ready, message is not None):
+        started, self.ploam_started = self.ploam_started, False
+        if self.ploam_queue.cycle(ready, message is not None, started):
             self.ploam_beats.extend(message)
         elif message is not None:
             self._event("ploam_drops", PLOAM_DROPPED)
@@ -378,6 +403,8 @@ class Deframer:
             allocation.payload.append(byte)
         else:
             allocation.collected.append(byte)
+            if name == "ploam" and len(allocation.collected) == 1:
+                self.ploam_started = True
             if len(allocation.collected) == size:
                 self._field_done(name, bytes(allocation.collected))
                 allocation.collected = bytearray()

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gtc_codes import (bip8, crc8, crc32_update, ethernet_fcs, gem_header,  # noqa: E402
                        hec_decode, hec_encode)
-from gtc_deframer_model import Deframer, OnuCounters  # noqa: E402
+from gtc_deframer_model import Deframer, OnuCounters, PloamQueue  # noqa: E402
 
 PACKET = b"\x01\x02\x03\x04\x05\x06"
 
@@ -228,6 +228,75 @@ def test_ploam_messages_with_ploam_ready_high():
     model, expected = run_ploam_burst(6, lambda cycle: 1)
     assert model.ploam_beats == expected
     assert model.read_register(0x00F) == 0
+
+
+def byte_word(first_bit, index):
+    """Line word that holds the last bit of a burst's byte"""
+    return (first_bit + 8 * index + 7) // 16
+
+
+def run_ploam_release(model, first_bit, release, words=None):
+    """Four messages with ploam_ready high only in the three cycles that load message 1's fourth beat in cycle
+    release; message 4 spans bytes 51 to 63 of the burst."""
+    line, grants, expected = ploam_burst(4, first_bit)
+    ready = [int(release - 2 <= cycle <= release) for cycle in range(len(line))]
+    model.run(line[:words], grants, ready)
+    return expected
+
+
+def test_ploam_first_byte_takes_the_slot():
+    # Message 4 begins with three messages held. With three slots it keeps its slot only if message 1's fourth beat
+    # loads before the cycle of its first byte; with four buffers any release before its CRC byte will do.
+    for offset, shift in ((0, 0), (-3, 5), (8, 0), (5, 10)):
+        first_bit = 8 * (1000 + offset) + shift
+        first = byte_word(first_bit, 51)
+        assert byte_word(first_bit, 47) == first - 2 and byte_word(first_bit, 63) == first + 6
+        for release in range(first - 2, first + 6):
+            for first_byte in (False, True):
+                model = Deframer()
+                model.ploam_queue = PloamQueue(first_byte)
+                expected = run_ploam_release(model, first_bit, release)
+                drops = int(first_byte and release >= first)
+                case = (offset, shift, release - first, first_byte)
+                assert model.ploam_beats == expected[:16 - 4 * drops], case
+                assert (model.read_register(0x00F), model.read_register(0x004)) == (drops, drops << 8), case
+
+
+def test_ploam_first_byte_drop_counts_at_the_crc_byte():
+    first = byte_word(8 * 1000, 51)
+    for words, drops in ((first + 6, 0), (first + 7, 1)):
+        model = Deframer()
+        model.ploam_queue = PloamQueue(first_byte=True)
+        run_ploam_release(model, 8 * 1000, first + 1, words)
+        assert (model.read_register(0x00F), model.read_register(0x004)) == (drops, drops << 8), words
+
+
+def test_ploam_first_byte_after_a_commit_in_the_same_cycle():
+    # A message committed in the cycle of the next one's first byte already counts
+    # Message 1's fourth beat loads before that cycle or not at all.
+    for release_first, taken in ((False, False), (True, True)):
+        queue = PloamQueue(first_byte=True)
+        queue.cycle(0, False, started=True)
+        assert queue.cycle(0, True)
+        queue.cycle(0, False, started=True)
+        assert queue.cycle(0, True)
+        queue.cycle(0, False, started=True)
+        if release_first:
+            for _ in range(3):
+                queue.cycle(1, False)
+        assert queue.cycle(0, True, started=True)
+        assert queue.cycle(0, True) == taken, release_first
+
+
+def test_ploam_first_byte_with_ploam_ready_low_or_high():
+    # Three messages are held and a fourth is dropped as with four buffers; with ploam_ready high none is dropped
+    for messages, ready, drops in ((3, 0, 0), (4, 0, 1), (6, 1, 0)):
+        model = Deframer()
+        model.ploam_queue = PloamQueue(first_byte=True)
+        line, grants, expected = ploam_burst(messages)
+        model.run(line, grants, [ready] * len(line))
+        assert model.ploam_beats == expected[:len(expected) - 4 * drops], messages
+        assert model.read_register(0x00F) == drops, messages
 
 
 def test_registers():
