@@ -290,8 +290,10 @@ proc metal_register {inst_name register} {
     lappend ::metal_names [list $inst_name $register]
 }
 
-# Apply the edits
-source $::env(ECO_EDITS)
+# Apply the edits of each ECO in turn
+foreach edits $::env(ECO_EDITS) {
+    source $edits
+}
 
 # Tell which shapes of a wire touch each other and the pins
 proc shape_boxes {shape} {

@@ -38,7 +38,7 @@ define metal_again
 	fi
 endef
 
-# Metal-only ECO on a routed layout: $(call run_metal,FOLDER,START_ODB,EDITS)
+# Metal-only ECO on a routed layout: $(call run_metal,FOLDER,START_ODB,EDIT_SCRIPTS)
 # The edits leave a DEF whose changed nets still carry their old wiring. The stubs to pins that a net lost are
 # cut from it, the changed nets are routed on met1 to met3 in a session that holds every other net, and their
 # branches are spliced back. Nets that break an antenna rule then are routed again on met1 and met2 alone,
@@ -49,7 +49,7 @@ define run_metal
 	@rm -rf $(1)/final
 	@mkdir -p $(1)/logs
 	@echo "metal edits on $(2) by $(3)"
-	@$(call metal_session,$(1),eco/metal.tcl,edit,ECO_START=$(2) ECO_EDITS=$(3))
+	@$(call metal_session,$(1),eco/metal.tcl,edit,ECO_START=$(2) ECO_EDITS="$(3)")
 	@grep -a -E '^(anchors|spare|net|edits):' $(1)/logs/edit.log
 	@python3 eco/metal_def.py prune $(1)/edit.def $(1)/changes.tsv $(1)/pruned.def > $(1)/logs/prune.log
 	@echo "routing the changed nets with every other net held"
@@ -69,13 +69,17 @@ define run_metal
 endef
 
 # ECO 4 on revision D
-$(ECO_KEYS)/revd1.key: $(REVD_FINAL)/gtc_deframer.def eco/eco4_edits.tcl $(METAL_SCRIPTS) FORCE
+# REVD1_EDITS="eco/eco4_edits.tcl eco/eco5_metal_edits.tcl" repeats the attempt to add ECO 5 in metal, which leaves
+# slew violations and stops (runs/eco5.rst).
+REVD1_EDITS ?= eco/eco4_edits.tcl
+
+$(ECO_KEYS)/revd1.key: $(REVD_FINAL)/gtc_deframer.def $(REVD1_EDITS) $(METAL_SCRIPTS) FORCE
 	@mkdir -p $(@D)
 	$(call refresh_key,$(LAYOUT))
 
 $(REVD1_FINAL)/gtc_deframer.odb $(REVD1_FINAL)/gtc_deframer.def $(REVD1_FINAL)/gtc_deframer.v &: $(ECO_KEYS)/revd1.key \
     | $(REVD_FINAL)/gtc_deframer.odb
-	$(call run_metal,$(REVD1_LAYOUT),$(REVD_FINAL)/gtc_deframer.odb,eco/eco4_edits.tcl)
+	$(call run_metal,$(REVD1_LAYOUT),$(REVD_FINAL)/gtc_deframer.odb,$(REVD1_EDITS))
 
 $(ECO_KEYS)/revd1.gds.key: $(REVD1_FINAL)/gtc_deframer.def flow/merge_gds.py $(SRAM_LEF) FORCE
 	$(call refresh_key,$(PYTHON_EXE))
