@@ -42,21 +42,36 @@ define apply_patches
 	@cd $(1) && find . -type f -not -name patched | LC_ALL=C sort | xargs sha256sum > patched
 endef
 
+# Record the patches of each copy with their checksums, rewritten only when they change
+# A copy is made again when its list of patches changes, not only when a patch's date does.
+define patch_list
+$(ECO_KEYS)/$(1).patches: FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(2)"; for patch in $(2); do sha256sum $$$$patch; done; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call patch_list,eco1,$(ECO1_PATCHES)))
+$(eval $(call patch_list,revb,$(ECO2_PATCHES)))
+$(eval $(call patch_list,revc,$(ECO3_PATCHES)))
+$(eval $(call patch_list,revc_base,$(ECO1_BASE_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES)))
+$(eval $(call patch_list,revd,$(REVD_PATCHES)))
+$(eval $(call patch_list,revd1,$(ECO4_PATCHES)))
+
 # Source copies: eco1 patches revision A, revb patches eco1's copy
-$(ECO_DIR)/eco1/src/patched: $(ECO_SOURCES) $(ECO1_PATCHES)
+$(ECO_DIR)/eco1/src/patched: $(ECO_SOURCES) $(ECO1_PATCHES) $(ECO_KEYS)/eco1.patches
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@cp -r rtl tb model tests design.json $(@D)/
 	$(call apply_patches,$(@D),$(ECO1_PATCHES))
 
-$(ECO_DIR)/revb/src/patched: $(ECO_DIR)/eco1/src/patched $(ECO2_PATCHES)
+$(ECO_DIR)/revb/src/patched: $(ECO_DIR)/eco1/src/patched $(ECO2_PATCHES) $(ECO_KEYS)/revb.patches
 	@rm -rf $(@D)
 	@mkdir -p $(dir $(@D))
 	@cp -r $(ECO_DIR)/eco1/src $(@D)
 	@rm $@
 	$(call apply_patches,$(@D),$(ECO2_PATCHES))
 
-$(ECO_DIR)/revc/src/patched: $(ECO_DIR)/revb/src/patched $(ECO3_PATCHES)
+$(ECO_DIR)/revc/src/patched: $(ECO_DIR)/revb/src/patched $(ECO3_PATCHES) $(ECO_KEYS)/revc.patches
 	@rm -rf $(@D)
 	@mkdir -p $(dir $(@D))
 	@cp -r $(ECO_DIR)/revb/src $(@D)
@@ -64,21 +79,21 @@ $(ECO_DIR)/revc/src/patched: $(ECO_DIR)/revb/src/patched $(ECO3_PATCHES)
 	$(call apply_patches,$(@D),$(ECO3_PATCHES))
 
 # Revision C as it was before ECO 5, which revision D lays out anew
-$(ECO_DIR)/revc_base/src/patched: $(ECO_SOURCES) $(ECO1_BASE_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES)
+$(ECO_DIR)/revc_base/src/patched: $(ECO_SOURCES) $(ECO1_BASE_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(ECO_KEYS)/revc_base.patches
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@cp -r rtl tb model tests design.json $(@D)/
 	$(call apply_patches,$(@D),$(ECO1_BASE_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES))
 
 # Revision D's sources: revision C's before ECO 5, with the stepping number from tie cells; ECO 4 patches revision D's
-$(ECO_DIR)/revd/src/patched: $(ECO_DIR)/revc_base/src/patched $(REVD_PATCHES)
+$(ECO_DIR)/revd/src/patched: $(ECO_DIR)/revc_base/src/patched $(REVD_PATCHES) $(ECO_KEYS)/revd.patches
 	@rm -rf $(@D)
 	@mkdir -p $(dir $(@D))
 	@cp -r $(ECO_DIR)/revc_base/src $(@D)
 	@rm $@
 	$(call apply_patches,$(@D),$(REVD_PATCHES))
 
-$(ECO_DIR)/revd1/src/patched: $(ECO_DIR)/revd/src/patched $(ECO4_PATCHES)
+$(ECO_DIR)/revd1/src/patched: $(ECO_DIR)/revd/src/patched $(ECO4_PATCHES) $(ECO_KEYS)/revd1.patches
 	@rm -rf $(@D)
 	@mkdir -p $(dir $(@D))
 	@cp -r $(ECO_DIR)/revd/src $(@D)
