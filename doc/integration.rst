@@ -134,7 +134,7 @@ DBA engine
 
 Management processor
    PLOAMu messages leave as four beats, the last with ploam_last. The queue holds two messages besides the one being
-   delivered (one in revisions A to D1, see PLOAMu queue below), and a message that finds no free slot is dropped
+   delivered (one in revisions A, D and D1, see PLOAMu queue below), and a message that finds no free slot is dropped
    whole and counted. On the register port, raise reg_req
    with reg_write, reg_addr and reg_wdata, and hold all four until the one-cycle reg_ack, which also qualifies
    reg_rdata. reg_rdata is unknown until the first read after a reset. A new access may start in the cycle after
@@ -434,17 +434,17 @@ worst slacks equal sign-off's wherever sign-off recorded them.
    * - B
      - func
      - ss_100C_1v60
-     - +0.199
+     - +0.197
      - +0.484
-     - +0.199
-     - +0.484
+     - +0.197
+     - +0.485
    * - B
      - shift
      - ss_100C_1v60
-     - +7.661
+     - +7.641
      - +0.484
-     - +7.661
-     - +0.484
+     - +7.641
+     - +0.485
    * - B
      - func
      - ff_n40C_1v95
@@ -455,15 +455,15 @@ worst slacks equal sign-off's wherever sign-off recorded them.
    * - B
      - shift
      - ff_n40C_1v95
-     - +10.946
+     - +10.938
      - +0.104
-     - +10.946
+     - +10.938
      - +0.104
 
-All figures are in ns. The read-back figures come from ``make handoff`` and ``make handoff-revb`` in the clean build
-of release 1.0 (commit 02f0d62), and sign-off's from that build's runs release-1.0-a and
-release-1.0-revb-release (runs/release-1.0.rst). Run handoff-views-1 (commit b809824) gave the same figures. Those
-runs did not read tt back. Run handoff-views-2 read revision C's views back at all three corners, with no endpoint
+All figures are in ns. Revision A's read-back figures come from ``make handoff`` in the clean build of release 1.0
+(commit 02f0d62), and sign-off's from that build's run release-1.0-a (runs/release-1.0.rst). Revision B's come from
+``make handoff-revb`` on its layout with ECO 5 (commit 09caf0c) and from run signoff-revb-4, which read +1.428 /
++0.209 ns in func and +9.959 / +0.209 ns in shift at tt_025C_1v80, as its read-back did. Run handoff-views-2 read revision C's views back at all three corners, with no endpoint
 differing, and gave +1.429 / +0.210 ns in func and +9.970 / +0.210 ns in shift at tt_025C_1v80.
 
 Abstract against the layout
@@ -590,29 +590,31 @@ model as its tt model. In run handoff-views-2, on a copy of revision C's layout:
 PLOAMu queue
 ------------
 
-Revision A, ECO 1 and revisions B, C, D and D1 hold one whole PLOAMu message besides the one being delivered, where
-the interface description asks for two, so while ploam_ready is low the third message in a row is dropped whole
-and counted in PLOAM_DROPS and BURST_STATUS bit 8. The compact and the low-power derivative carry the repaired queue
-(rtl/repair/ploam_queue.v), which holds two. None of the six can take the repair within its own rules:
+Revisions A, D and D1 hold one whole PLOAMu message besides the one being delivered, where the interface
+description asks for two, so while ploam_ready is low the third message in a row is dropped whole and counted in
+PLOAM_DROPS and BURST_STATUS bit 8. None of them can take a change:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Configuration
-     - Why the repair is not made
+     - Why the queue is not changed
    * - Revision A
-     - It is the frozen base of ECO 1 to ECO 3, whose RTL and scripts stay as they are.
-   * - ECO 1, revisions B and C
-     - Each is a change on revision A's routed database of at most 200 cells. The repair needs a fourth message
-       buffer, and the unit synthesis of the queue gives 286 cells more (1,206 against 920), with 105 more
-       flip-flops and 13 more clock gates, before any cell of the old queue is changed.
+     - It is the frozen base of the changes after netlist freeze, whose RTL and scripts stay as they are.
    * - Revision D
      - It is the base on which later fixes are made in metal alone, and its base layers stay.
    * - Revision D1
-     - A metal change can only connect spare cells. The repair needs 105 flip-flops, and revision D's spares hold 46.
+     - ECO 5 in metal needs 14 spare cells, all from the queue's one spare group, 60 to 100 um from the gates that
+       it taps. Eight of its nets then exceed the 0.5 ns slew limit at ss (1.049 ns at worst, a weak decode gate
+       with a new branch), and a fix needs buffers beside those gates, where no spare is left. The nearest free
+       spares are a delay cell 65 um away and the next group, 190 um away.
 
-With any of the six, keep ploam_ready high during bursts. A message then leaves in four cycles after its commit,
+ECO 1 and revisions B and C carry ECO 5, and the compact and the low-power derivative the four-buffer queue.
+Both hold two messages besides the one being delivered. With ECO 5 a message that begins while three are held is
+dropped even if a slot frees before its CRC byte (interface description, PLOAMu messages).
+
+With revision A, D or D1, keep ploam_ready high during bursts. A message then leaves in four cycles after its commit,
 and the next one cannot commit sooner than six cycles later, because its 13 bytes take 6.5 line words, so no
 message finds a message waiting. This follows from the rule above and was not run as a case of its own.
 
@@ -697,17 +699,16 @@ of the line input's frame number and word index registers, whose fanout went fro
 reaches those registers 0.10 ns later at ss. Their hold slack stays at +0.67 ns or more at ss and +0.17 ns at ff.
 grant_ready's clock-to-output is 23 ps later at ss. The worst port slack of each kind (setup and hold, rise and fall)
 lies within 10 ps of revision B's at ss and ff. These figures come from run handoff-revc-1 on revc-layout-6, the
-earlier layout of ECO 3. The release 1.4 build wrote the views of the current layout, revc-layout-8
-(``make handoff-revc``), and read each back within 20 ps of flat timing at every port, 9.2 ps at worst, at ss in
-both modes. Inside the block, setup at ss is +0.236 ns against revision B's +0.199 ns (signoff-revc-2).
+earlier layout of ECO 3. The views of the current layout, with ECO 5 (``make handoff-revc`` at commit 09caf0c), read
+back within 20 ps of flat timing at every port, 9.2 ps at worst, at ss in both modes. Inside the block, setup at ss
+is +0.235 ns against revision B's +0.197 ns (signoff-revc-4, signoff-revb-4).
 
 Views
 ~~~~~
 
 The views are written by the scripts that write revision B's, from revision C's routed database, and read back the
-same way. The figures below come from run handoff-revc-1, which also rebuilt revision B's views for the comparison.
-That run read revc-layout-6, not the current layout revc-layout-8, so its setup figures are those of the older
-layout. The release 1.4 build wrote and read back the views of revc-layout-8 (runs/release-1.4.rst).
+same way. The figures below come from the views of the layouts with ECO 5 (commit 09caf0c), written and read back
+by ``make handoff-revb`` and ``make handoff-revc``.
 
 .. list-table::
    :header-rows: 1
@@ -715,23 +716,22 @@ layout. The release 1.4 build wrote and read back the views of revc-layout-8 (ru
 
    * - View
      - Made by
-     - Read back in run handoff-revc-1
+     - Read back on the layout with ECO 5 (commit 09caf0c)
    * - GDS
      - ``make revc``, KLayout merge of the final DEF with the macros' GDS
-     - Not read back. Sign-off's drc and lvs passed on it in the whole sign-off signoff-revc-1 (236 KLayout rules, 11
-       LVS items), and on revc-layout-8's GDS in signoff-revc-2.
+     - Not read back. Sign-off's drc and lvs passed on it in the whole sign-off signoff-revc-4.
    * - LEF
      - ``make handoff-revc``, with the keep-out cut out by ``flow/handoff_lef.tcl``
      - Against revision C's final DEF and, by ``make revc-abstract-check``, against revision B's abstract and final
        DEF: 348 pins and 470 shapes matched, keep-out (0, 1,271.6) to (425.68, 1,697.28) um free, an L of
-       4,138,680 um2, and all 4,534 lines equal, the 1,584 pin antenna figures included
+       4,138,680 um2, and all 2,950 compared lines equal, with no pin antenna figure differing
    * - Liberty
      - ``make handoff-revc``, as for revision A
      - 1,332 slacks of 342 ports within 9.2 ps of flat timing at ss and 2.8 ps at ff, the same worst figures as
        revision B
    * - Netlist, SPEF, SDC
      - ``make handoff-revc``, as for revision A
-     - The table below, with no endpoint differing from the mode constraints (12,640 endpoints in func, 18,438 in
+     - The table below, with no endpoint differing from the mode constraints (12,644 endpoints in func, 18,443 in
        shift)
 
 .. list-table::
@@ -744,26 +744,25 @@ layout. The release 1.4 build wrote and read back the views of revc-layout-8 (ru
      - Revision C setup / hold
    * - func
      - ss_100C_1v60
-     - +0.199 / +0.484 ns
-     - +0.187 / +0.488 ns
+     - +0.197 / +0.484 ns
+     - +0.235 / +0.488 ns
    * - shift
      - ss_100C_1v60
-     - +7.661 / +0.484 ns
-     - +7.660 / +0.488 ns
+     - +7.641 / +0.484 ns
+     - +7.641 / +0.488 ns
    * - func
      - ff_n40C_1v95
      - +1.794 / +0.104 ns
-     - +1.794 / +0.104 ns
+     - +1.793 / +0.104 ns
    * - shift
      - ff_n40C_1v95
-     - +10.946 / +0.104 ns
-     - +10.946 / +0.104 ns
+     - +10.938 / +0.104 ns
+     - +10.938 / +0.104 ns
 
-These read-back figures are those of revc-layout-6. They equal that layout's routed timing within 1 ps, and the
-whole sign-off signoff-revc-1 gave the same worst setup and hold (+0.187 ns at ss in func, +0.104 ns at ff). On
-revc-layout-8, signoff-revc-2 gives +0.236 ns at ss and +0.104 ns at ff. Run handoff-views-2 wrote revision C's
-views again with the shift Liberty views, on a copy of revc-layout-6, read every mode back at tt as well, and ran
-the hand-off bad inputs on them (see Read-back above). Its ss and ff figures equal those of handoff-revc-1.
+These read-back figures are those of ``make handoff-revb`` and ``make handoff-revc`` on the layouts with ECO 5
+(commit 09caf0c). They equal the routed timing of those layouts within 1 ps, and the whole sign-offs signoff-revb-4
+and signoff-revc-4 gave the same worst setup and hold. Run handoff-views-2 ran the hand-off bad inputs on revision
+C's views before ECO 5 (see Read-back above).
 ``make revc-abstract-bad`` shows the abstract comparison and its read-back failing on revision C's abstract with
 frame_ready moved by 1 um.
 

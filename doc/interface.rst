@@ -501,9 +501,14 @@ message's fourth beat is loaded into the output register. A message is queued on
 the drop decision is made then. If no slot is free, the whole message is dropped, PLOAM_DROPS increments and
 BURST_STATUS bit 8 is set.
 
-The compact and the low-power derivative keep this rule. Revision A, ECO 1 and revisions B, C, D and D1 hold only
-one whole message besides the one being delivered, so a message that finds one message already waiting is dropped.
-The integration notes give the reason and what the chip can do about it.
+The compact and the low-power derivative keep this rule. ECO 1 and revisions B and C have three slots and also hold
+two whole messages besides the one being delivered. In these configurations a message takes its slot when its
+first byte is parsed. If no slot is free then, the whole message is dropped, and PLOAM_DROPS increments and
+BURST_STATUS bit 8 is set when its CRC byte is parsed. Such a message is dropped even if the delivered message's
+slot frees before its CRC byte, which the rule above would keep.
+
+Revisions A, D and D1 hold only one whole message besides the one being delivered, so a message that finds one
+message already waiting is dropped. The integration notes give the reason and what the chip can do about it.
 
 DBRu reports
 ------------

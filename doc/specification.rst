@@ -196,7 +196,7 @@ unit-cells-1). Each SRAM macro counts as one cell.
      - 2,500
      - 1,215
    * - ploam_queue
-     - Four message buffers (three in revisions A to D1), 32-bit beats out
+     - Four message buffers (three slots in the other configurations, see PLOAMu queues), 32-bit beats out
      - 1,000
      - 920
    * - dbru_queue
@@ -1017,9 +1017,10 @@ ECO 1's delineator path (syndrome[6] to gp_valid[0]), which ECO 3 does not touch
 the neighbours' enables no scan-enable net of ECO 3 reaches the delineator, and the larger buffer gives the four
 paths from syndrome[6] 40 ps.
 
-Setup at ss was to stay at revision B's +0.199 ns or above, or the shortfall was to be stated with its cause. Revision
-C is signed off as configuration gtc_deframer-revc, with the block's limits, in run signoff-revc-2 (commit 4399385),
-at +0.236 ns, 37 ps above revision B. Hold at ff is +0.104 ns (runs/revc-layout.rst, runs/signoff-revc-2.rst).
+Setup at ss was to stay at revision B's or above, or the shortfall was to be stated with its cause. Revision C is
+signed off as configuration gtc_deframer-revc, with the block's limits. With ECO 5 below it, run signoff-revc-4
+(commit 09caf0c) gives +0.235 ns, 38 ps above revision B's +0.197 ns (signoff-revb-4), and hold at ff +0.104 ns
+(runs/revc-layout.rst, runs/eco5.rst).
 
 Revision D
 ----------
@@ -1152,20 +1153,81 @@ layers unchanged (runs/eco4-layout.rst).
 Setup at ss must stay at 0 or above and no more than 50 ps under revision D's, and hold at ff at 0 or above. The
 layout is made by make revd1 and was signed off in run signoff-revd1-1 (runs/eco4-layout.rst).
 
-PLOAMu queue repair
--------------------
+PLOAMu queues
+-------------
 
 The interface description asks the PLOAMu queue to hold two whole messages besides the one being delivered. A slot
-frees only when its message's fourth beat is loaded into the output register, and the next message is assembled
-in a slot of its own until its CRC byte commits it, so the queue needs four message buffers. rtl/ploam_queue.v,
-which revisions A to D1 carry, has three and accepts a message only while fewer than two are counted, so it holds
-one message besides the one being delivered. rtl/repair/ploam_queue.v has four buffers of 13 bytes, each byte
-behind its own clock gate as before, and accepts a message while fewer than three are counted. The drop rule, the
-counts and the beat order are unchanged.
+frees only when its message's fourth beat is loaded into the output register, and each message's bytes are written
+into a slot as they arrive. rtl/ploam_queue.v, which revisions A, D and D1 carry, has three slots and accepts a
+message at its CRC byte only while fewer than two are counted, so it holds one message besides the one being
+delivered. The configurations carry three queues, and the first two meet the interface description:
 
-The compact (design_compact.json) and the low-power derivative (design_lp.json) read the repaired file and were
-laid out again from their own synthesis. The unit synthesis gives the repaired queue 1,206 cells against 920
-(``make unit-cells`` and ``make compact-unit-cells``), with 105 more flip-flops and 13 more clock gates. The other six configurations keep the old queue, for the reasons in the
-integration notes (PLOAMu queue): revision A is the frozen base of the three changes after netlist freeze, each of
-ECO 1 to ECO 3 may add or change at most 200 cells, and revisions D and D1 take later fixes in metal alone, with 46
-spare flip-flops. The bench run ploam_backlog fails on each of them and is listed in signoff/pending.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Configurations
+     - Source
+     - Queue
+   * - Compact, low-power derivative
+     - rtl/repair/ploam_queue.v
+     - Four message buffers. A message is accepted at its CRC byte while fewer than three are counted.
+   * - ECO 1, revisions B and C
+     - eco/eco5_rtl.patch (ECO 5)
+     - Three slots. A message takes its slot at its first byte, while fewer than three are counted.
+   * - Revisions A, D and D1
+     - rtl/ploam_queue.v
+     - Three slots, one message held besides the one being delivered (integration notes, PLOAMu queue).
+
+The unit synthesis gives the four-buffer queue 1,206 cells against 920 (``make unit-cells`` and
+``make compact-unit-cells``), with 105 more flip-flops and 13 more clock gates. The compact (design_compact.json) and
+the low-power derivative (design_lp.json) read it and were laid out from their own synthesis. The bench run
+ploam_backlog fails on revisions A, D and D1, which are listed in signoff/pending.
+
+ECO 5 (PLOAMu queue slots)
+--------------------------
+
+ECO 5 gives the queue of rtl/ploam_queue.v the interface's two held messages without a fourth buffer. A message
+takes its slot when its first byte is parsed, and all its bytes then go to that slot. The rule is in the interface
+description. It is made on revision A's layout after ECO 1, in the same configuration gtc_deframer-eco1, so
+revisions B and C carry it. Revision A and revision D's base layers stay as they are, and revision D1 cannot take
+it in metal (see below).
+
+RTL change
+^^^^^^^^^^
+
+The RTL change is eco/eco5_rtl.patch and the testbench change eco/eco5_tb.patch. The queue is full while three
+messages are counted, and the write slot is then the delivered one. Each lane's valid bit is masked before the
+per-byte write decodes while the slot that it would write is held: lane 0's by full, and lane 1's by full or, behind
+a message accepted in lane 0, by count[1], because lane 1 then starts the next message in the following slot. A new
+register, refused, records a masked byte of the message being assembled, and the next message's first byte clears
+it. A message is accepted at its CRC byte when refused is clear and the queue is not full, which replaces the test
+of a count below two. slot_crc_ok is written only for an accepted message, because the write slot can be the
+delivered one.
+
+A slot that frees in a cycle serves bytes from the next cycle on. The release follows ploam_ready, which arrives
+7.0 ns into the cycle, and a same-cycle path through the acceptance to the 39 byte clock gates would miss setup at
+ss by about 1.2 ns (runs/eco5.rst).
+
+How the change is made
+^^^^^^^^^^^^^^^^^^^^^^
+
+On revision A's netlist the change is eco/eco5_edits.tcl, in a layout session of its own after ECO 1's, so that
+ECO 1's repair is the one released before. It adds the refused flip-flop and eight gates, moves the loads of
+pm_valid[1] and pm_valid[0] onto the masked nets, gives the acceptance gate the new test and the drop event the
+acceptance's complement, and moves the five pm_commit inputs of the crc_ok writes onto the accepted net. The old
+count test stays in place and drives nothing, because the frozen placement keeps every cell. The anchors are
+revision A nets found by function with eco/find_queue_nets.py. The finishing stage adds nine buffers, so ECO 5 adds
+18 cells, and the ECO 1 configuration changes 158 cells against revision A (signoff-eco1-4).
+
+Revision D1
+^^^^^^^^^^^
+
+Revision D1 takes later fixes in metal alone, from revision D's spare cells. eco/eco5_metal_edits.tcl maps ECO 5
+onto 14 spares, all from the queue's one group (spare_ploam_queue_0), which lies 60 to 100 um from the decode gates
+and count registers that it taps, and rewires the acceptance, the drop event and the crc_ok writes. Its netlist was
+proved equal to the patched RTL, and setup and hold at ss and ff met revision D1's bars (+0.504 / +0.127 ns), but
+eight nets exceed the 0.5 ns slew limit at ss, among them weak gates of revision D that gain a branch to the group
+(the lane 1 first-byte decode, an or2_0, at 1.049 ns). Each needs a buffer beside its driver, and the nearest free
+spares are a delay cell 65 um away and the next group, 190 um away. Revision D1 therefore stays ECO 4 alone
+(runs/eco5.rst).

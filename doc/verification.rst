@@ -247,6 +247,18 @@ review rows that a phase answers.
        as above. Over the seven phases the messages pass through all four
        message buffers of rtl/repair/ploam_queue.v.
      -
+   * - ploam_backlog
+     - slot freed in cycle -1, 0, 1 and 5 of message 4
+     - Four messages with ploam_ready low, raised so that message 1's fourth
+       beat is loaded 1 cycle before, in the cycle of, or 1 or 5 cycles after
+       the one in which message 4's first byte is parsed, which comes 6 cycles
+       before its CRC byte. The bench checks that cycle and the time the first
+       beat was held from the port edges. With the default
+       ``+ploam_decision=crc_byte`` all 16 beats must leave. With
+       ``+ploam_decision=first_byte``, which eco/eco5_tb.patch gives the ECO 5
+       configurations, message 4 is dropped whole in the last three phases (12
+       beats, PLOAM_DROPS 1, bit 8 set) and kept in the first.
+     -
 
 The monitors run in every run. They check that no output changes before it is
 taken, that grant_ready and every output valid stay low from a line reset to
@@ -271,10 +283,10 @@ simulator. The workload run prints ``line_words_per_cycle`` 1.000 and
 ``TB_TIMEOUT`` seconds and its log cut at ``TB_LOG_BYTES``.
 
 The twelfth run, ploam_backlog, fails on rtl/ploam_queue.v, so ``make bench``
-reports it failed on revision A's RTL, as sign-off does on revision A, ECO 1
-and revisions B to D1 (signoff/pending). It passes on the compact's and the
-derivative's RTL, which carry rtl/repair/ploam_queue.v
-(runs/ploam-queue-repair.rst). The figures of this section and of the
+reports it failed on revision A's RTL, as sign-off does on revisions A, D and
+D1 (signoff/pending). It passes on the compact's and the derivative's RTL,
+which carry rtl/repair/ploam_queue.v, and on ECO 1 and revisions B and C,
+which carry ECO 5 (runs/eco5.rst). The figures of this section and of the
 revision B sections below come from the eleven runs before it was added.
 
 Not covered

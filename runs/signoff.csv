@@ -18,54 +18,54 @@ gtc_deframer,wire_length_um,1.76781e+06
 gtc_deframer-eco1,bench_cycles,8954
 gtc_deframer-eco1,bench_line_words_per_cycle,1
 gtc_deframer-eco1,bench_payload_latency_cycles,12
-gtc_deframer-eco1,cell_area_um2,333788
-gtc_deframer-eco1,cells_changed,140
+gtc_deframer-eco1,cell_area_um2,334019
+gtc_deframer-eco1,cells_changed,158
 gtc_deframer-eco1,core_area_um2,4.23059e+06
 gtc_deframer-eco1,die_area_um2,4.31988e+06
-gtc_deframer-eco1,excepted_endpoints,1456
+gtc_deframer-eco1,excepted_endpoints,1458
 gtc_deframer-eco1,exceptions,13
-gtc_deframer-eco1,hold_slack_ns,0.10376
+gtc_deframer-eco1,hold_slack_ns,0.103745
 gtc_deframer-eco1,max_delays_ns,12.86
 gtc_deframer-eco1,period_ns,12.86
-gtc_deframer-eco1,power_mw,49.4302
-gtc_deframer-eco1,setup_slack_ns,0.199344
-gtc_deframer-eco1,synth_cells,20242
-gtc_deframer-eco1,timed_endpoints,30764
-gtc_deframer-eco1,wire_length_um,1.7903e+06
+gtc_deframer-eco1,power_mw,49.4394
+gtc_deframer-eco1,setup_slack_ns,0.196932
+gtc_deframer-eco1,synth_cells,21972
+gtc_deframer-eco1,timed_endpoints,30771
+gtc_deframer-eco1,wire_length_um,1.79592e+06
 gtc_deframer-revb,bench_cycles,8954
 gtc_deframer-revb,bench_line_words_per_cycle,1
 gtc_deframer-revb,bench_payload_latency_cycles,12
-gtc_deframer-revb,cell_area_um2,333910
+gtc_deframer-revb,cell_area_um2,334140
 gtc_deframer-revb,cells_changed,11
 gtc_deframer-revb,core_area_um2,4.23059e+06
 gtc_deframer-revb,die_area_um2,4.31988e+06
-gtc_deframer-revb,excepted_endpoints,1458
+gtc_deframer-revb,excepted_endpoints,1460
 gtc_deframer-revb,exceptions,13
-gtc_deframer-revb,hold_slack_ns,0.103722
+gtc_deframer-revb,hold_slack_ns,0.103786
 gtc_deframer-revb,max_delays_ns,12.86
 gtc_deframer-revb,period_ns,12.86
-gtc_deframer-revb,power_mw,49.4366
-gtc_deframer-revb,setup_slack_ns,0.199344
-gtc_deframer-revb,synth_cells,20478
-gtc_deframer-revb,timed_endpoints,30771
-gtc_deframer-revb,wire_length_um,1.79194e+06
+gtc_deframer-revb,power_mw,49.4451
+gtc_deframer-revb,setup_slack_ns,0.196932
+gtc_deframer-revb,synth_cells,20444
+gtc_deframer-revb,timed_endpoints,30778
+gtc_deframer-revb,wire_length_um,1.79729e+06
 gtc_deframer-revc,bench_cycles,8954
 gtc_deframer-revc,bench_line_words_per_cycle,1
 gtc_deframer-revc,bench_payload_latency_cycles,12
-gtc_deframer-revc,cell_area_um2,335893
-gtc_deframer-revc,cells_changed,164
+gtc_deframer-revc,cell_area_um2,336115
+gtc_deframer-revc,cells_changed,163
 gtc_deframer-revc,core_area_um2,4.23059e+06
 gtc_deframer-revc,die_area_um2,4.31988e+06
-gtc_deframer-revc,excepted_endpoints,1468
+gtc_deframer-revc,excepted_endpoints,1470
 gtc_deframer-revc,exceptions,13
-gtc_deframer-revc,hold_slack_ns,0.10408
+gtc_deframer-revc,hold_slack_ns,0.10426
 gtc_deframer-revc,max_delays_ns,12.86
 gtc_deframer-revc,period_ns,12.86
-gtc_deframer-revc,power_mw,49.6364
-gtc_deframer-revc,setup_slack_ns,0.236248
-gtc_deframer-revc,synth_cells,20500
-gtc_deframer-revc,timed_endpoints,30946
-gtc_deframer-revc,wire_length_um,1.81143e+06
+gtc_deframer-revc,power_mw,49.6689
+gtc_deframer-revc,setup_slack_ns,0.234751
+gtc_deframer-revc,synth_cells,22179
+gtc_deframer-revc,timed_endpoints,30953
+gtc_deframer-revc,wire_length_um,1.81673e+06
 gtc_deframer-revd,bench_cycles,8954
 gtc_deframer-revd,bench_line_words_per_cycle,1
 gtc_deframer-revd,bench_payload_latency_cycles,12

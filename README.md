@@ -16,37 +16,41 @@ Port-ID map macros in the north row and the counter and context macros in the so
 
 | Configuration | What it is | Released in | Sign-off runs |
 |---|---|---|---|
-| Revision A | the block as frozen at RTL freeze | 1.0 | release-1.4-a, signoff-3 |
-| ECO 1 | revision A with the pre-sync and sync rules of the first ECO | 1.0 | release-1.4-eco1, signoff-eco1-3 |
-| Revision B | ECO 1 with BURST_STATUS bit 12 (ECO 2) | 1.0 | release-1.4-revb, signoff-revb-3 |
-| Revision C | revision B with ECO 3, the delimiter search after a retired grant | 1.3, new layout in 1.4 | release-1.4-revc, signoff-revc-3 |
+| Revision A | the block as frozen at RTL freeze | 1.0 | release-1.4-a, signoff-4 |
+| ECO 1 | revision A with the pre-sync and sync rules of the first ECO, and ECO 5's PLOAMu queue slots | 1.0, ECO 5 after 1.4 | release-1.4-eco1, signoff-eco1-4 |
+| Revision B | ECO 1 with BURST_STATUS bit 12 (ECO 2) | 1.0, ECO 5 after 1.4 | release-1.4-revb, signoff-revb-4 |
+| Revision C | revision B with ECO 3, the delimiter search after a retired grant | 1.3, new layout in 1.4, ECO 5 after 1.4 | release-1.4-revc, signoff-revc-4 |
 | Compact | revision A with the repaired PLOAMu queue, in the next chip's 3,300,000 um2 outline | 1.1, new layout after 1.4 | signoff-compact-2 |
 | Low-power derivative | the compact's function in revision A's footprint, with gated SRAM ports and registers | 1.2, new layout after 1.4 | signoff-lp-2 |
-| Revision D | revision C's function laid out anew with 23 spare-cell groups and the stepping byte in metal | 1.4 | release-1.4-revd, signoff-revd-3 |
-| Revision D1 | ECO 4 in metal alone on revision D: BURST_STATUS bit 13, ID 0x47544302 | 1.4 | release-1.4-revd1, signoff-revd1-2 |
+| Revision D | revision C's function before ECO 5, laid out anew with 23 spare-cell groups and the stepping byte in metal | 1.4 | release-1.4-revd, signoff-revd-4 |
+| Revision D1 | ECO 4 in metal alone on revision D: BURST_STATUS bit 13, ID 0x47544302 | 1.4 | release-1.4-revd1, signoff-revd1-3 |
 
 Release 1.4 is commit 7537fc8: one `make signoff` from a clean clone with an empty build folder and home built all
 eight configurations and signed each off under the release bars ([runs/release-1.4.rst](runs/release-1.4.rst)).
 Releases 1.0 (2c2f5e7) to 1.3 (08432e3) were built the same way.
 
-The compact and the derivative carry the repaired PLOAMu queue (rtl/repair/ploam_queue.v), which holds two whole
-messages besides the one being delivered, as the interface asks. The other six keep rtl/ploam_queue.v, which holds
-one, because their rules cannot take the repair ([integration notes](doc/integration.rst), PLOAMu queue). The
-synchronizer exception of the func constraints takes the four synchronizer first stages alone. Every configuration
-was last signed off with `--record` on the development build of commits 3d13711 to 29d2634, whose layouts other
-than the compact's and the derivative's equal release 1.4's ([runs/ploam-queue-repair.rst](runs/ploam-queue-repair.rst),
-[runs/sync-exception.rst](runs/sync-exception.rst)):
+The PLOAMu queue holds two whole messages besides the one being delivered, as the interface asks, in the compact
+and the derivative (four message buffers, rtl/repair/ploam_queue.v) and in ECO 1 and revisions B and C (ECO 5: three
+slots, each taken at a message's first byte, eco/eco5_rtl.patch). Revisions A, D and D1 keep rtl/ploam_queue.v,
+which holds one: revision A is the frozen base of the ECOs, revision D's base layers stay, and ECO 5 in metal on
+revision D1 left eight nets over the slew limit with the spare cells in reach ([integration notes](doc/integration.rst),
+PLOAMu queue; [runs/eco5.rst](runs/eco5.rst)). The synchronizer exception of the func constraints takes the four
+synchronizer first stages alone. ECO 1 and revisions B and C were signed off with `--record` on the development
+build of commits b0f91e7 to 09caf0c, and revisions A, D and D1 again on 93b93ed, after bench run ploam_backlog
+gained its slot-release phases ([runs/eco5.rst](runs/eco5.rst)). The compact and the derivative were last signed
+off whole on commits 3d13711 to 29d2634; sign-off's bench group passed on both with the new phases
+([runs/ploam-queue-repair.rst](runs/ploam-queue-repair.rst), [runs/sync-exception.rst](runs/sync-exception.rst)):
 
 | Configuration | Verdict | Setup, ss / hold, ff | Open |
 |---|---|---|---|
-| Revision A | OPEN (signoff-3) | +0.547 / +0.104 ns | ploam_backlog on RTL and netlists; coverage and mutants |
-| ECO 1 | OPEN (signoff-eco1-3) | +0.199 / +0.104 ns | the same |
-| Revision B | OPEN (signoff-revb-3) | +0.199 / +0.104 ns | the same |
-| Revision C | OPEN (signoff-revc-3) | +0.236 / +0.104 ns | the same |
+| Revision A | OPEN (signoff-4) | +0.547 / +0.104 ns | ploam_backlog on RTL and netlists; coverage and mutants |
+| ECO 1 | PASS (signoff-eco1-4) | +0.197 / +0.104 ns | none |
+| Revision B | PASS (signoff-revb-4) | +0.197 / +0.104 ns | none |
+| Revision C | PASS (signoff-revc-4) | +0.235 / +0.104 ns | none |
 | Compact | PASS (signoff-compact-2) | +0.273 / +0.124 ns | none |
 | Low-power derivative | PASS (signoff-lp-2) | +0.431 / +0.126 ns | none (project row lp_clock_paths) |
-| Revision D | OPEN (signoff-revd-3) | +0.505 / +0.125 ns | the same as revision A |
-| Revision D1 | OPEN (signoff-revd1-2) | +0.504 / +0.125 ns | the same as revision A |
+| Revision D | OPEN (signoff-revd-4) | +0.505 / +0.125 ns | the same as revision A |
+| Revision D1 | OPEN (signoff-revd1-3) | +0.504 / +0.125 ns | the same as revision A |
 
 The recorded figures are in [runs/signoff.csv](runs/signoff.csv). No release has been built since 1.4.
 
@@ -60,6 +64,7 @@ cells, and [doc/layout.png](doc/layout.png) shows revision A's.
 | Item | Revision D | Revision D1 |
 |---|---|---|
 | ID register | 0x47544301, as revisions A to C | 0x47544302 |
+| PLOAMu queue | one message held besides the one delivered | the same; ECO 5 does not fit in metal |
 | masks against revision D | all new | mcon, met1, via, met2, via2 and met3 |
 | spare cells | 368 in 23 groups | 11 used, all in spare_reg_file_1 and spare_reg_file_2 |
 | views to take | its own | its own netlist, SPEF and Liberty; revision D's LEF |
@@ -75,11 +80,11 @@ Figures are revision A's from run release-1.0-a unless another run is named; lat
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | line words per cycle / payload latency | 1.0 / 12 cycles | 1.000 / 12 | release-1.0-a |
-| bench runs on RTL and both netlists | all pass | 12 of 12, gate simulation 24 of 24, on the compact and the derivative; 11 of 12 on the other six (ploam_backlog) | signoff-compact-2, signoff-lp-2, signoff-3 |
+| bench runs on RTL and both netlists | all pass | 12 of 12, gate simulation 24 of 24, on the compact, the derivative, ECO 1 and revisions B and C; 11 of 12 on revisions A, D and D1 (ploam_backlog) | signoff-compact-2, signoff-lp-2, signoff-eco1-4, signoff-revb-4, signoff-revc-4, signoff-4 |
 | line / branch coverage | 90% / 90% | 99.8% / 98.9% (compact) | signoff-compact-2 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (compact) | signoff-compact-2 |
 | clk_line setup, func, ss_100C_1v60 / hold, ff_n40C_1v95 | >= 0 / >= 0 | +0.547 / +0.104 ns | release-1.0-a |
-| revision C setup, ss | revision B's +0.199 ns | +0.236 ns | signoff-revc-2 |
+| revision C setup, ss | revision B's +0.197 ns | +0.235 ns | signoff-revc-4 |
 | revision D setup, ss / hold, ff | +0.45 ns / >= 0 | +0.505 / +0.125 ns | signoff-revd-1 |
 | revision D1 setup, ss / hold, ff | revision D's less 50 ps / >= 0 | +0.5045 / +0.125 ns | signoff-revd1-1 |
 | spare cells | 1.5 to 2%, within 100 um of their unit | 368 (1.8%), 30.9 um at most | make revd-spares-check |
@@ -89,10 +94,10 @@ Figures are revision A's from run release-1.0-a unless another run is named; lat
 | DRC, LVS, antennas, router violations | none | none | every run above |
 | die outline | about 3:2, at most 4,320,000 um2 | 2,545.18 x 1,697.28 um | release-1.0-a |
 | keep-out, pin sides, macros, layers, chains | as planned | met | make check-floorplan, revd-checks |
-| cells added or changed by ECO 1 to ECO 3 | at most 200 | 140, 11, 164 | release-1.3, signoff-revc-2 |
+| cells added or changed by ECO 1 (with ECO 5), ECO 2, ECO 3 | at most 200 | 158, 11, 163 | signoff-eco1-4, signoff-revb-4, signoff-revc-4 |
 | compact die area / derivative power, cells' power | 3,300,000 um2 / 37.0 mW, 13.7 mW | 3,299,975 um2 / 34.49 mW, 12.75 mW | signoff-compact-2, signoff-lp-2 |
 | derivative's clock insertion against revision A, ss / ff | within 0.1 ns | registers +0.080 / +0.030 ns; timing-model paths up to +0.180 / +0.085 ns | make lp-clock-paths, signoff-lp-2 |
-| PLOAMu messages held besides the one delivered | 2 | 2 in the compact and the derivative, 1 in the other six | bench run ploam_backlog |
+| PLOAMu messages held besides the one delivered | 2 | 2 in the compact, the derivative, ECO 1 and revisions B and C; 1 in revisions A, D and D1 | bench run ploam_backlog |
 | size | 20,200 cells planned | 20,045 (revision D 20,376, compact 20,419) | release-1.0-a, signoff-revd-1, signoff-compact-2 |
 
 The statement of work estimated about 34,000 cells. Every unit's planning estimate was high, so the planned size was
@@ -107,31 +112,46 @@ Closed:
 - The compact and the derivative carry the repaired PLOAMu queue, which holds two messages besides the one being
   delivered, and give SIGNOFF PASS on their new layouts (signoff-compact-2, signoff-lp-2); the derivative's power is
   34.49 mW, 12.75 mW of it in the cells ([runs/ploam-queue-repair.rst](runs/ploam-queue-repair.rst)).
+- ECO 1 and revisions B and C carry ECO 5, whose three slots also hold two messages, and give SIGNOFF PASS
+  (signoff-eco1-4, signoff-revb-4, signoff-revc-4). ECO 5 adds 18 cells on ECO 1's layout in a session of its own,
+  is proved equal to the patched RTL, and costs ECO 1's worst path 2 ps ([runs/eco5.rst](runs/eco5.rst)).
 - The synchronizer exception takes exactly the four synchronizer first stages and stops the constraint read on any
   other match (`make constraints-read-bad`); revisions C, D and D1 are timed with stage1_next as a clk_line register,
-  hand-off views included ([runs/sync-exception.rst](runs/sync-exception.rst)). Every layout but the compact's and
-  the derivative's rebuilds equal to release 1.4's.
+  hand-off views included ([runs/sync-exception.rst](runs/sync-exception.rst)). The layouts of revisions A, D and
+  D1 are those of release 1.4; revision D1's rebuilds with the same changes, names and routed timing.
 - Revision C clears revision B's setup bar after its scan-enable fix ([runs/revc-layout.rst](runs/revc-layout.rst)).
 - Revision D keeps +0.505 ns of setup for metal changes after the scan inputs' hold cells were trimmed
   ([runs/revd-layout.rst](runs/revd-layout.rst)); its abstract equals revision C's but for pin antenna figures.
 - ECO 4 changes mcon to met3 alone; via3, met4, via4 and met5, every cell, the clock tree and the chains are kept
   ([runs/eco4-layout.rst](runs/eco4-layout.rst)). The metal-change check on revision D's copy passes.
-- Revision D equals revision C, and D1 equals D but for bit 13 and ID reads, at every output in every cycle of every
-  bench run (`make lockstep-revd`, `lockstep-revd1`); the model differences are tested on B, C and D.
+- Revision D equals revision C before ECO 5, and D1 equals D but for bit 13 and ID reads, at every output in every
+  cycle of every bench run (`make lockstep-revd`, `lockstep-revd1`); the model differences are tested on B, C and D.
 - Every configuration's hand-off (ECO 1 has none) holds Liberty views of func and shift at ss, tt and ff, each
   written in a session of its own, and all 42 were written again with the current constraints and read back within
-  12 ps of flat timing ([runs/handoff-revd-1.rst](runs/handoff-revd-1.rst) gives the method).
-- CI passes 30 of 30 steps on clean clones of 29d2634 in 1,100 s (run ci-17, on 8 cores beside sign-off) and of
-  1f93c23 in 1,242 s (ci-18, 15 cores shared with a layout run); later commits change documents and move the
-  derivative's tree option into tools/ (its layout rebuilds byte for byte).
+  12 ps of flat timing ([runs/handoff-revd-1.rst](runs/handoff-revd-1.rst) gives the method); revisions B and C's
+  were written again on their layouts with ECO 5 and read back within 9.2 ps.
+- CI passes 30 of 30 steps on clean clones with an empty home: 09caf0c in 1,362 s (run ci-19) and 93b93ed in
+  1,330 s (ci-20), each beside sign-off runs; later commits change documents, records and pictures.
 
 Open:
 
-- Revision A, ECO 1 and revisions B, C, D and D1 keep the PLOAMu queue that holds one message besides the one
-  being delivered. Their rules cannot take the repair (a frozen base, 200-cell ECOs against the repair's 286 cells,
-  metal-only changes against its 105 flip-flops), so bench run ploam_backlog fails on each, their coverage and
-  mutants cannot run, and they are not signed off (SIGNOFF OPEN, signoff/pending). Keeping ploam_ready high during
-  bursts avoids the drop ([integration notes](doc/integration.rst), PLOAMu queue); that was reasoned, not run.
+- Revisions A, D and D1 keep the PLOAMu queue that holds one message besides the one being delivered. Revision A is
+  the frozen base of the ECOs and revision D's base layers stay. On revision D1, ECO 5 in metal took 14 spares of the
+  queue's one group, 60 to 100 um from the gates it taps, and left eight nets over the 0.5 ns slew limit at ss
+  (worst 1.049 ns) with no free spare within 65 um of them, so revision D1, the stepping for the chip, still drops
+  the third message while ploam_ready is low. The attempt's script, eco/eco5_metal_edits.tcl, stays outside the
+  build and CI; `make revd1 REVD1_EDITS="eco/eco4_edits.tcl eco/eco5_metal_edits.tcl"` repeats it (run at commit
+  93b93ed), and a plain `make revd1` then rebuilds revision D1. Bench run ploam_backlog fails on all three, their coverage and mutants
+  cannot run, and they are not signed off (SIGNOFF OPEN, signoff/pending; signoff-4, signoff-revd-4,
+  signoff-revd1-3). Keeping ploam_ready high during bursts avoids the drop
+  ([integration notes](doc/integration.rst), PLOAMu queue); that was reasoned, not run.
+- With ECO 5 a slot freed in a cycle serves bytes from the next cycle on, because a same-cycle path from ploam_ready
+  would miss setup by about 1.2 ns; a message that begins while three are held is dropped even if a slot frees
+  before its CRC byte, which the four-buffer queue keeps (interface description, PLOAMu messages).
+- The bench's slot-release phases place message 4's first byte from the edge that first offers message 1 and the
+  parser's fixed latency, since no port shows it; the release edge that they check is seen at the ports.
+- eco/metal_route.tcl counts the faults of a new branch against its own kept wiring as violations on a net whose
+  name holds / or [, as the attempt of ECO 5 in metal showed; ECO 4 has no such net, and the script was not changed.
 - The derivative's timing-model clock paths lie up to 0.180 ns later than revision A's at ss and 0.127 ns at tt,
   though its registers' mean is within 0.08 ns, so the chip's tree needs a rebalance for the swap (signoff/pending,
   row lp_clock_paths).
@@ -139,8 +159,8 @@ Open:
 - The bench's older PLOAMu queue phase checks only that PLOAM_DROPS counts the messages that did not arrive, not how
   many the rule allows, and the model commits a message about 6 cycles earlier than the RTL, so its drop figures
   are exact only where ploam_ready does not change near a message ([runs/ploam-queue-repair.rst](runs/ploam-queue-repair.rst)).
-- `make signoff` ends with `make release-signoff`, whose release bars allow nothing open, so it now fails on the six
-  configurations above; no clean `make signoff` was run after release 1.4.
+- `make signoff` ends with `make release-signoff`, whose release bars allow nothing open, so it now fails on the
+  three configurations above; no clean `make signoff` was run after release 1.4.
 - Sign-off's frozen layers count a new mcon via's li1 pad as an li1 change, so li1 is held by
   `make revd1-li1-check` instead (signoff/pending, row revd1_frozen_li1; seen again on sign-off 1.6d).
 - The proof from reset gives no verdict on ECO 4's and the metal check's bad inputs, which show only in register
@@ -153,7 +173,8 @@ Open:
   ([interface](doc/interface.rst), Delimiter search); earlier configurations keep revision A's search.
 - One mutant survives sign-off's draw (29 of 30), proved invisible at its module's ports only
   ([doc/verification.rst](doc/verification.rst)).
-- ECO 1 and revision B keep +0.199 ns of setup; ECO 1 anchors on four revision A names.
+- ECO 1 and revision B keep +0.197 ns of setup; ECO 1 anchors on four revision A names, and ECO 5 on revision A nets
+  found by function (eco/find_queue_nets.py) and checked by their drivers.
 - Power and IR drop rest on the SRAMs' typical-only views and are estimates.
 - Sign-off's netlist check rests on random simulation for about 60 of 17,600 compare points.
 - Most equivalence bad inputs differ within a few frames of reset, so deep search is little exercised.
