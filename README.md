@@ -137,19 +137,20 @@ Open:
 
 - Revisions A, D and D1 keep the PLOAMu queue that holds one message besides the one being delivered. Revision A is
   the frozen base of the ECOs and revision D's base layers stay. On revision D1, ECO 5 in metal took 14 spares of the
-  queue's one group, 60 to 100 um from the gates it taps, and left eight nets over the 0.5 ns slew limit at ss
-  (worst 1.049 ns) with no free spare within 65 um of them, so revision D1, the stepping for the chip, still drops
-  the third message while ploam_ready is low. The attempt's script, eco/eco5_metal_edits.tcl, stays outside the
-  build and CI; `make revd1 REVD1_EDITS="eco/eco4_edits.tcl eco/eco5_metal_edits.tcl"` repeats it (run at commit
-  93b93ed), and a plain `make revd1` then rebuilds revision D1. Bench run ploam_backlog fails on all three, their coverage and mutants
-  cannot run, and they are not signed off (SIGNOFF OPEN, signoff/pending; signoff-4, signoff-revd-4,
-  signoff-revd1-3). Keeping ploam_ready high during bursts avoids the drop
-  ([integration notes](doc/integration.rst), PLOAMu queue); that was reasoned, not run.
+  queue's one group, 60 to 100 um from the gates it taps, and left eight nets over the 0.5 ns slew limit at ss (worst
+  1.049 ns) with no free spare within 65 um of them, so revision D1, the stepping for the chip, still drops the third
+  message while ploam_ready is low. The attempt's script, eco/eco5_metal_edits.tcl, stays outside the build and CI;
+  `make revd1 REVD1_EDITS="eco/eco4_edits.tcl eco/eco5_metal_edits.tcl"` repeats it (run at commit 93b93ed), and a
+  plain `make revd1` then rebuilds revision D1. Bench run ploam_backlog fails on all three, their coverage and mutants
+  cannot run, and they are not signed off (SIGNOFF OPEN, signoff/pending; signoff-4, signoff-revd-4, signoff-revd1-3).
+  Keeping ploam_ready high during bursts avoids the drop ([integration notes](doc/integration.rst), PLOAMu queue);
+  that was reasoned, not run.
 - With ECO 5 a slot freed in a cycle serves bytes from the next cycle on, because a same-cycle path from ploam_ready
   would miss setup by about 1.2 ns; a message that begins while three are held is dropped even if a slot frees
   before its CRC byte, which the four-buffer queue keeps (interface description, PLOAMu messages).
 - The bench's slot-release phases place message 4's first byte from the edge that first offers message 1 and the
-  parser's fixed latency, since no port shows it; the release edge that they check is seen at the ports.
+  parser's fixed latency, since no port shows it; the release edge that they check is seen at the ports. The
+  model's first-byte rule is checked by model tests and these phases, not in lock-step with the RTL.
 - eco/metal_route.tcl counts the faults of a new branch against its own kept wiring as violations on a net whose
   name holds / or [, as the attempt of ECO 5 in metal showed; ECO 4 has no such net, and the script was not changed.
 - The derivative's timing-model clock paths lie up to 0.180 ns later than revision A's at ss and 0.127 ns at tt,
