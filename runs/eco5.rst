@@ -128,6 +128,8 @@ signoff-revc-4            09caf0c      +0.235 / +0.104 ns           163         
 signoff-revd1-3           93b93ed      +0.504 / +0.125 ns           0              OPEN: ploam_backlog, as listed
 signoff-4 (revision A)    93b93ed      +0.547 / +0.104 ns                          OPEN: ploam_backlog, as listed
 signoff-revd-4            93b93ed      +0.505 / +0.125 ns                          OPEN: ploam_backlog, as listed
+signoff-compact-3         bdb456d      +0.273 / +0.124 ns                          PASS, 29 checks
+signoff-lp-3              bdb456d      +0.431 / +0.126 ns                          PASS, 30 checks, 34.49 mW
 ========================= ============ ============================ ============== ==================================
 
 CI runs ci-19 and ci-20 passed 30 of 30 steps on clean clones of 09caf0c (1,362 s) and 93b93ed (1,330 s).

@@ -20,8 +20,8 @@ Port-ID map macros in the north row and the counter and context macros in the so
 | ECO 1 | revision A with the pre-sync and sync rules of the first ECO, and ECO 5's PLOAMu queue slots | 1.0, ECO 5 after 1.4 | release-1.4-eco1, signoff-eco1-4 |
 | Revision B | ECO 1 with BURST_STATUS bit 12 (ECO 2) | 1.0, ECO 5 after 1.4 | release-1.4-revb, signoff-revb-4 |
 | Revision C | revision B with ECO 3, the delimiter search after a retired grant | 1.3, new layout in 1.4, ECO 5 after 1.4 | release-1.4-revc, signoff-revc-4 |
-| Compact | revision A with the repaired PLOAMu queue, in the next chip's 3,300,000 um2 outline | 1.1, new layout after 1.4 | signoff-compact-2 |
-| Low-power derivative | the compact's function in revision A's footprint, with gated SRAM ports and registers | 1.2, new layout after 1.4 | signoff-lp-2 |
+| Compact | revision A with the repaired PLOAMu queue, in the next chip's 3,300,000 um2 outline | 1.1, new layout after 1.4 | signoff-compact-3 |
+| Low-power derivative | the compact's function in revision A's footprint, with gated SRAM ports and registers | 1.2, new layout after 1.4 | signoff-lp-3 |
 | Revision D | revision C's function before ECO 5, laid out anew with 23 spare-cell groups and the stepping byte in metal | 1.4 | release-1.4-revd, signoff-revd-4 |
 | Revision D1 | ECO 4 in metal alone on revision D: BURST_STATUS bit 13, ID 0x47544302 | 1.4 | release-1.4-revd1, signoff-revd1-3 |
 
@@ -36,10 +36,8 @@ which holds one: revision A is the frozen base of the ECOs, revision D's base la
 revision D1 left eight nets over the slew limit with the spare cells in reach ([integration notes](doc/integration.rst),
 PLOAMu queue; [runs/eco5.rst](runs/eco5.rst)). The synchronizer exception of the func constraints takes the four
 synchronizer first stages alone. ECO 1 and revisions B and C were signed off with `--record` on the development
-build of commits b0f91e7 to 09caf0c, and revisions A, D and D1 again on 93b93ed, after bench run ploam_backlog
-gained its slot-release phases ([runs/eco5.rst](runs/eco5.rst)). The compact and the derivative were last signed
-off whole on commits 3d13711 to 29d2634; sign-off's bench group passed on both with the new phases
-([runs/ploam-queue-repair.rst](runs/ploam-queue-repair.rst), [runs/sync-exception.rst](runs/sync-exception.rst)):
+build of commits b0f91e7 to 09caf0c, and the other five again on 93b93ed to bdb456d, after bench run ploam_backlog
+gained its slot-release phases ([runs/eco5.rst](runs/eco5.rst)):
 
 | Configuration | Verdict | Setup, ss / hold, ff | Open |
 |---|---|---|---|
@@ -47,8 +45,8 @@ off whole on commits 3d13711 to 29d2634; sign-off's bench group passed on both w
 | ECO 1 | PASS (signoff-eco1-4) | +0.197 / +0.104 ns | none |
 | Revision B | PASS (signoff-revb-4) | +0.197 / +0.104 ns | none |
 | Revision C | PASS (signoff-revc-4) | +0.235 / +0.104 ns | none |
-| Compact | PASS (signoff-compact-2) | +0.273 / +0.124 ns | none |
-| Low-power derivative | PASS (signoff-lp-2) | +0.431 / +0.126 ns | none (project row lp_clock_paths) |
+| Compact | PASS (signoff-compact-3) | +0.273 / +0.124 ns | none |
+| Low-power derivative | PASS (signoff-lp-3) | +0.431 / +0.126 ns | none (project row lp_clock_paths) |
 | Revision D | OPEN (signoff-revd-4) | +0.505 / +0.125 ns | the same as revision A |
 | Revision D1 | OPEN (signoff-revd1-3) | +0.504 / +0.125 ns | the same as revision A |
 
@@ -80,9 +78,9 @@ Figures are revision A's from run release-1.0-a unless another run is named; lat
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | line words per cycle / payload latency | 1.0 / 12 cycles | 1.000 / 12 | release-1.0-a |
-| bench runs on RTL and both netlists | all pass | 12 of 12, gate simulation 24 of 24, on the compact, the derivative, ECO 1 and revisions B and C; 11 of 12 on revisions A, D and D1 (ploam_backlog) | signoff-compact-2, signoff-lp-2, signoff-eco1-4, signoff-revb-4, signoff-revc-4, signoff-4 |
-| line / branch coverage | 90% / 90% | 99.8% / 98.9% (compact) | signoff-compact-2 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (compact) | signoff-compact-2 |
+| bench runs on RTL and both netlists | all pass | 12 of 12, gate simulation 24 of 24, on the compact, the derivative, ECO 1 and revisions B and C; 11 of 12 on revisions A, D and D1 (ploam_backlog) | signoff-compact-3, signoff-lp-3, signoff-eco1-4, signoff-revb-4, signoff-revc-4, signoff-4 |
+| line / branch coverage | 90% / 90% | 99.8% / 98.9% (compact) | signoff-compact-3 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (compact) | signoff-compact-3 |
 | clk_line setup, func, ss_100C_1v60 / hold, ff_n40C_1v95 | >= 0 / >= 0 | +0.547 / +0.104 ns | release-1.0-a |
 | revision C setup, ss | revision B's +0.197 ns | +0.235 ns | signoff-revc-4 |
 | revision D setup, ss / hold, ff | +0.45 ns / >= 0 | +0.505 / +0.125 ns | signoff-revd-1 |
@@ -95,10 +93,10 @@ Figures are revision A's from run release-1.0-a unless another run is named; lat
 | die outline | about 3:2, at most 4,320,000 um2 | 2,545.18 x 1,697.28 um | release-1.0-a |
 | keep-out, pin sides, macros, layers, chains | as planned | met | make check-floorplan, revd-checks |
 | cells added or changed by ECO 1 (with ECO 5), ECO 2, ECO 3 | at most 200 | 158, 11, 163 | signoff-eco1-4, signoff-revb-4, signoff-revc-4 |
-| compact die area / derivative power, cells' power | 3,300,000 um2 / 37.0 mW, 13.7 mW | 3,299,975 um2 / 34.49 mW, 12.75 mW | signoff-compact-2, signoff-lp-2 |
+| compact die area / derivative power, cells' power | 3,300,000 um2 / 37.0 mW, 13.7 mW | 3,299,975 um2 / 34.49 mW, 12.75 mW | signoff-compact-3, signoff-lp-3 |
 | derivative's clock insertion against revision A, ss / ff | within 0.1 ns | registers +0.080 / +0.030 ns; timing-model paths up to +0.180 / +0.085 ns | make lp-clock-paths, signoff-lp-2 |
 | PLOAMu messages held besides the one delivered | 2 | 2 in the compact, the derivative, ECO 1 and revisions B and C; 1 in revisions A, D and D1 | bench run ploam_backlog |
-| size | 20,200 cells planned | 20,045 (revision D 20,376, compact 20,419) | release-1.0-a, signoff-revd-1, signoff-compact-2 |
+| size | 20,200 cells planned | 20,045 (revision D 20,376, compact 20,419) | release-1.0-a, signoff-revd-1, signoff-compact-3 |
 
 The statement of work estimated about 34,000 cells. Every unit's planning estimate was high, so the planned size was
 corrected to 20,200 cells, and nothing was added or removed to move the count
@@ -110,7 +108,7 @@ Closed:
 
 - Release 1.4 (7537fc8) signed off all eight configurations under the release bars from one clean build.
 - The compact and the derivative carry the repaired PLOAMu queue, which holds two messages besides the one being
-  delivered, and give SIGNOFF PASS on their new layouts (signoff-compact-2, signoff-lp-2); the derivative's power is
+  delivered, and give SIGNOFF PASS on their new layouts (signoff-compact-3, signoff-lp-3); the derivative's power is
   34.49 mW, 12.75 mW of it in the cells ([runs/ploam-queue-repair.rst](runs/ploam-queue-repair.rst)).
 - ECO 1 and revisions B and C carry ECO 5, whose three slots also hold two messages, and give SIGNOFF PASS
   (signoff-eco1-4, signoff-revb-4, signoff-revc-4). ECO 5 adds 18 cells on ECO 1's layout in a session of its own,
