@@ -32,21 +32,17 @@ def read_functions(liberty):
     return functions
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
-    parser.add_argument("liberty")
-    parser.add_argument("decoder", help="HEC decoder instance, e.g. u_gem_delineator/u_hec_decoder1")
-    args = parser.parse_args()
+def simulate(netlist, liberty, extra_ands=lambda net: 0):
+    """Give every register output and port of a netlist WIDTH random samples and return every net's samples.
+    A register or port is ANDed with extra_ands(net) more random words, which makes it mostly 0."""
 
     # Read the netlist and the cells' functions
-    print(f"reading {args.netlist}")
-    instances, drivers = read_netlist(args.netlist)
-    functions = read_functions(args.liberty)
+    print(f"reading {netlist}")
+    instances, drivers = read_netlist(netlist)
+    functions = read_functions(liberty)
     compiled = {}
 
     # Give every register output and port a random value
-    # Syndrome bits are mostly 0, so that the zero test is true in about half of the samples.
     rng = random.Random(1)
     values = {}
     nets = set(drivers)
@@ -56,9 +52,8 @@ def main():
         source = drivers.get(net)
         if source is None or is_sequential(instances[source][0]):
             bits = rng.getrandbits(WIDTH)
-            if "/syndrome[" in net:
-                for _ in range(3):
-                    bits &= rng.getrandbits(WIDTH)
+            for _ in range(extra_ands(net)):
+                bits &= rng.getrandbits(WIDTH)
             values[net] = bits
 
     # Evaluate every gate from its Liberty function
@@ -77,35 +72,43 @@ def main():
         return values[net]
 
     def run():
-        registers = [f"{args.decoder}/syndrome[{bit}]" for bit in range(12)]
-        missing = [name for name in registers if name not in values]
-        if missing:
-            status.append(1)
-            print(f"find_nets: no register {missing[0]}")
-            return
         for net in list(drivers):
             evaluate(net)
-        zero = 0
-        for bit in range(12):
-            zero |= values[f"{args.decoder}/syndrome[{bit}]"]
-        zero = ~zero & MASK
-        by_value = defaultdict(list)
-        for net, value in values.items():
-            by_value[value].append(net)
-        print(f"{len(values)} nets evaluated on {WIDTH} samples")
-        print(f"zero syndrome of {args.decoder}: {' '.join(sorted(by_value.get(zero, []))) or 'none'}")
-        print(f"nonzero syndrome of {args.decoder}: {' '.join(sorted(by_value.get(~zero & MASK, []))) or 'none'}")
-        if zero not in by_value and (~zero & MASK) not in by_value:
-            status.append(1)
 
     # Evaluate on a thread with a deep stack, since the cones are deep
     sys.setrecursionlimit(1000000)
     threading.stack_size(512 * 1024 * 1024)
-    status = []
     worker = threading.Thread(target=run)
     worker.start()
     worker.join()
-    if status:
+    print(f"{len(values)} nets evaluated on {WIDTH} samples")
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("liberty")
+    parser.add_argument("decoder", help="HEC decoder instance, e.g. u_gem_delineator/u_hec_decoder1")
+    args = parser.parse_args()
+
+    # Simulate, with syndrome bits mostly 0, so that the zero test is true in about half of the samples
+    values = simulate(args.netlist, args.liberty, lambda net: 3 if "/syndrome[" in net else 0)
+
+    registers = [f"{args.decoder}/syndrome[{bit}]" for bit in range(12)]
+    missing = [name for name in registers if name not in values]
+    if missing:
+        sys.exit(f"find_nets: no register {missing[0]}")
+    zero = 0
+    for bit in range(12):
+        zero |= values[f"{args.decoder}/syndrome[{bit}]"]
+    zero = ~zero & MASK
+    by_value = defaultdict(list)
+    for net, value in values.items():
+        by_value[value].append(net)
+    print(f"zero syndrome of {args.decoder}: {' '.join(sorted(by_value.get(zero, []))) or 'none'}")
+    print(f"nonzero syndrome of {args.decoder}: {' '.join(sorted(by_value.get(~zero & MASK, []))) or 'none'}")
+    if zero not in by_value and (~zero & MASK) not in by_value:
         sys.exit("find_nets: no net equals the test")
 
 
