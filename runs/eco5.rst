@@ -132,6 +132,20 @@ signoff-compact-3         bdb456d      +0.273 / +0.124 ns                       
 signoff-lp-3              bdb456d      +0.431 / +0.126 ns                          PASS, 30 checks, 34.49 mW
 ========================= ============ ============================ ============== ==================================
 
+Lines from the reports. The failed sign-off of round 2::
+
+    FAIL  electrical   17 of 19 items passed, 139 s
+            fail slew/func/ss_100C_1v60: 3 pins over; worst eco5_lane1_valid/A_N 0.5218 ns (at most 0.5), ...
+    FAIL  frozen       6 of 7 items passed, 208 s
+            fail placement: 1 changes: _16617_ (removed)
+
+The sign-offs above::
+
+    SIGNOFF PASS gtc_deframer-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS gtc_deframer-revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS gtc_deframer-revc: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN gtc_deframer-revd1 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; ...
+
 CI runs ci-19 and ci-20 passed 30 of 30 steps on clean clones of 09caf0c (1,362 s) and 93b93ed (1,330 s).
 
 Not run or open
