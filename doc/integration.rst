@@ -769,12 +769,12 @@ frame_ready moved by 1 um.
 Revision D
 ----------
 
-Revision D has revision C's function and is a new layout in revision C's slot, for a stepping that takes later fixes
-in metal alone. Its abstract equals revision C's, with the same 348 pins and 470 pin shapes, the same obstructions
-and keep-out. Only the pin antenna figures differ (771 of them), because they follow each layout's own wiring, so
-the chip's antenna check must read revision D's own LEF. Every other view (netlist, Liberty, SPEF, GDS) is revision
-D's own. The ID register reads 0x47544301 as in revisions A to C, and the lock-step of the two revisions' RTL finds
-every output equal in every cycle (run lockstep-revd-1).
+Revision D has revision C's function before ECO 5 and is a new layout in revision C's slot, for a stepping that takes
+later fixes in metal alone. Its abstract equals revision C's, with the same 348 pins and 470 pin shapes, the same
+obstructions and keep-out. Only the pin antenna figures differ (771 of them), because they follow each layout's own
+wiring, so the chip's antenna check must read revision D's own LEF. Every other view (netlist, Liberty, SPEF, GDS) is
+revision D's own. The ID register reads 0x47544301 as in revisions A to C, and the lock-step of its RTL with revision
+C's before ECO 5 finds every output equal in every cycle (run lockstep-revd-1).
 
 The base carries 23 groups of spare cells (368 cells, of them 46 scan flip-flops in the chains) and a stepping
 number in metal. A later revision made from it, such as revision D1, changes only mcon to met3 and keeps every cell,

@@ -1025,8 +1025,9 @@ revision B, the ID register included. Against revision B you can see these diffe
 Revision D
 ----------
 
-Revision D keeps every rule of revision C, the ID register included. It differs from revision C only in its layout,
-so nothing that you can see at its ports and registers tells the two apart.
+Revision D keeps every rule of revision C before ECO 5, the ID register included, so its PLOAMu queue holds one
+message besides the one being delivered (PLOAMu messages). Nothing else that you can see at its ports and registers
+tells the two apart.
 
 Revision D1
 -----------

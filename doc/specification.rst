@@ -1025,13 +1025,13 @@ signed off as configuration gtc_deframer-revc, with the block's limits. With ECO
 Revision D
 ----------
 
-Revision D is a new base for the next stepping, on which later fixes can be made in metal alone. It has revision C's
-function, every register included, and the lock-step of the two must find every output equal in every cycle. Its
-configuration is gtc_deframer-revd. The flow lays it out in full from the patched RTL, on revision A's outline,
-keep-out, pins, macros and power grid, so that it takes revision C's slot. Setup repair aims at +0.45 ns at ss
-instead of 0, because a change in metal can neither resize a cell nor add a buffer. A trim stage after routing
-steps down hold cells on the scan inputs that cost that margin (runs/revd-layout.rst). Run signoff-revd-1 signed it
-off with +0.505 ns.
+Revision D is a new base for the next stepping, on which later fixes can be made in metal alone. It has the function of
+revision C before ECO 5, every register included, and the lock-step of the two must find every output equal in every
+cycle. Its configuration is gtc_deframer-revd. The flow lays it out in full from the patched RTL, on revision A's
+outline, keep-out, pins, macros and power grid, so that it takes revision C's slot. Setup repair aims at +0.45 ns at ss
+instead of 0, because a change in metal can neither resize a cell nor add a buffer. A trim stage after routing steps
+down hold cells on the scan inputs that cost that margin (runs/revd-layout.rst). Run signoff-revd-1 signed it off
+with +0.505 ns.
 
 The stepping number in ID[7:0] comes from eight tie cells instead of a constant, so that a later stepping can change
 it in metal. The wrapper metal_id holds one sky130_fd_sc_hd__conb_1 cell for each bit (u_bit0 to u_bit7). A bit wired

@@ -560,9 +560,9 @@ Not checked for revision B:
 Revision D1
 -----------
 
-Revision D has revision C's function, so revision C's bench runs on it as it
-is, with the plain tie-cell model compiled in (``make revd-bench``). For
-revision D1, ``eco/eco4_tb.patch`` follows ``eco/eco4_rtl.patch`` and the
+Revision D has revision C's function before ECO 5, so the bench of revision C
+before ECO 5 runs on it as it is, with the plain tie-cell model compiled in
+(``make revd-bench``). For revision D1, ``eco/eco4_tb.patch`` follows ``eco/eco4_rtl.patch`` and the
 bench keeps its twelve runs, because the new phases join run registers after
 those of ECO 2. Both models set bit 13 for a delimiter offset under -8, so
 every status check compares 14 bits and every ID check expects 0x47544302. The
