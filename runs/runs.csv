@@ -144,3 +144,4 @@ ci-20,2026-12-26,93b93ed,global_place,,,,,,,,make ci from a clean clone with an 
 signoff-revd-4,2026-12-26,93b93ed,signoff,0.505,0.000,0.125,0,0,,,revision D whole sign-off with --record after the bench's slot-release phases: SIGNOFF OPEN (25 passed; open: bench; coverage; mutants; gatesim for ploam_backlog); 1468 excepted endpoints
 signoff-compact-3,2026-12-26,bdb456d,signoff,0.273,0.000,0.124,0,0,,,compact whole sign-off with --record after the bench's slot-release phases: SIGNOFF PASS (29 checks)
 signoff-lp-3,2026-12-26,bdb456d,signoff,0.431,0.000,0.126,0,0,,,derivative whole sign-off with --record after the bench's slot-release phases: SIGNOFF PASS (30 checks), 34.49 mW
+ci-21,2026-12-26,2c05c73,global_place,,,,,,,,make ci from a clean clone with an empty home after the revision D document change: 30 of 30 steps pass in 979 s

@@ -129,8 +129,9 @@ Closed:
   12 ps of flat timing ([runs/handoff-revd-1.rst](runs/handoff-revd-1.rst) gives the method); revisions B and C's
   were written again on their layouts with ECO 5 and read back within 9.2 ps.
 - CI passes 30 of 30 steps on clean clones with an empty home: 09caf0c in 1,362 s (run ci-19) and 93b93ed in
-  1,330 s (ci-20), each beside sign-off runs; later commits change documents, records, pictures, `make help` text
-  and the net finders of eco/, which CI does not run.
+  1,330 s (ci-20), each beside sign-off runs, and 2c05c73 in 979 s (ci-21), alone on the machine; commits between
+  93b93ed and 2c05c73 change documents, records, pictures, `make help` text and the net finders of eco/, which CI
+  does not run.
 
 Open:
 
