@@ -290,6 +290,55 @@ proc metal_register {inst_name register} {
     lappend ::metal_names [list $inst_name $register]
 }
 
+# Choose each branch's tap segment, which eco/metal_route.tcl takes
+# A segment shorter than the tap length counts the penalty more distance, and one that reaches no kept pin below
+# via3 counts the isolation distance more.
+set ::tap_length [dbu 2.0]
+set ::tap_penalty [dbu 20.0]
+set ::tap_isolated [dbu 100.0]
+
+# Release the nets that lie wholly in a window on met1 to met3, so that the router lays them out again with
+# the changed nets
+set ::metal_released [dict create]
+proc metal_release {x0 y0 x1 y1 {strength 1}} {
+    lassign [lmap value [list $x0 $y0 $x1 $y1] {dbu $value}] x0 y0 x1 y1
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    set released 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]
+            || [dict exists $::metal_before [$net getName]] || [$net getITermCount] < 2 || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set inside 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && (![regexp {_([0-9]+)$} [[[$iterm getInst] getMaster] getName] -> drive]
+                || $drive < $strength)} {
+                set inside 0
+                break
+            }
+            set box [[$iterm getInst] getBBox]
+            if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+                set inside 0
+                break
+            }
+        }
+        $iterator begin [$net getWire]
+        while {$inside && [$iterator next $shape]} {
+            set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+            if {[$layer getName] in {met4 met5}} {
+                set inside 0
+            }
+        }
+        if {$inside} {
+            metal_note $net
+            dict set ::metal_released [$net getName] 1
+            incr released
+        }
+    }
+    puts "release: $released nets within ($x0 $y0) ($x1 $y1) to route again"
+}
+
 # Apply the edits of each ECO in turn
 foreach edits $::env(ECO_EDITS) {
     source $edits
@@ -322,6 +371,16 @@ proc boxes_touch {first second} {
         }
     }
     return 0
+}
+
+proc via_centre {boxes} {
+    foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        if {[regexp {^(mcon|via[0-9]*)$} $layer]} {
+            return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+        }
+    }
+    return ""
 }
 
 proc bloat_box {box margin} {
@@ -433,9 +492,16 @@ dict for {net_name before} $::metal_before {
         }
     }
     set count [llength $shapes]
+    # Two vias join only where they stack, as the router sees it, not where their pads merely overlap
     set neighbours [lrepeat $count {}]
+    set centres [lmap boxes $shapes {via_centre $boxes}]
     for {set i 0} {$i < $count} {incr i} {
         for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            set first [lindex $centres $i]
+            set second [lindex $centres $j]
+            if {$first ne "" && $second ne "" && $first ne $second} {
+                continue
+            }
             if {[boxes_touch [lindex $shapes $i] [lindex $shapes $j]]} {
                 lset neighbours $i end+1 $j
                 lset neighbours $j end+1 $i
@@ -456,9 +522,33 @@ dict for {net_name before} $::metal_before {
         }
     }
 
-    # Keep the way to the kept segment nearest the new pins as well, so that their branch starts there
+    # Keep the way to the tap segment nearest the new pins as well, so that their branch starts there
     set real_pins [llength $kept_terms]
-    if {[llength $lost] && [llength $new]} {
+    if {[llength $new]} {
+        # Mark the wiring that reaches a kept pin below via3
+        # A branch on a piece of wiring that only met4 joins to the pins, such as the middle of a net with two
+        # met4 jogs, would leave its gate facing that piece's met3 alone until met4 is made.
+        set grounded [dict create]
+        set queue {}
+        foreach iterm [$net getITerms] {
+            if {[string cat [plain_name [$iterm getInst]] / [[$iterm getMTerm] getName]] ni $new} {
+                for {set i 0} {$i < $count} {incr i} {
+                    if {[boxes_touch [lindex $shapes $i] [pin_boxes $iterm]]} {
+                        lappend queue $i
+                    }
+                }
+            }
+        }
+        while {[llength $queue]} {
+            set queue [lassign $queue i]
+            if {[dict exists $grounded $i] || [llength [lmap box [lindex $shapes $i] {
+                    expr {[lindex $box 0] in {via3 met4 via4 met5} ? 1 : [continue]}}]]} {
+                continue
+            }
+            dict set grounded $i 1
+            lappend queue {*}[lindex $neighbours $i]
+        }
+
         set xs {}
         set ys {}
         foreach iterm [$net getITerms] {
@@ -478,13 +568,15 @@ dict for {net_name before} $::metal_before {
                 continue
             }
             lassign [lindex $boxes 0] layer x1 y1 x2 y2
-            set distance [expr {max($x1 - $x, $x - $x2, 0) + max($y1 - $y, $y - $y2, 0)}]
+            set length [expr {abs(($x2 - $x1) - ($y2 - $y1))}]
+            set distance [expr {max($x1 - $x, $x - $x2, 0) + max($y1 - $y, $y - $y2, 0)
+                + ($length < $::tap_length ? $::tap_penalty : 0) + ([dict exists $grounded $i] ? 0 : $::tap_isolated)}]
             if {$distance < $nearest_distance} {
                 set nearest $i
                 set nearest_distance $distance
             }
         }
-        if {$nearest ne ""} {
+        if {$nearest ne "" && [llength $lost]} {
             lappend kept_terms [lindex $shapes $nearest]
         }
     } else {
@@ -545,6 +637,9 @@ dict for {net_name before} $::metal_before {
         }
     }
     if {$action eq "branch" && $count && !$segments} {
+        set action reroute
+    }
+    if {[dict exists $::metal_released $net_name]} {
         set action reroute
     }
     if {$action eq "reroute"} {
@@ -616,6 +711,9 @@ dict for {net_name before} $::metal_before {
     puts $changes [join [list net $net_name $action $count] \t]
     puts $changes [join [concat [list cut $net_name] [lsort -integer [dict keys $cut]]] \t]
     puts $changes [join [concat [list new $net_name] $new] \t]
+    if {$nearest ne "" && ![dict exists $cut $nearest]} {
+        puts $changes [join [concat [list tap $net_name] [lindex $shapes $nearest 0]] \t]
+    }
     puts [format "net: %s %s, loses %s, gains %s, %d of %d shapes cut, %d of them on via3 to met5" \
         [plain_name $net] $action [expr {[llength $lost] ? [join $lost] : "nothing"}] \
         [expr {[llength $new] ? [join $new] : "nothing"}] [dict size $cut] $count $upper]

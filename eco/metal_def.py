@@ -7,12 +7,17 @@ import sys
 STATEMENT = re.compile(r"^\s*(\+ ROUTED|NEW) ")
 
 
+def plain(name):
+    """Drop the escapes that DEF and the database put into net names."""
+    return name.replace("\\", "")
+
+
 def read_changes(path):
     nets = {}
     with open(path) as stream:
         for line in stream:
             fields = line.rstrip("\n").split("\t")
-            kind, name = fields[0], fields[1]
+            kind, name = fields[0], plain(fields[1])
             entry = nets.setdefault(name, {"cut": set(), "new": []})
             if kind == "net":
                 entry["action"] = fields[2]
@@ -22,9 +27,9 @@ def read_changes(path):
             elif kind == "new":
                 entry["new"] = fields[2:]
             if kind == "move":
-                entry.setdefault("moves", []).append((int(fields[2]), fields[3]))
+                entry.setdefault("moves", []).append((int(fields[2]), plain(fields[3])))
             if kind in ("move", "pad"):
-                nets.setdefault(fields[3], {"cut": set(), "new": []}).setdefault("pads", []).append(
+                nets.setdefault(plain(fields[3]), {"cut": set(), "new": []}).setdefault("pads", []).append(
                     tuple(int(value) for value in fields[5:11]))
     return nets
 
@@ -39,7 +44,7 @@ def net_entries(lines):
         line = lines[index]
         if not line.startswith("    - "):
             sys.exit(f"unexpected line {index + 1} in NETS: {line.strip()[:80]}")
-        name = line.split()[1]
+        name = plain(line.split()[1])
         first = index
         while not lines[index].rstrip().endswith(";"):
             index += 1
@@ -225,7 +230,7 @@ def splice(args):
     routed_entries, _, _ = net_entries(routed)
     replaced = {}
     used_vias = set()
-    only = set(open(args.only).read().split()) if args.only else None
+    only = {plain(name) for name in open(args.only).read().split()} if args.only else None
     for name, change in changes.items():
         if change["action"] not in ("branch", "reroute") or (only is not None and name not in only):
             continue
@@ -261,7 +266,7 @@ def splice(args):
 
 def reset(args):
     """Give some nets back the wiring that they had before their branches were spliced."""
-    names = open(args.nets).read().split()
+    names = [plain(name) for name in open(args.nets).read().split()]
     lines = open(args.spliced_def).readlines()
     pruned = open(args.pruned_def).readlines()
     entries, _, _ = net_entries(lines)

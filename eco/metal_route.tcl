@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 # a gate sees no long met3 of its own before via3 joins the driver.
 set routed [dict create]
 set pads [dict create]
+set taps [dict create]
 set changes [open $::env(METAL_CHANGES)]
 set only [expr {[info exists ::env(METAL_NETS)] ? [split [string trim $::env(METAL_NETS)] \n] : {}}]
 foreach line [split [read $changes] \n] {
@@ -24,6 +25,8 @@ foreach line [split [read $changes] \n] {
         dict set routed [lindex $fields 1] [lindex $fields 2]
     } elseif {[lindex $fields 0] eq "new"} {
         dict set new_pins [lindex $fields 1] [lrange $fields 2 end]
+    } elseif {[lindex $fields 0] eq "tap"} {
+        dict set taps [lindex $fields 1] [lrange $fields 2 end]
     } elseif {[lindex $fields 0] in {move pad}} {
         dict lappend pads [lindex $fields 3] [lrange $fields 4 6]
     }
@@ -76,8 +79,9 @@ proc hold_net {net} {
 set top_layer [expr {[info exists ::env(METAL_TOP_LAYER)] ? $::env(METAL_TOP_LAYER) : "met3"}]
 set route_layers {met1 met2 met3}
 
-# Prefer a tap segment of some length to the stubs beside pins, where a branch has no room to land
-set tap_length [dbu 1.0]
+# Take the tap segment that eco/metal.tcl chose, or else the kept segment nearest the new pins
+# The nearest prefers a segment of some length to the stubs beside pins, where a branch has no room to land.
+set tap_length [dbu 2.0]
 set tap_penalty [dbu 20.0]
 set tap_index 0
 set kept_index 0
@@ -92,7 +96,7 @@ proc add_pin {net box_layer x1 y1 x2 y2} {
     format "%s (%.3f %.3f) (%.3f %.3f)" [$box_layer getName] [microns $x1] [microns $y1] [microns $x2] [microns $y2]
 }
 
-proc tap_net {net new pads} {
+proc tap_net {net new pads chosen} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return ""
@@ -125,6 +129,10 @@ proc tap_net {net new pads} {
             set dx [expr {max([$::shape xMin] - $x, $x - [$::shape xMax], 0)}]
             set dy [expr {max([$::shape yMin] - $y, $y - [$::shape yMax], 0)}]
             set distance [expr {$dx + $dy + ([$::shape getLength] < $::tap_length ? $::tap_penalty : 0)}]
+            if {[list [[$::shape getTechLayer] getName] [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]]
+                eq $chosen} {
+                set distance -1
+            }
             if {$distance < $best_distance} {
                 set best_distance $distance
                 set best $index
@@ -134,7 +142,7 @@ proc tap_net {net new pads} {
     }
 
     set kept [odb::dbNet_create [ord::get_db_block] metal_kept_[incr ::kept_index]]
-    dict set ::kept_of [$kept getName] [$net getName]
+    dict set ::kept_of [$kept getName] [plain_name $net]
     set swire [odb::dbSWire_create $kept ROUTED]
     set taps {}
     set index 0
@@ -185,7 +193,8 @@ set held_nets {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $routed $name]} {
-        set tap [tap_net $net [dict get $new_pins $name] [expr {[dict exists $pads $name] ? [dict get $pads $name] : {}}]]
+        set tap [tap_net $net [dict get $new_pins $name] [expr {[dict exists $pads $name] ? [dict get $pads $name] : {}}] \
+            [expr {[dict exists $taps $name] ? [dict get $taps $name] : {}}]]
         puts "route: [plain_name $net], [dict get $routed $name], [llength [dict get $new_pins $name]] new pins,\
             [expr {$tap eq "" ? "no kept wiring" : "tap on $tap"}]"
     } elseif {![$net isSpecial]} {
@@ -196,9 +205,15 @@ foreach net [$block getNets] {
 puts "route: $held nets held as special wiring, [dict size $routed] nets to route"
 
 # Route below met4 only
-# Antennas are left to the check of the spliced layout, since this session sees only part of each net.
+# Antennas are left to the check of the spliced layout, since this session sees only part of each net. The
+# global route keeps 30% of each layer's tracks free, as the spare groups and the gates that an ECO taps sit in
+# dense logic whose pins the detailed router could not reach through full guides, and finishes over any
+# overflow, which the detailed router then clears.
 set_routing_layers -signal met1-$top_layer
-global_route -verbose
+foreach layer $route_layers {
+    set_global_routing_layer_adjustment $layer 0.3
+}
+global_route -verbose -allow_congestion
 detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_drc $build_dir/metal_drc.rpt -verbose 1 \
     -skip_antennas
 
@@ -208,23 +223,28 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer $top_layer -output_
 # layout judges them on the real wiring.
 set violations 0
 set same_net 0
+set plain_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set plain_insts [plain_name $inst] $inst
+}
 set report [open $build_dir/metal_drc.rpt a+]
 seek $report 0
 set pattern {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$}
 foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline -line $pattern [read $report]] {
     set nets {}
-    foreach source $sources {
-        if {![regexp {^(net|iterm|bterm):(.*)$} $source -> kind name]} {
+    foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^(net|iterm|bterm):(.*)$} [string map {\\ {}} $source] -> kind name]} {
             lappend nets ""
             continue
         }
         if {$kind eq "iterm"} {
-            set inst [$block findInst [string range $name 0 [string last / $name]-1]]
+            set inst_name [string range $name 0 [string last / $name]-1]
+            set inst [expr {[dict exists $plain_insts $inst_name] ? [dict get $plain_insts $inst_name] : "NULL"}]
             set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [string last / $name]+1 end]]}]
-            set name [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+            set name [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [plain_name [$iterm getNet]]}]
         } elseif {$kind eq "bterm"} {
             set bterm [$block findBTerm $name]
-            set name [expr {$bterm eq "NULL" ? "" : [[$bterm getNet] getName]}]
+            set name [expr {$bterm eq "NULL" ? "" : [plain_name [$bterm getNet]]}]
         }
         if {[dict exists $kept_of $name]} {
             set name [dict get $kept_of $name]
