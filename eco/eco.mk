@@ -15,6 +15,7 @@ ECO2_PATCHES := $(wildcard eco/eco2_rtl.patch eco/eco2_tb.patch)
 ECO3_PATCHES := $(wildcard eco/eco3_rtl.patch eco/eco3_tb.patch)
 REVD_PATCHES := $(wildcard eco/revd_rtl.patch eco/revd_tb.patch)
 ECO4_PATCHES := $(wildcard eco/eco4_rtl.patch eco/eco4_tb.patch)
+REVD1_PATCHES := $(ECO4_PATCHES) $(ECO5_PATCHES)
 
 # Netlist edits of each ECO
 ECO1_EDITS ?= eco/eco1_edits.tcl
@@ -55,7 +56,7 @@ $(eval $(call patch_list,revb,$(ECO2_PATCHES)))
 $(eval $(call patch_list,revc,$(ECO3_PATCHES)))
 $(eval $(call patch_list,revc_base,$(ECO1_BASE_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES)))
 $(eval $(call patch_list,revd,$(REVD_PATCHES)))
-$(eval $(call patch_list,revd1,$(ECO4_PATCHES)))
+$(eval $(call patch_list,revd1,$(REVD1_PATCHES)))
 
 # Source copies: eco1 patches revision A, revb patches eco1's copy
 $(ECO_DIR)/eco1/src/patched: $(ECO_SOURCES) $(ECO1_PATCHES) $(ECO_KEYS)/eco1.patches
@@ -85,7 +86,8 @@ $(ECO_DIR)/revc_base/src/patched: $(ECO_SOURCES) $(ECO1_BASE_PATCHES) $(ECO2_PAT
 	@cp -r rtl tb model tests design.json $(@D)/
 	$(call apply_patches,$(@D),$(ECO1_BASE_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES))
 
-# Revision D's sources: revision C's before ECO 5, with the stepping number from tie cells; ECO 4 patches revision D's
+# Revision D's sources: revision C's before ECO 5, with the stepping number from tie cells; ECO 4 and ECO 5 patch
+# revision D's
 $(ECO_DIR)/revd/src/patched: $(ECO_DIR)/revc_base/src/patched $(REVD_PATCHES) $(ECO_KEYS)/revd.patches
 	@rm -rf $(@D)
 	@mkdir -p $(dir $(@D))
@@ -93,12 +95,12 @@ $(ECO_DIR)/revd/src/patched: $(ECO_DIR)/revc_base/src/patched $(REVD_PATCHES) $(
 	@rm $@
 	$(call apply_patches,$(@D),$(REVD_PATCHES))
 
-$(ECO_DIR)/revd1/src/patched: $(ECO_DIR)/revd/src/patched $(ECO4_PATCHES) $(ECO_KEYS)/revd1.patches
+$(ECO_DIR)/revd1/src/patched: $(ECO_DIR)/revd/src/patched $(REVD1_PATCHES) $(ECO_KEYS)/revd1.patches
 	@rm -rf $(@D)
 	@mkdir -p $(dir $(@D))
 	@cp -r $(ECO_DIR)/revd/src $(@D)
 	@rm $@
-	$(call apply_patches,$(@D),$(ECO4_PATCHES))
+	$(call apply_patches,$(@D),$(REVD1_PATCHES))
 
 # Design description of a copy, with its sources, bench and model inside the copy
 $(ECO_DIR)/%/design.json: $(ECO_DIR)/%/src/patched

@@ -1,4 +1,5 @@
-# Revision D1: ECO 4 on revision D's routed layout, in metal alone; the metal change check on a copy of revision D
+# Revision D1: ECO 4 and ECO 5 on revision D's routed layout, in metal alone; the metal change check on a copy of
+# revision D
 
 $(if $(REVD_FINAL),,$(error eco/revd1.mk needs flow/revd.mk included before it))
 
@@ -7,7 +8,7 @@ REVD1_LAYOUT := $(REVD1_DIR)/layout
 REVD1_FINAL := $(REVD1_LAYOUT)/final
 METAL_CHECK_DIR := $(REVD1_DIR)/metal_check
 METAL_CHECK_LAYOUT := $(METAL_CHECK_DIR)/layout
-METAL_SCRIPTS := eco/metal.tcl eco/metal_route.tcl eco/metal_finish.tcl eco/metal_def.py $(FLOW_SCRIPTS) $(SDC_FILES) \
+METAL_SCRIPTS := eco/metal.tcl eco/eco5_metal_anchors.tcl eco/metal_route.tcl eco/metal_finish.tcl eco/metal_def.py $(FLOW_SCRIPTS) $(SDC_FILES) \
     $(SRAM_LEF) $(SRAM_LIBERTY)
 METAL_LOWER_TOP := met2
 
@@ -68,10 +69,8 @@ define run_metal
 	    rm -f $(1)/final/gtc_deframer.*; echo "$(1): antenna, wiring or slew violations left"; exit 1; fi
 endef
 
-# ECO 4 on revision D
-# REVD1_EDITS="eco/eco4_edits.tcl eco/eco5_metal_edits.tcl" repeats the attempt to add ECO 5 in metal, which leaves
-# slew violations and stops (runs/eco5.rst).
-REVD1_EDITS ?= eco/eco4_edits.tcl
+# ECO 4 and ECO 5 on revision D
+REVD1_EDITS ?= eco/eco4_edits.tcl eco/eco5_revd1_edits.tcl
 
 $(ECO_KEYS)/revd1.key: $(REVD_FINAL)/gtc_deframer.def $(REVD1_EDITS) $(METAL_SCRIPTS) FORCE
 	@mkdir -p $(@D)

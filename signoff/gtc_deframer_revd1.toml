@@ -102,7 +102,7 @@ reason = "held by the bridge while the acknowledge is raised, taken once the syn
 start = "build/revd/final/gtc_deframer.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-reason = "ECO 4 uses spare cells and the ID tie cells of revision D, and changes mcon to met3 alone. li1 is left out of the layers because they count each new mcon via's li1 pad, which lies inside a cell pin, as an li1 change; make revd1-li1-check holds li1 instead."
+reason = "ECO 4 and ECO 5 use spare cells, the ID tie cells and rewired cells of revision D, and change mcon to met3 alone. li1 is left out of the layers because they count each new mcon via's li1 pad, which lies inside a cell pin, as an li1 change; make revd1-li1-check holds li1 instead."
 
 [[goal]]
 figure = "cells_changed"
