@@ -1,11 +1,11 @@
-# Lock-step comparisons of revision C before ECO 5 with revision D, and of revision D with revision D1
+# Lock-step comparisons of revision C before ECO 5 with revision D, and of revision C with revision D1
 
 $(if $(LONG_BENCH),,$(error scripts/lockstep_revd.mk needs scripts/model_differences.mk included before it))
 $(if $(LOCKSTEP_REPLAY_SOURCES),,$(error scripts/lockstep_revd.mk needs scripts/lockstep_revc.mk included before it))
 
 # Build one revision's testbench around a design, with the trace monitor
 # $(call revision_bench_build,FOLDER,BENCH,DESIGN,DESIGN_JSON). Both designs of a pair run the same testbench:
-# revision C's before ECO 5 for revisions C and D, revision D1's for revisions D and D1.
+# revision C's before ECO 5 for revisions C and D, revision D1's for revisions C and D1.
 define revision_bench_build
 	@mkdir -p $(1)
 	@echo "lockstep: building $(1)"
@@ -23,16 +23,17 @@ $(LOCKSTEP_DIR)/$(1)/bench_$(2)/simulator: $(ECO_DIR)/$(1)/design.json $(ECO_DIR
 endef
 $(eval $(call revision_bench_simulator,revc_base,revc_base))
 $(eval $(call revision_bench_simulator,revd,revc_base))
-$(eval $(call revision_bench_simulator,revd,revd1))
+$(eval $(call revision_bench_simulator,revc,revd1))
 $(eval $(call revision_bench_simulator,revd1,revd1))
 
-# Replay of recorded inputs, for revision D and D1 when the bench reacts to a read that ECO 4 changes
+# Replay of recorded inputs, for revision D1 when the bench reacts to a read that ECO 4 changes
+# Revision C's replay simulator comes from scripts/lockstep_revc.mk.
 define replay_simulator
 $(LOCKSTEP_DIR)/$(1)/replay/simulator: $(ECO_DIR)/$(1)/design.json $(LOCKSTEP_REPLAY_SOURCES) $(TB_SRAMS)
 	$$(call lockstep_build,$$(@D),lockstep_replay,$$(call design_files,$$<) $(call revision_cells,$(1)) \
 	    $(LOCKSTEP_REPLAY_SOURCES))
 endef
-$(foreach design,revd revd1,$(eval $(call replay_simulator,$(design))))
+$(eval $(call replay_simulator,revd1))
 
 # Give a pair its own folder for each side, so that two comparisons never share a trace
 # Each side links its design's simulators: $(call lockstep_side,SIDE,DESIGN,BENCH)
@@ -112,24 +113,24 @@ lockstep-revd-bad: $(REVD_SIMULATORS) $(REVD_BAD_DIR)/bench_revc_base/simulator
 	  echo "lockstep-revd bad input: no read of ID 47544305 reported"; exit 1; \
 	fi
 
-# Revision D against revision D1: equal except reads of ID and of BURST_STATUS bit 13
+# Revision C against revision D1: equal except reads of ID and of BURST_STATUS bit 13
+# Both carry ECO 5, which revision D does not.
 REVD1_PAIR := $(LOCKSTEP_DIR)/pair_revd1
-REVD1_SIMULATORS := $(foreach design,revd revd1,$(LOCKSTEP_DIR)/$(design)/bench_revd1/simulator \
+REVD1_SIMULATORS := $(foreach design,revc revd1,$(LOCKSTEP_DIR)/$(design)/bench_revd1/simulator \
     $(LOCKSTEP_DIR)/$(design)/long/simulator $(LOCKSTEP_DIR)/$(design)/replay/simulator)
 
 # Link both sides of the pair, with their replay simulators
 define revd1_sides
-	$(call lockstep_side,$(REVD1_PAIR)/revd,revd,revd1)
+	$(call lockstep_side,$(REVD1_PAIR)/revc,revc,revd1)
 	$(call lockstep_side,$(REVD1_PAIR)/revd1,revd1,revd1)
-	@ln -sfn $(abspath $(LOCKSTEP_DIR)/revd/replay) $(REVD1_PAIR)/revd/replay
+	@ln -sfn $(abspath $(LOCKSTEP_DIR)/revc/replay) $(REVD1_PAIR)/revc/replay
 	@ln -sfn $(abspath $(LOCKSTEP_DIR)/revd1/replay) $(REVD1_PAIR)/revd1/replay
 endef
 
 lockstep-revd1: $(REVD1_SIMULATORS)
-	@[ -n "$(ECO4_PATCHES)" ] || echo "lockstep-revd1: note, no ECO 4 patches yet, so revision D1 is revision D"
 	$(revd1_sides)
 	@start=$$(date +%s); \
-	$(call revd_lockstep_runs,$(REVD1_PAIR)/revd,$(REVD1_PAIR)/revd1,revd1,scripts/lockstep_revd.py --eco4,\
+	$(call revd_lockstep_runs,$(REVD1_PAIR)/revc,$(REVD1_PAIR)/revd1,revd1,scripts/lockstep_revd.py --eco4,\
 	    $(call bench_runs,$(ECO_DIR)/revd1/design.json) $(REVD_DIRECTED)); status=$$?; \
 	echo "lockstep-revd1: $$(( $$(date +%s) - start )) s of runs"; \
 	case $$status in \
@@ -144,7 +145,7 @@ REVD1_BAD := tests/cases/lockstep/delimiter_first_word
 lockstep-revd1-bad: $(REVD1_SIMULATORS)
 	@[ -f $(REVD1_BAD)/line.mem ] || { echo "lockstep-revd1 bad input: no case in $(REVD1_BAD)"; exit 1; }
 	$(revd1_sides)
-	@$(call revd_lockstep_runs,$(REVD1_PAIR)/revd,$(REVD1_PAIR)/revd1,revd1,scripts/lockstep_revd.py --eco4,\
+	@$(call revd_lockstep_runs,$(REVD1_PAIR)/revc,$(REVD1_PAIR)/revd1,revd1,scripts/lockstep_revd.py --eco4,\
 	    directed:$(REVD1_BAD)) | tee $(REVD1_PAIR)/bad.log; \
 	status=$${PIPESTATUS[0]}; \
 	case $$status in \

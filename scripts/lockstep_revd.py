@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lock-step comparison of revision D with revision C, or of revision D1 with revision D"""
+"""Lock-step comparison of revision D with revision C, or of revision D1 with revision C"""
 
 import argparse
 import os
@@ -150,7 +150,7 @@ def report(name, differences):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--eco4", action="store_true",
-                        help="revision D against D1: reads of ID and of BURST_STATUS bit 13 may differ")
+                        help="revision C against D1: reads of ID and of BURST_STATUS bit 13 may differ")
     parser.add_argument("name")
     parser.add_argument("trace_first")
     parser.add_argument("log_first")
@@ -160,7 +160,7 @@ def main():
                         help="both designs' traces on the first design's recorded inputs")
     arguments = parser.parse_args()
     name = arguments.name
-    names = ("revision D", "revision D1") if arguments.eco4 else ("revision C", "revision D")
+    names = ("revision C", "revision D1") if arguments.eco4 else ("revision C", "revision D")
 
     # Read both runs, each finished with its verdict
     runs = read_runs(name, arguments.trace_first, arguments.log_first, arguments.trace_second, arguments.log_second)
