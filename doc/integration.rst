@@ -134,7 +134,7 @@ DBA engine
 
 Management processor
    PLOAMu messages leave as four beats, the last with ploam_last. The queue holds two messages besides the one being
-   delivered (one in revisions A, D and D1, see PLOAMu queue below), and a message that finds no free slot is dropped
+   delivered (one in revisions A and D, see PLOAMu queue below), and a message that finds no free slot is dropped
    whole and counted. On the register port, raise reg_req
    with reg_write, reg_addr and reg_wdata, and hold all four until the one-cycle reg_ack, which also qualifies
    reg_rdata. reg_rdata is unknown until the first read after a reset. A new access may start in the cycle after
@@ -590,9 +590,9 @@ model as its tt model. In run handoff-views-2, on a copy of revision C's layout:
 PLOAMu queue
 ------------
 
-Revisions A, D and D1 hold one whole PLOAMu message besides the one being delivered, where the interface
-description asks for two, so while ploam_ready is low the third message in a row is dropped whole and counted in
-PLOAM_DROPS and BURST_STATUS bit 8. None of them can take a change:
+Revisions A and D hold one whole PLOAMu message besides the one being delivered, where the interface description
+asks for two, so while ploam_ready is low the third message in a row is dropped whole and counted in PLOAM_DROPS and
+BURST_STATUS bit 8. Neither can take a change:
 
 .. list-table::
    :header-rows: 1
@@ -604,17 +604,12 @@ PLOAM_DROPS and BURST_STATUS bit 8. None of them can take a change:
      - It is the frozen base of the changes after netlist freeze, whose RTL and scripts stay as they are.
    * - Revision D
      - It is the base on which later fixes are made in metal alone, and its base layers stay.
-   * - Revision D1
-     - ECO 5 in metal needs 14 spare cells, all from the queue's one spare group, 60 to 100 um from the gates that
-       it taps. Eight of its nets then exceed the 0.5 ns slew limit at ss (1.049 ns at worst, a weak decode gate
-       with a new branch), and a fix needs buffers beside those gates, where no spare is left. The nearest free
-       spares are a delay cell 65 um away and the next group, 190 um away.
 
-ECO 1 and revisions B and C carry ECO 5, and the compact and the low-power derivative the four-buffer queue.
+ECO 1 and revisions B, C and D1 carry ECO 5, and the compact and the low-power derivative the four-buffer queue.
 Both hold two messages besides the one being delivered. With ECO 5 a message that begins while three are held is
 dropped even if a slot frees before its CRC byte (interface description, PLOAMu messages).
 
-With revision A, D or D1, keep ploam_ready high during bursts. A message then leaves in four cycles after its commit,
+With revision A or D, keep ploam_ready high during bursts. A message then leaves in four cycles after its commit,
 and the next one cannot commit sooner than six cycles later, because its 13 bytes take 6.5 line words, so no
 message finds a message waiting. This follows from the rule above and was not run as a case of its own.
 
@@ -815,14 +810,17 @@ revision D's signed-off layout (signoff-revd-1).
 Revision D1
 -----------
 
-Revision D1 is revision D with ECO 4, made in metal alone: BURST_STATUS bit 13 and the ID 0x47544302, as the
-interface description gives them. Every cell, pin, the clock tree and the scan chains are revision D's, and only
-mcon, met1, via, met2, via2 and met3 change, so revision D's abstract fits it and its clock pins keep revision D's
-insertion delay. Take the netlist, Liberty views and SPEF from revision D1's own views (``make revd1-handoff``),
-because ECO 4 changes the connections of 30 nets (20 of revision D's and 10 new ones) and the wiring of 28 of them.
-The 28 are sign-off's count of nets rerouted. The other two are ID tie nets that only give up a pin and carry no
-wiring. Against revision D, the lock-step of the RTL finds only reads of BURST_STATUS bit 13 and of ID different
-(run lockstep-revd-1). Software that reads ID tells the two steppings apart by its low byte.
+Revision D1 is revision D with ECO 4 and ECO 5, made in metal alone: BURST_STATUS bit 13, the ID 0x47544302 and
+the PLOAMu queue's three slots, as the interface description gives them. Every cell, pin, the clock tree and the
+scan chains are revision D's, and only mcon, met1, via, met2, via2 and met3 change, so revision D's abstract fits it
+and its clock pins keep revision D's insertion delay. Take the netlist, Liberty views and SPEF from revision D1's own
+views (``make revd1-handoff``), because the two ECOs change the connections of 68 nets, use 26 spare cells and five
+cells of revision D's own logic, and lay out again the wiring of 172 nets, sign-off's count of nets rerouted. Against
+revision C, which carries ECO 5 as well, the lock-step of the RTL finds only reads of BURST_STATUS bit 13 and of ID
+different (run lockstep-revd1-2). Software that reads ID tells revision D1 from revisions C and D by its low byte.
+
+Revision D1 as built at release 1.4 (commit 7537fc8) carried ECO 4 alone, with the one-message queue and the same ID.
+If you took its views, take them again.
 
 Low-power derivative
 --------------------

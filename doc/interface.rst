@@ -501,14 +501,14 @@ message's fourth beat is loaded into the output register. A message is queued on
 the drop decision is made then. If no slot is free, the whole message is dropped, PLOAM_DROPS increments and
 BURST_STATUS bit 8 is set.
 
-The compact and the low-power derivative keep this rule. ECO 1 and revisions B and C have three slots and also hold
-two whole messages besides the one being delivered. In these configurations a message takes its slot when its
+The compact and the low-power derivative keep this rule. ECO 1 and revisions B, C and D1 have three slots and also
+hold two whole messages besides the one being delivered. In these configurations a message takes its slot when its
 first byte is parsed. If no slot is free then, the whole message is dropped, and PLOAM_DROPS increments and
 BURST_STATUS bit 8 is set when its CRC byte is parsed. Such a message is dropped even if the delivered message's
 slot frees before its CRC byte, which the rule above would keep.
 
-Revisions A, D and D1 hold only one whole message besides the one being delivered, so a message that finds one
-message already waiting is dropped. The integration notes give the reason and what the chip can do about it.
+Revisions A and D hold only one whole message besides the one being delivered, so a message that finds one message
+already waiting is dropped. The integration notes give the reason and what the chip can do about it.
 
 DBRu reports
 ------------
@@ -1032,8 +1032,8 @@ tells the two apart.
 Revision D1
 -----------
 
-Revision D1 is revision D with ECO 4, and it keeps every other rule of revision D. Against revision D you can see
-these differences only, both in register reads:
+Revision D1 is revision D with ECO 4 and ECO 5. It keeps every rule of revision C, PLOAMu queue included, but these
+two, both in register reads:
 
 * BURST_STATUS bit 13 is set for each burst whose delimiter offset, as LAST_BURST reports it in bits [7:0], is less
   than -8 as a signed byte count. Of the offsets that LAST_BURST can report, -16 to -9 set the bit, and -8 to +32 do

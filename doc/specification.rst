@@ -1117,7 +1117,8 @@ with two changes whose visible rules are in the interface description:
    grant's start. It is the early side of ECO 2's bit 12 and shows an ONU whose ranging has drifted.
 #. ID reads 0x47544302.
 
-Against revision D, every output is equal in every cycle except in reads of BURST_STATUS bit 13 and of ID.
+Revision D1 also carries ECO 5 (below). Against revision C, which carries ECO 5 as well, every output is equal in
+every cycle except in reads of BURST_STATUS bit 13 and of ID.
 
 Register change
 ^^^^^^^^^^^^^^^
@@ -1151,14 +1152,14 @@ sign-off's frozen layers. In ECO 4 this happened to net8656, the reset buffer ne
 RESET_B. It faulted after the first splice and had no wiring on via3 to met5, so routing it anew left the frozen
 layers unchanged (runs/eco4-layout.rst).
 Setup at ss must stay at 0 or above and no more than 50 ps under revision D's, and hold at ff at 0 or above. The
-layout is made by make revd1 and was signed off in run signoff-revd1-1 (runs/eco4-layout.rst).
+layout, with ECO 5, is made by make revd1 and was signed off in run signoff-revd1-4 (runs/eco5-revd1.rst).
 
 PLOAMu queues
 -------------
 
 The interface description asks the PLOAMu queue to hold two whole messages besides the one being delivered. A slot
 frees only when its message's fourth beat is loaded into the output register, and each message's bytes are written
-into a slot as they arrive. rtl/ploam_queue.v, which revisions A, D and D1 carry, has three slots and accepts a
+into a slot as they arrive. rtl/ploam_queue.v, which revisions A and D carry, has three slots and accepts a
 message at its CRC byte only while fewer than two are counted, so it holds one message besides the one being
 delivered. The configurations carry three queues, and the first two meet the interface description:
 
@@ -1172,17 +1173,17 @@ delivered. The configurations carry three queues, and the first two meet the int
    * - Compact, low-power derivative
      - rtl/repair/ploam_queue.v
      - Four message buffers. A message is accepted at its CRC byte while fewer than three are counted.
-   * - ECO 1, revisions B and C
+   * - ECO 1, revisions B, C and D1
      - eco/eco5_rtl.patch (ECO 5)
      - Three slots. A message takes its slot at its first byte, while fewer than three are counted.
-   * - Revisions A, D and D1
+   * - Revisions A and D
      - rtl/ploam_queue.v
      - Three slots, one message held besides the one being delivered (integration notes, PLOAMu queue).
 
 The unit synthesis gives the four-buffer queue 1,206 cells against 920 (``make unit-cells`` and
 ``make compact-unit-cells``), with 105 more flip-flops and 13 more clock gates. The compact (design_compact.json) and
 the low-power derivative (design_lp.json) read it and were laid out from their own synthesis. The bench run
-ploam_backlog fails on revisions A, D and D1, which are listed in signoff/pending.
+ploam_backlog fails on revisions A and D, which are listed in signoff/pending.
 
 ECO 5 (PLOAMu queue slots)
 --------------------------
@@ -1190,8 +1191,8 @@ ECO 5 (PLOAMu queue slots)
 ECO 5 gives the queue of rtl/ploam_queue.v the interface's two held messages without a fourth buffer. A message
 takes its slot when its first byte is parsed, and all its bytes then go to that slot. The rule is in the interface
 description. It is made on revision A's layout after ECO 1, in the same configuration gtc_deframer-eco1, so
-revisions B and C carry it. Revision A and revision D's base layers stay as they are, and revision D1 cannot take
-it in metal (see below).
+revisions B and C carry it, and in metal on revision D beside ECO 4, so revision D1 carries it (see below). Revision
+A and revision D's base layers stay as they are.
 
 RTL change
 ^^^^^^^^^^
@@ -1223,11 +1224,27 @@ revision A nets found by function with eco/find_queue_nets.py. The finishing sta
 Revision D1
 ^^^^^^^^^^^
 
-Revision D1 takes later fixes in metal alone, from revision D's spare cells. eco/eco5_metal_edits.tcl maps ECO 5
-onto 14 spares, all from the queue's one group (spare_ploam_queue_0), which lies 60 to 100 um from the decode gates
-and count registers that it taps, and rewires the acceptance, the drop event and the crc_ok writes. Its netlist was
-proved equal to the patched RTL, and setup and hold at ss and ff met revision D1's bars (+0.504 / +0.127 ns), but
-eight nets exceed the 0.5 ns slew limit at ss, among them weak gates of revision D that gain a branch to the group
-(the lane 1 first-byte decode, an or2_0, at 1.049 ns). Each needs a buffer beside its driver, and the nearest free
-spares are a delay cell 65 um away and the next group, 190 um away. Revision D1 therefore stays ECO 4 alone
-(runs/eco5.rst).
+On revision D, ECO 5 is made in metal beside ECO 4 by eco/eco5_revd1_edits.tcl, which reads the queue's nets
+through eco/eco5_metal_anchors.tcl. The queue's spare group (spare_ploam_queue_0) lies 60 to 100 um from the decode
+gates and the count registers, in logic whose met1 to met3 are nearly full, and its logic cells are of drive 1, so
+every long new net has a strong driver or a short branch:
+
+* The count test becomes the full test, and the inverter of count[0] beside it inverts the refusal into the accept
+  gate's enable, so the accept gate and the drop gate take their inputs beside the count.
+* The group's buffer drives the six lane 1 decodes. Their old inverter then drives the four loads of the accepted
+  commit's inverter, and that inverter, beside the lane 1 first-byte OR2, inverts the first byte for the refused
+  flag, because the OR2 is too weak for a branch to the group.
+* A NAND2 and an inverter of the group mask lane 0's valid and drive its five decodes.
+* Lane 1's valid, low, comes some 400 um and reaches the group through the buffer of the next group west
+  (spare_reassembly_output_queue_0).
+* Slot 1's AND-OR takes the accepted commit and revision D's own hold of slot 1, and slot 1's NAND, then free, makes
+  slot 0's hold beside it. Slot 0's commit inputs stay on the wire that carries pm_commit to the accept gate. The
+  drop gate's third input and both inputs of a spare XOR2 keep gate area on the commit net of slots 1 and 2 against
+  antennas.
+
+The change uses 15 spare cells (14 of the queue's group and one buffer of the next) and rewires five cells of
+revision D. It adds, moves, resizes or removes none. The nets of drive 2 or more that lie wholly around the group,
+the gates that it taps and the count (134 of them) are laid out again with the changed nets, because met1 to met3
+there are nearly full. With ECO 4, 68 nets change their connections and 172 are rerouted, and via3 to met5 are
+unchanged. The netlist is proved equal to the patched RTL, and sign-off run signoff-revd1-4 gives every net under
+the 0.5 ns slew limit (runs/eco5-revd1.rst).

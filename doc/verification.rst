@@ -283,10 +283,10 @@ simulator. The workload run prints ``line_words_per_cycle`` 1.000 and
 ``TB_TIMEOUT`` seconds and its log cut at ``TB_LOG_BYTES``.
 
 The twelfth run, ploam_backlog, fails on rtl/ploam_queue.v, so ``make bench``
-reports it failed on revision A's RTL, as sign-off does on revisions A, D and
-D1 (signoff/pending). It passes on the compact's and the derivative's RTL,
-which carry rtl/repair/ploam_queue.v, and on ECO 1 and revisions B and C,
-which carry ECO 5 (runs/eco5.rst). The figures of this section and of the
+reports it failed on revision A's RTL, as sign-off does on revisions A and D
+(signoff/pending). It passes on the compact's and the derivative's RTL, which
+carry rtl/repair/ploam_queue.v, and on ECO 1 and revisions B, C and D1, which
+carry ECO 5 (runs/eco5.rst, runs/eco5-revd1.rst). The figures of this section and of the
 revision B sections below come from the eleven runs before it was added.
 
 Not covered
@@ -564,7 +564,8 @@ Revision D has revision C's function before ECO 5, so the bench of revision C
 before ECO 5 runs on it as it is, with the plain tie-cell model compiled in
 (``make revd-bench``). For revision D1, ``eco/eco4_tb.patch`` follows ``eco/eco4_rtl.patch`` and the
 bench keeps its twelve runs, because the new phases join run registers after
-those of ECO 2. Both models set bit 13 for a delimiter offset under -8, so
+those of ECO 2. ``eco/eco5_rtl.patch`` and ``eco/eco5_tb.patch`` follow them,
+so run ploam_backlog takes ECO 5's first-byte decision as on revision C. Both models set bit 13 for a delimiter offset under -8, so
 every status check compares 14 bits and every ID check expects 0x47544302. The
 reference model gains revision D1, and ``make vectors`` in the copy writes its
 vectors, whose BURST_STATUS read now holds bit 13. ECO 2's back-to-back and
@@ -614,9 +615,12 @@ once in scratch copies of revision D1, which are not kept.
    * - revision D, revision C's bench
      - 12 of 12 pass
      - 12 of 12 pass
-   * - revision D1
+   * - revision D1 with ECO 4 alone
      - 12 of 12 pass
      - 12 of 12 pass
+   * - revision D1 with ECO 4 and ECO 5
+     - 12 of 12 pass
+     - not run
    * - revision D under the D1 bench
      - errors, registers, resets, model and searches fail, with ``ID (000)
        reads 47544301`` and ``bit 13 read set 0 times for 78 early
@@ -637,10 +641,13 @@ once in scratch copies of revision D1, which are not kept.
 
 The registers run now ends at 904 us of simulated time instead of 587 us, and
 the twelve runs take 19.0 s in the open simulator against 15.2 s on revision
-D. With the patches, the whole sign-off of revision D1 (run signoff-revd1-1)
-passed the twelve runs on the synthesized and the final netlist, coverage
-(99.8% of lines, 99.0% of branches) and mutants (29 of 30, 20 of 20 in
-control logic). ``make lockstep-revd1`` was first run with the patches as
+D. With ECO 4's patches alone, the whole sign-off of revision D1 (run
+signoff-revd1-1) passed the twelve runs on the synthesized and the final
+netlist, coverage (99.8% of lines, 99.0% of branches) and mutants (29 of 30,
+20 of 20 in control logic). With ECO 5's patches as well, ``make revd1-bench``
+passes the twelve runs, ploam_backlog with the first-byte decision, and run
+signoff-revd1-4 passed them on the RTL and both netlists, coverage (99.8% of
+lines, 99.0% of branches) and mutants (29 of 30, 19 of 20 in control logic). ``make lockstep-revd1`` was first run with the patches as
 they stood in the work tree (run lockstep-revd-1). CI has run it and its bad
 input on the committed patches since commit 5edc29b, and runs ci-12 and ci-13
 passed all 29 steps.
@@ -650,8 +657,8 @@ Revision D lock-step and model differences
 
 ``make lockstep-revd`` runs revisions C and D side by side on the twelve runs of revision C's testbench and on every
 directed case, and fails on any difference at any output in any cycle. ``make lockstep-revd1`` does the same for
-revisions D and D1 under revision D1's testbench, where only reads of ID and of BURST_STATUS bit 13 may differ. Their
-bad inputs are a revision D with ID bit 2 tied high (``make lockstep-revd-bad``) and a burst at offset -16
+revisions C and D1 under revision D1's testbench, where only reads of ID and of BURST_STATUS bit 13 may differ, since
+both carry ECO 5 and revision D does not. Their bad inputs are a revision D with ID bit 2 tied high (``make lockstep-revd-bad``) and a burst at offset -16
 (``make lockstep-revd1-bad``), each of which must be reported. ``make model-differences`` runs the five cases in
 tests/cases/model_differences on revisions B, C and D and checks each against the outcome that its folder states,
 which doc/interface.rst gives under Differences from the reference model. ``make model-differences-bad`` must fail on
@@ -745,3 +752,15 @@ lp-mutant-proof-bad`` holds the state gate open on both sides
 at pm_index[0]. A proof without a verdict fails both. ``make signoff`` runs
 them after ``make mutant-proofs``, and sign-off still counts the mutant as a
 survivor (19 of 20 in control logic), which the bars allow.
+
+In revision D1 (run signoff-revd1-4) control mutant 104 survives. It inverts
+count[1] in ECO 5's ``lane1_moves ? count[1] : full``, the test of the
+following slot when a message ends in lane 0. That branch reaches a write or
+the refused flag only when lane 1 of the same line word holds the next
+message's first byte, which needs an allocation of the PLOAMu message alone,
+13 bytes. The block retires such a grant as impossible, since an allocation
+must hold its overhead and 3 bytes more (interface description, Grants). A
+bench phase with 13-byte allocations, tried once in a scratch copy and not
+kept, saw its grants retired. This was reasoned and not proved, and sign-off
+counts the mutant as a survivor (19 of 20 in control logic), which the bars
+allow.

@@ -145,3 +145,10 @@ signoff-revd-4,2026-12-26,93b93ed,signoff,0.505,0.000,0.125,0,0,,,revision D who
 signoff-compact-3,2026-12-26,bdb456d,signoff,0.273,0.000,0.124,0,0,,,compact whole sign-off with --record after the bench's slot-release phases: SIGNOFF PASS (29 checks)
 signoff-lp-3,2026-12-26,bdb456d,signoff,0.431,0.000,0.126,0,0,,,derivative whole sign-off with --record after the bench's slot-release phases: SIGNOFF PASS (30 checks), 34.49 mW
 ci-21,2026-12-26,2c05c73,global_place,,,,,,,,make ci from a clean clone with an empty home after the revision D document change: 30 of 30 steps pass in 979 s
+eco5-revd1-1,2026-12-26,2c05c73,eco,0.520,0.000,0.128,0,,,,revision D1 with the first mapping of ECO 5 (eco/eco5_metal_edits.tcl) rebuilt: 9 nets over 0.5 ns in the flow's extraction (worst _04306_ 1.118 ns); runs/eco5-revd1.rst
+eco5-revd1-2,2026-12-26,2c05c73 (work tree),eco,0.519,0.000,0.128,0,,,,second mapping (strong drivers; rewired count test; lane 1 decodes' and accepted commit's inverters; slot 1 NAND) with a 30% global-route reserve: 9 nets over 0.5 ns (worst eco5_full 0.999 ns); nets inside the group routed 106 to 191 um for spans of 20 to 31 um
+eco5-revd1-3,2026-12-26,2c05c73 (work tree),eco,0.519,0.000,0.128,0,,,,as 2 with the 134 nets wholly around the group routed again: 10 nets over 0.5 ns (worst a drive-1 scan net at 0.702 ns)
+eco5-revd1-4,2026-12-26,2c05c73 (work tree),eco,0.524,0.000,0.128,0,,,,only nets of drive 2 or more routed again; lane 1's valid low through the next group's buffer: 0 nets over 0.5 ns but wiring faults on _04273_ net1496 and net9306 whose routing anew would lose 15 shapes on via3 to met5
+eco5-revd1-5,2026-12-26,cc184ae,eco,0.504,0.000,0.127,0,0,,0,make revd1 with the flow's faults mended: 0 nets over 0.5 ns (worst _04273_ 0.473 ns in the flow's extraction); 26 spares; proved equal in 4 s; routed timing from the flow
+lockstep-revd1-2,2026-12-26,c3dcd51,rtl,,,,,,,,revision C against revision D1 (both with ECO 5) on every bench run and directed case: every difference a read of ID or BURST_STATUS bit 13; ploam_backlog equal; bad input reported
+signoff-revd1-4,2026-12-26,c3dcd51,signoff,0.504,0.000,0.127,0,0,355690,0,revision D1 with ECO 4 and ECO 5 whole sign-off with --record: SIGNOFF PASS (30 checks); 172 nets rerouted; coverage 99.8% / 99.0%; mutants 29 of 30 and 19 of 20 (control 104 survives); layout made again the same at cc184ae; hand-off views read back within 10.8 ps; metal check and every bad input as expected

@@ -89,16 +89,16 @@ gtc_deframer-revd1,cell_area_um2,355687
 gtc_deframer-revd1,cells_changed,0
 gtc_deframer-revd1,core_area_um2,4.23059e+06
 gtc_deframer-revd1,die_area_um2,4.31988e+06
-gtc_deframer-revd1,excepted_endpoints,1470
+gtc_deframer-revd1,excepted_endpoints,1472
 gtc_deframer-revd1,exceptions,13
-gtc_deframer-revd1,hold_slack_ns,0.125269
+gtc_deframer-revd1,hold_slack_ns,0.127398
 gtc_deframer-revd1,max_delays_ns,12.86
 gtc_deframer-revd1,period_ns,12.86
-gtc_deframer-revd1,power_mw,51.0255
-gtc_deframer-revd1,setup_slack_ns,0.504482
-gtc_deframer-revd1,synth_cells,20301
-gtc_deframer-revd1,timed_endpoints,31088
-gtc_deframer-revd1,wire_length_um,1.84184e+06
+gtc_deframer-revd1,power_mw,51.0304
+gtc_deframer-revd1,setup_slack_ns,0.503809
+gtc_deframer-revd1,synth_cells,20454
+gtc_deframer-revd1,timed_endpoints,31092
+gtc_deframer-revd1,wire_length_um,1.84401e+06
 gtc_deframer_compact,bench_cycles,8954
 gtc_deframer_compact,bench_line_words_per_cycle,1
 gtc_deframer_compact,bench_payload_latency_cycles,12

@@ -23,21 +23,22 @@ Port-ID map macros in the north row and the counter and context macros in the so
 | Compact | revision A with the repaired PLOAMu queue, in the next chip's 3,300,000 um2 outline | 1.1, new layout after 1.4 | signoff-compact-3 |
 | Low-power derivative | the compact's function in revision A's footprint, with gated SRAM ports and registers | 1.2, new layout after 1.4 | signoff-lp-3 |
 | Revision D | revision C's function before ECO 5, laid out anew with 23 spare-cell groups and the stepping byte in metal | 1.4 | release-1.4-revd, signoff-revd-4 |
-| Revision D1 | ECO 4 in metal alone on revision D: BURST_STATUS bit 13, ID 0x47544302 | 1.4 | release-1.4-revd1, signoff-revd1-3 |
+| Revision D1 | ECO 4 and ECO 5 in metal alone on revision D: BURST_STATUS bit 13, ID 0x47544302, the PLOAMu queue's three slots | 1.4, ECO 5 after 1.4 | release-1.4-revd1, signoff-revd1-4 |
 
 Release 1.4 is commit 7537fc8: one `make signoff` from a clean clone with an empty build folder and home built all
 eight configurations and signed each off under the release bars ([runs/release-1.4.rst](runs/release-1.4.rst)).
 Releases 1.0 (2c2f5e7) to 1.3 (08432e3) were built the same way.
 
 The PLOAMu queue holds two whole messages besides the one being delivered, as the interface asks, in the compact
-and the derivative (four message buffers, rtl/repair/ploam_queue.v) and in ECO 1 and revisions B and C (ECO 5: three
-slots, each taken at a message's first byte, eco/eco5_rtl.patch). Revisions A, D and D1 keep rtl/ploam_queue.v,
-which holds one: revision A is the frozen base of the ECOs, revision D's base layers stay, and ECO 5 in metal on
-revision D1 left eight nets over the slew limit with the spare cells in reach ([integration notes](doc/integration.rst),
-PLOAMu queue; [runs/eco5.rst](runs/eco5.rst)). The synchronizer exception of the func constraints takes the four
-synchronizer first stages alone. ECO 1 and revisions B and C were signed off with `--record` on the development
-build of commits b0f91e7 to 09caf0c, and the other five again on 93b93ed to bdb456d, after bench run ploam_backlog
-gained its slot-release phases ([runs/eco5.rst](runs/eco5.rst)):
+and the derivative (four message buffers, rtl/repair/ploam_queue.v) and in ECO 1 and revisions B, C and D1 (ECO 5:
+three slots, each taken at a message's first byte, eco/eco5_rtl.patch; in metal on revision D1,
+eco/eco5_revd1_edits.tcl). Revisions A and D keep rtl/ploam_queue.v, which holds one: revision A is the frozen base
+of the ECOs, and revision D's base layers stay ([integration notes](doc/integration.rst), PLOAMu queue). The
+synchronizer exception of the func constraints takes the four synchronizer first stages alone. ECO 1 and revisions
+B and C were signed off with `--record` on the development build of commits b0f91e7 to 09caf0c, revisions A and D,
+the compact and the derivative again on 93b93ed to bdb456d, after bench run ploam_backlog gained its slot-release
+phases ([runs/eco5.rst](runs/eco5.rst)), and revision D1 with ECO 5 on the build of commit cc184ae
+([runs/eco5-revd1.rst](runs/eco5-revd1.rst)):
 
 | Configuration | Verdict | Setup, ss / hold, ff | Open |
 |---|---|---|---|
@@ -48,7 +49,7 @@ gained its slot-release phases ([runs/eco5.rst](runs/eco5.rst)):
 | Compact | PASS (signoff-compact-3) | +0.273 / +0.124 ns | none |
 | Low-power derivative | PASS (signoff-lp-3) | +0.431 / +0.126 ns | none (project row lp_clock_paths) |
 | Revision D | OPEN (signoff-revd-4) | +0.505 / +0.125 ns | the same as revision A |
-| Revision D1 | OPEN (signoff-revd1-3) | +0.504 / +0.125 ns | the same as revision A |
+| Revision D1 | PASS (signoff-revd1-4) | +0.504 / +0.127 ns | none |
 
 The recorded figures are in [runs/signoff.csv](runs/signoff.csv). No release has been built since 1.4.
 
@@ -62,9 +63,9 @@ cells, and [doc/layout.png](doc/layout.png) shows revision A's.
 | Item | Revision D | Revision D1 |
 |---|---|---|
 | ID register | 0x47544301, as revisions A to C | 0x47544302 |
-| PLOAMu queue | one message held besides the one delivered | the same; ECO 5 does not fit in metal |
+| PLOAMu queue | one message held besides the one delivered | two, by ECO 5 in metal |
 | masks against revision D | all new | mcon, met1, via, met2, via2 and met3 |
-| spare cells | 368 in 23 groups | 11 used, all in spare_reg_file_1 and spare_reg_file_2 |
+| spare cells | 368 in 23 groups | 26 used: 11 of spare_reg_file_1 and _2 (ECO 4), 14 of spare_ploam_queue_0 and one of spare_reassembly_output_queue_0 (ECO 5) |
 | views to take | its own | its own netlist, SPEF and Liberty; revision D's LEF |
 | clock insertion | clk_line 0.16 to 0.52 ns later than revision C's | revision D's |
 
@@ -78,15 +79,15 @@ Figures are revision A's from run release-1.0-a unless another run is named; lat
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | line words per cycle / payload latency | 1.0 / 12 cycles | 1.000 / 12 | release-1.0-a |
-| bench runs on RTL and both netlists | all pass | 12 of 12, gate simulation 24 of 24, on the compact, the derivative, ECO 1 and revisions B and C; 11 of 12 on revisions A, D and D1 (ploam_backlog) | signoff-compact-3, signoff-lp-3, signoff-eco1-4, signoff-revb-4, signoff-revc-4, signoff-4 |
+| bench runs on RTL and both netlists | all pass | 12 of 12, gate simulation 24 of 24, on the compact, the derivative, ECO 1 and revisions B, C and D1; 11 of 12 on revisions A and D (ploam_backlog) | signoff-compact-3, signoff-lp-3, signoff-eco1-4, signoff-revb-4, signoff-revc-4, signoff-revd1-4, signoff-4 |
 | line / branch coverage | 90% / 90% | 99.8% / 98.9% (compact) | signoff-compact-3 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (compact) | signoff-compact-3 |
 | clk_line setup, func, ss_100C_1v60 / hold, ff_n40C_1v95 | >= 0 / >= 0 | +0.547 / +0.104 ns | release-1.0-a |
 | revision C setup, ss | revision B's +0.197 ns | +0.235 ns | signoff-revc-4 |
 | revision D setup, ss / hold, ff | +0.45 ns / >= 0 | +0.505 / +0.125 ns | signoff-revd-1 |
-| revision D1 setup, ss / hold, ff | revision D's less 50 ps / >= 0 | +0.5045 / +0.125 ns | signoff-revd1-1 |
+| revision D1 setup, ss / hold, ff | revision D's less 50 ps / >= 0 | +0.504 / +0.127 ns | signoff-revd1-4 |
 | spare cells | 1.5 to 2%, within 100 um of their unit | 368 (1.8%), 30.9 um at most | make revd-spares-check |
-| ECO 4 cells added, moved, resized, removed | 0 | 0 (11 spares used, 28 nets rerouted) | signoff-revd1-1 |
+| revision D1 cells added, moved, resized, removed | 0 | 0 (26 spares used, 172 nets rerouted) | signoff-revd1-4 |
 | static IR drop per rail | 3% | 0.022% | release-1.0-a, signoff-revd-1 |
 | power, workload, tt (estimate) | | 49.3 mW; revision D 51.0 mW | release-1.0-a, signoff-revd-1 |
 | DRC, LVS, antennas, router violations | none | none | every run above |
@@ -95,7 +96,7 @@ Figures are revision A's from run release-1.0-a unless another run is named; lat
 | cells added or changed by ECO 1 (with ECO 5), ECO 2, ECO 3 | at most 200 | 158, 11, 163 | signoff-eco1-4, signoff-revb-4, signoff-revc-4 |
 | compact die area / derivative power, cells' power | 3,300,000 um2 / 37.0 mW, 13.7 mW | 3,299,975 um2 / 34.49 mW, 12.75 mW | signoff-compact-3, signoff-lp-3 |
 | derivative's clock insertion against revision A, ss / ff | within 0.1 ns | registers +0.080 / +0.030 ns; timing-model paths up to +0.180 / +0.085 ns | make lp-clock-paths, signoff-lp-2 |
-| PLOAMu messages held besides the one delivered | 2 | 2 in the compact, the derivative, ECO 1 and revisions B and C; 1 in revisions A, D and D1 | bench run ploam_backlog |
+| PLOAMu messages held besides the one delivered | 2 | 2 in the compact, the derivative, ECO 1 and revisions B, C and D1; 1 in revisions A and D | bench run ploam_backlog |
 | size | 20,200 cells planned | 20,045 (revision D 20,376, compact 20,419) | release-1.0-a, signoff-revd-1, signoff-compact-3 |
 
 The statement of work estimated about 34,000 cells. Every unit's planning estimate was high, so the planned size was
@@ -115,19 +116,26 @@ Closed:
   is proved equal to the patched RTL, and costs ECO 1's worst path 2 ps ([runs/eco5.rst](runs/eco5.rst)).
 - The synchronizer exception takes exactly the four synchronizer first stages and stops the constraint read on any
   other match (`make constraints-read-bad`); revisions C, D and D1 are timed with stage1_next as a clk_line register,
-  hand-off views included ([runs/sync-exception.rst](runs/sync-exception.rst)). The layouts of revisions A, D and
-  D1 are those of release 1.4; revision D1's rebuilds with the same changes, names and routed timing.
+  hand-off views included ([runs/sync-exception.rst](runs/sync-exception.rst)). The layouts of revisions A and D
+  are those of release 1.4.
 - Revision C clears revision B's setup bar after its scan-enable fix ([runs/revc-layout.rst](runs/revc-layout.rst)).
 - Revision D keeps +0.505 ns of setup for metal changes after the scan inputs' hold cells were trimmed
   ([runs/revd-layout.rst](runs/revd-layout.rst)); its abstract equals revision C's but for pin antenna figures.
 - ECO 4 changes mcon to met3 alone; via3, met4, via4 and met5, every cell, the clock tree and the chains are kept
   ([runs/eco4-layout.rst](runs/eco4-layout.rst)). The metal-change check on revision D's copy passes.
-- Revision D equals revision C before ECO 5, and D1 equals D but for bit 13 and ID reads, at every output in every
-  cycle of every bench run (`make lockstep-revd`, `lockstep-revd1`); the model differences are tested on B, C and D.
+- Revision D equals revision C before ECO 5, and D1 equals revision C but for bit 13 and ID reads, at every output in
+  every cycle of every bench run (`make lockstep-revd`, `lockstep-revd1`, run lockstep-revd1-2); the model
+  differences are tested on B, C and D.
+- Revision D1, the stepping for the chip, carries ECO 5 in metal beside ECO 4 and gives SIGNOFF PASS
+  (signoff-revd1-4). It uses 26 spare cells and rewires five cells of revision D, adds, moves, resizes or removes
+  none, keeps via3 to met5, and has every net under the 0.5 ns slew limit at ss, setup +0.504 ns and hold +0.127 ns.
+  Its netlist is proved equal to the patched RTL ([runs/eco5-revd1.rst](runs/eco5-revd1.rst)). The metal-only
+  flow now handles escaped net names, joins vias only where they stack, chooses each branch's tap once and below
+  via3, and lays out again the strong-driven nets around the change.
 - Every configuration's hand-off (ECO 1 has none) holds Liberty views of func and shift at ss, tt and ff, each
   written in a session of its own, and all 42 were written again with the current constraints and read back within
   12 ps of flat timing ([runs/handoff-revd-1.rst](runs/handoff-revd-1.rst) gives the method); revisions B and C's
-  were written again on their layouts with ECO 5 and read back within 9.2 ps.
+  were written again on their layouts with ECO 5 and read back within 9.2 ps, and revision D1's within 10.8 ps.
 - CI passes 30 of 30 steps on clean clones with an empty home: 09caf0c in 1,362 s (run ci-19) and 93b93ed in
   1,330 s (ci-20), each beside sign-off runs, and 2c05c73 in 979 s (ci-21), alone on the machine; commits between
   93b93ed and 2c05c73 change documents, records, pictures, `make help` text and the net finders of eco/, which CI
@@ -135,24 +143,27 @@ Closed:
 
 Open:
 
-- Revisions A, D and D1 keep the PLOAMu queue that holds one message besides the one being delivered. Revision A is
-  the frozen base of the ECOs and revision D's base layers stay. On revision D1, ECO 5 in metal took 14 spares of the
-  queue's one group, 60 to 100 um from the gates it taps, and left eight nets over the 0.5 ns slew limit at ss (worst
-  1.049 ns) with no free spare within 65 um of them, so revision D1, the stepping for the chip, still drops the third
-  message while ploam_ready is low. The attempt's script, eco/eco5_metal_edits.tcl, stays outside the build and CI;
-  `make revd1 REVD1_EDITS="eco/eco4_edits.tcl eco/eco5_metal_edits.tcl"` repeats it (run at commit 93b93ed), and a
-  plain `make revd1` then rebuilds revision D1. Bench run ploam_backlog fails on all three, their coverage and mutants
-  cannot run, and they are not signed off (SIGNOFF OPEN, signoff/pending; signoff-4, signoff-revd-4, signoff-revd1-3).
+- Revisions A and D keep the PLOAMu queue that holds one message besides the one being delivered. Revision A is the
+  frozen base of the ECOs and revision D's base layers stay. Bench run ploam_backlog fails on both, their coverage
+  and mutants cannot run, and they are not signed off (SIGNOFF OPEN, signoff/pending; signoff-4, signoff-revd-4).
   Keeping ploam_ready high during bursts avoids the drop ([integration notes](doc/integration.rst), PLOAMu queue);
   that was reasoned, not run.
+- Revision D1 as built at release 1.4 carried ECO 4 alone, with the one-message queue and the ID that revision D1
+  reads now; no release has been built since. The first mapping of ECO 5 onto revision D's spares,
+  eco/eco5_metal_edits.tcl, left eight nets over the slew limit and stays outside the build and CI; it ran at commit
+  93b93ed with `make revd1 REVD1_EDITS="eco/eco4_edits.tcl eco/eco5_metal_edits.tcl"`.
+- Revision D1's slews in the flow's own extraction reach 0.473 ns (the accepted commit, an and2_4 with ten loads)
+  and 0.463 ns (lane 0's masked valid, an inv_1 spare to five decodes), so a later metal change near the queue has
+  little room.
+- Control mutant 104 of revision D1 survives sign-off's draw. It changes ECO 5's test of the following slot, which
+  only a 13-byte allocation could reach, and the block retires such a grant; this was reasoned, not proved
+  ([doc/verification.rst](doc/verification.rst), Mutants).
 - With ECO 5 a slot freed in a cycle serves bytes from the next cycle on, because a same-cycle path from ploam_ready
   would miss setup by about 1.2 ns; a message that begins while three are held is dropped even if a slot frees
   before its CRC byte, which the four-buffer queue keeps (interface description, PLOAMu messages).
 - The bench's slot-release phases place message 4's first byte from the edge that first offers message 1 and the
   parser's fixed latency, since no port shows it; the release edge that they check is seen at the ports. The
   model's first-byte rule is checked by model tests and these phases, not in lock-step with the RTL.
-- eco/metal_route.tcl counts the faults of a new branch against its own kept wiring as violations on a net whose
-  name holds / or [, as the attempt of ECO 5 in metal showed; ECO 4 has no such net, and the script was not changed.
 - The derivative's timing-model clock paths lie up to 0.180 ns later than revision A's at ss and 0.127 ns at tt,
   though its registers' mean is within 0.08 ns, so the chip's tree needs a rebalance for the swap (signoff/pending,
   row lp_clock_paths).
@@ -161,9 +172,10 @@ Open:
   many the rule allows, and the model commits a message about 6 cycles earlier than the RTL, so its drop figures
   are exact only where ploam_ready does not change near a message ([runs/ploam-queue-repair.rst](runs/ploam-queue-repair.rst)).
 - `make signoff` ends with `make release-signoff`, whose release bars allow nothing open, so it now fails on the
-  three configurations above; no clean `make signoff` was run after release 1.4.
+  two configurations above; no clean `make signoff` was run after release 1.4.
 - Sign-off's frozen layers count a new mcon via's li1 pad as an li1 change, so li1 is held by
-  `make revd1-li1-check` instead (signoff/pending, row revd1_frozen_li1; seen again on sign-off 1.6d).
+  `make revd1-li1-check` instead (signoff/pending, row revd1_frozen_li1; seen again on sign-off 1.6d with ECO 5,
+  31 changes).
 - The proof from reset gives no verdict on ECO 4's and the metal check's bad inputs, which show only in register
   reads; those bad inputs run through sign-off's equiv group ([runs/eco4-layout.rst](runs/eco4-layout.rst)).
 - Revision D's clk_line arrives 0.16 to 0.52 ns later than revision C's, over the plan's 0.1 ns; the integration
@@ -196,7 +208,7 @@ CI runs `.ci/run`, which calls the test command:
 | `make signoff` | every configuration from a clean checkout to GDS, views and own checks, then `make release-signoff` |
 | `make release-signoff` | the whole sign-off of each configuration under the release bars |
 | `make bench`, `make revd-bench`, `make revd1-bench` | the testbench on each revision's RTL |
-| `make layout`, `make revd-layout`, `make revd1` | revision A, revision D with spares, ECO 4 in metal |
+| `make layout`, `make revd-layout`, `make revd1` | revision A, revision D with spares, ECO 4 and ECO 5 in metal |
 | `make handoff`, `make revd-handoff`, `make revd1-handoff` | hand-off views, each read back |
 | `make eco1`, `make revb`, `make revc`, `make compact-layout`, `make lp-layout` | the other configurations |
 | `make lockstep-revc`, `make lockstep-revd`, `make lockstep-revd1`, `make model-differences` | RTL compared cycle by cycle |
