@@ -45,9 +45,10 @@ endef
 # branches are spliced back. Nets that break an antenna rule then are routed again on met1 and met2 alone,
 # since a diode would be a new cell, and nets whose spliced wiring the router faults lose their kept wiring and
 # are routed anew, which the log counts against the frozen layers. The ECO fails on a router violation, an
-# antenna, a fault of the spliced wiring or a slew over the limit.
+# antenna, a fault of the spliced wiring or a slew over the limit. The GDS stays, since its key follows the DEF's
+# content and a layout made again the same would not make it again.
 define run_metal
-	@rm -rf $(1)/final
+	@rm -f $(1)/final/gtc_deframer.odb $(1)/final/gtc_deframer.def $(1)/final/gtc_deframer.v
 	@mkdir -p $(1)/logs
 	@echo "metal edits on $(2) by $(3)"
 	@$(call metal_session,$(1),eco/metal.tcl,edit,ECO_START=$(2) ECO_EDITS="$(3)")
