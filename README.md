@@ -137,9 +137,8 @@ Closed:
   12 ps of flat timing ([runs/handoff-revd-1.rst](runs/handoff-revd-1.rst) gives the method); revisions B and C's
   were written again on their layouts with ECO 5 and read back within 9.2 ps, and revision D1's within 10.8 ps.
 - CI passes 30 of 30 steps on clean clones with an empty home: 09caf0c in 1,362 s (run ci-19) and 93b93ed in
-  1,330 s (ci-20), each beside sign-off runs, and 2c05c73 in 979 s (ci-21), alone on the machine; commits between
-  93b93ed and 2c05c73 change documents, records, pictures, `make help` text and the net finders of eco/, which CI
-  does not run.
+  1,330 s (ci-20), each beside sign-off runs, 2c05c73 in 979 s (ci-21) and b2d22f8, with revision D1's ECO 5, in
+  872 s (ci-22), alone on the machine. Commits after b2d22f8 change the README and the run table alone.
 
 Open:
 
