@@ -1226,7 +1226,7 @@ Revision D1
 
 On revision D, ECO 5 is made in metal beside ECO 4 by eco/eco5_revd1_edits.tcl, which reads the queue's nets
 through eco/eco5_metal_anchors.tcl. The queue's spare group (spare_ploam_queue_0) lies 60 to 100 um from the decode
-gates and the count registers, in logic whose met1 to met3 are nearly full, and its logic cells are of drive 1, so
+gates and the count registers, in logic whose met1 to met3 are nearly full, and its gates are of drive 1, so
 every long new net has a strong driver or a short branch:
 
 * The count test becomes the full test, and the inverter of count[0] beside it inverts the refusal into the accept
