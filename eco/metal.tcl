@@ -290,6 +290,27 @@ proc metal_register {inst_name register} {
     lappend ::metal_names [list $inst_name $register]
 }
 
+# List the boxes of a wire shape, each with its layer
+proc shape_boxes {shape} {
+    if {![$shape isVia]} {
+        return [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+    lassign [$shape getViaXY] x y
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getVia]
+    }
+    lmap box [$via getBoxes] {
+        list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+    }
+}
+
+# Tell whether a shape lies on the frozen upper layers
+proc on_upper_layers {boxes} {
+    expr {[llength [lmap box $boxes {expr {[lindex $box 0] in {via3 met4 via4 met5} ? 1 : [continue]}}]] > 0}
+}
+
 # Choose each branch's tap segment, which eco/metal_route.tcl takes
 # A segment shorter than the tap length counts the penalty more distance, and one that reaches no kept pin below
 # via3 counts the isolation distance more.
@@ -325,8 +346,7 @@ proc metal_release {x0 y0 x1 y1 {strength 1}} {
         }
         $iterator begin [$net getWire]
         while {$inside && [$iterator next $shape]} {
-            set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
-            if {[$layer getName] in {met4 met5}} {
+            if {[on_upper_layers [shape_boxes $shape]]} {
                 set inside 0
             }
         }
@@ -342,22 +362,6 @@ proc metal_release {x0 y0 x1 y1 {strength 1}} {
 # Apply the edits of each ECO in turn
 foreach edits $::env(ECO_EDITS) {
     source $edits
-}
-
-# Tell which shapes of a wire touch each other and the pins
-proc shape_boxes {shape} {
-    if {![$shape isVia]} {
-        return [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
-    }
-    lassign [$shape getViaXY] x y
-    set via [$shape getTechVia]
-    if {$via eq "NULL"} {
-        set via [$shape getVia]
-    }
-    lmap box [$via getBoxes] {
-        list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-    }
 }
 
 proc boxes_touch {first second} {
@@ -541,8 +545,7 @@ dict for {net_name before} $::metal_before {
         }
         while {[llength $queue]} {
             set queue [lassign $queue i]
-            if {[dict exists $grounded $i] || [llength [lmap box [lindex $shapes $i] {
-                    expr {[lindex $box 0] in {via3 met4 via4 met5} ? 1 : [continue]}}]]} {
+            if {[dict exists $grounded $i] || [on_upper_layers [lindex $shapes $i]]} {
                 continue
             }
             dict set grounded $i 1
@@ -700,12 +703,7 @@ dict for {net_name before} $::metal_before {
     # Count the cut shapes on the frozen upper layers
     set upper 0
     foreach i [dict keys $cut] {
-        foreach box [lindex $shapes $i] {
-            if {[lindex $box 0] in {via3 met4 via4 met5}} {
-                incr upper
-                break
-            }
-        }
+        incr upper [on_upper_layers [lindex $shapes $i]]
     }
     incr met4_cost $upper
     puts $changes [join [list net $net_name $action $count] \t]

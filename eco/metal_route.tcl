@@ -79,10 +79,6 @@ proc hold_net {net} {
 set top_layer [expr {[info exists ::env(METAL_TOP_LAYER)] ? $::env(METAL_TOP_LAYER) : "met3"}]
 set route_layers {met1 met2 met3}
 
-# Take the tap segment that eco/metal.tcl chose, or else the kept segment nearest the new pins
-# The nearest prefers a segment of some length to the stubs beside pins, where a branch has no room to land.
-set tap_length [dbu 2.0]
-set tap_penalty [dbu 20.0]
 set tap_index 0
 set kept_index 0
 set kept_of [dict create]
@@ -103,42 +99,24 @@ proc tap_net {net new pads chosen} {
     }
     set pad_pins [lmap pad $pads {lindex $pad 0}]
 
-    # Find the kept segment nearest the new pins
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set pin [string cat [plain_name [$iterm getInst]] / [[$iterm getMTerm] getName]]
-        if {$pin in $new} {
-            set box [$iterm getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-    }
-    if {![llength $xs]} {
-        lappend xs 0
-        lappend ys 0
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    # Find the tap segment that eco/metal.tcl chose
+    # A net routed again bare keeps only its moved vias, and then has no segment to find.
     set best ""
-    set best_distance Inf
+    set segments 0
     set index 0
     $::iterator begin $wire
     while {[$::iterator next $::shape]} {
         if {![$::shape isVia] && [[$::shape getTechLayer] getName] in $::route_layers} {
-            set dx [expr {max([$::shape xMin] - $x, $x - [$::shape xMax], 0)}]
-            set dy [expr {max([$::shape yMin] - $y, $y - [$::shape yMax], 0)}]
-            set distance [expr {$dx + $dy + ([$::shape getLength] < $::tap_length ? $::tap_penalty : 0)}]
+            incr segments
             if {[list [[$::shape getTechLayer] getName] [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]]
                 eq $chosen} {
-                set distance -1
-            }
-            if {$distance < $best_distance} {
-                set best_distance $distance
                 set best $index
             }
         }
         incr index
+    }
+    if {$best eq "" && $segments} {
+        error "[$net getName]: no kept segment is the tap that eco/metal.tcl chose ($chosen)"
     }
 
     set kept [odb::dbNet_create [ord::get_db_block] metal_kept_[incr ::kept_index]]
