@@ -63,6 +63,7 @@ help:
 	@echo "make revd-unit-picture  doc/placement_revd.png with the spare cells marked"
 	@echo "make revd1          ECO 4 and ECO 5 in metal on revision D (revision D1); revd1-equivalence(-bad), revd1-frozen-bad"
 	@echo "make revd1-li1-check  li1 of revision D1 against revision D; revd1-li1-check-bad"
+	@echo "make revd1-change-picture  doc/layout_revd1_eco5.png, ECO 5's new wiring; revd1-change-picture-bad"
 	@echo "make revd-metal-check  ID bit 0 moved and a spare tapped on a copy of revision D; revd-metal-check-bad"
 	@echo "make revd-handoff, revd1-handoff, revd-abstract-check, revd-clock-paths  revision D's and D1's views"
 	@echo "make compact-layout  the compact derivative's layout, from its own synthesis"

@@ -235,3 +235,22 @@ revd1-li1-check-bad: $(REVD1_DIR)/bad/li1_pad_off_pin.def
 	@if $(call li1_check,$<) > $(REVD1_DIR)/logs/li1_check_bad.log 2>&1; then \
 	    echo "li1 check passed $<"; exit 1; fi
 	@grep -E '^(li1|FAIL)' $(REVD1_DIR)/logs/li1_check_bad.log; echo "li1 check failed as expected"
+
+# ECO 5's new wiring over the cells around the queue's spare group, the spares it uses in yellow
+# The DEF is read where it lies, as for the unit pictures. Revision D's DEF holds no eco5_ net, so the script
+# must stop on it.
+CHANGE_PICTURE_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CHANGE_PICTURE_AREA := 2320 630 2540 740
+change_picture = $(PYTHON_EXE) scripts/change_picture.py $(1) $(CHANGE_PICTURE_LEF) $(REVD1_LAYOUT)/spares.rpt eco5_ $(2) \
+    --area $(CHANGE_PICTURE_AREA)
+
+.PHONY: revd1-change-picture revd1-change-picture-bad
+revd1-change-picture:
+	$(call change_picture,$(REVD1_FINAL)/gtc_deframer.def,doc/layout_revd1_eco5.png)
+
+revd1-change-picture-bad:
+	@mkdir -p $(REVD1_DIR)/bad
+	@if $(call change_picture,$(REVD_FINAL)/gtc_deframer.def,$(REVD1_DIR)/bad/change.png) \
+	    > $(REVD1_DIR)/bad/change_picture.log 2>&1; then echo "change picture drew revision D"; exit 1; fi
+	@grep '^change_picture:' $(REVD1_DIR)/bad/change_picture.log || { tail -5 $(REVD1_DIR)/bad/change_picture.log; exit 1; }
+	@echo "change picture failed on revision D's DEF as expected"

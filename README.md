@@ -57,6 +57,9 @@ The recorded figures are in [runs/signoff.csv](runs/signoff.csv). No release has
 
 Revision D's routed layout (`make revd-picture`); [doc/placement_revd.png](doc/placement_revd.png) marks its spare
 cells, and [doc/layout.png](doc/layout.png) shows revision A's.
+[doc/layout_revd1_eco5.png](doc/layout_revd1_eco5.png) (`make revd1-change-picture`, drawn from the revision D1
+layout of cc184ae, the build that signoff-revd1-4 signed off) shows ECO 5's 13 new nets over the cells from
+(2320, 630) to (2540, 740) µm: met1 blue, met2 red, met3 green, the spare cells in use yellow.
 
 ## Revisions D and D1 for the chip
 
