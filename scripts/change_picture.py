@@ -1,26 +1,26 @@
 """Draw a metal change's new nets over the cells of an area of its routed DEF."""
 
 import argparse
+import os
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-WIDTHS = {"met1": 0.14, "met2": 0.14, "met3": 0.30}
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", "eco"))
+
+from metal_def import STATEMENT, net_entries, split_entry  # noqa: E402
+from unit_picture import read_def, read_lef, unescape  # noqa: E402
+
+WIDTHS = {"met1": 0.56, "met2": 0.56, "met3": 1.2}
 COLOURS = {"cells": 0xE8E8E8, "spares": 0xE0C000, "met1": 0x4080FF, "met2": 0xFF4040, "met3": 0x40D040}
 
 
-def macro_sizes(lef):
-    sizes = {}
-    name = None
-    for line in open(lef):
-        words = line.split()
-        if words[:1] == ["MACRO"]:
-            name = words[1]
-        elif words[:1] == ["SIZE"] and name:
-            sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+def fail(message):
+    sys.exit(f"change_picture: {message}")
 
 
 def main():
@@ -33,9 +33,9 @@ def main():
     parser.add_argument("--area", nargs=4, type=float, required=True, metavar=("X1", "Y1", "X2", "Y2"))
     args = parser.parse_args()
     x1, y1, x2, y2 = args.area
-    text = open(args.def_file).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    sizes = macro_sizes(args.lef)
+    design = read_def(args.def_file)
+    units = design["dbu"]
+    macros = read_lef([args.lef])
     used = set(re.findall(r" is (\S+) \(", open(args.spares).read()))
 
     layout = db.Layout()
@@ -43,39 +43,39 @@ def main():
     top = layout.create_cell("change")
     layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(COLOURS)}
 
-    # Place each cell of the area as its outline
-    components = text.split("\nCOMPONENTS ")[1].split("\nEND COMPONENTS")[0]
-    for name, master, x, y, orient in re.findall(
-            r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components):
-        width, height = sizes.get(master, (0.0, 0.0))
-        if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        left, bottom = int(x) / units, int(y) / units
-        if left + width < x1 or left > x2 or bottom + height < y1 or bottom > y2 or not width:
+    # Place each standard cell of the area as its outline
+    for name, (master, place) in design["components"].items():
+        if master not in macros or place is None or macros[master]["size"] is None:
             continue
-        layer = layers["spares" if name.replace("\\", "") in used else "cells"]
+        width, height = macros[master]["size"]
+        left, bottom = place[0] / units, place[1] / units
+        if left + width < x1 or left > x2 or bottom + height < y1 or bottom > y2:
+            continue
+        layer = layers["spares" if unescape(name) in used else "cells"]
         top.shapes(layer).insert(db.DBox(left, bottom, left + width, bottom + height))
 
-    # Draw the wiring of the new nets
-    nets = text.split("\nNETS ")[1].split("\nEND NETS")[0]
+    # Draw the wiring of the new nets on met1 to met3
+    lines = open(args.def_file).readlines()
+    entries, _, _ = net_entries(lines)
     drawn = 0
-    for block in re.split(r";\s*\n", nets):
-        match = re.search(r"-\s+(\S+)", block)
-        if not match or not match.group(1).startswith(args.prefix):
+    for name, (first, last) in entries.items():
+        if not name.startswith(args.prefix):
             continue
         drawn += 1
-        for line in block.split("\n"):
-            segment = re.match(r"\s*\+?\s*(?:ROUTED|NEW)\s+(met[123])\s+(.*)", line)
-            if not segment:
+        for statement in split_entry(lines[first:last])[1]:
+            body = STATEMENT.sub("", statement, count=1).split()
+            if body[0] not in WIDTHS:
                 continue
-            points = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", segment.group(2).split("RECT")[0])
+            points = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", " ".join(body[1:]).split("RECT")[0])
             previous = None
             for px, py in points:
                 point = (previous[0] if px == "*" else int(px) / units, previous[1] if py == "*" else int(py) / units)
                 if previous and point != previous:
-                    path = db.DPath([db.DPoint(*previous), db.DPoint(*point)], WIDTHS[segment.group(1)] * 4)
-                    top.shapes(layers[segment.group(1)]).insert(path)
+                    path = db.DPath([db.DPoint(*previous), db.DPoint(*point)], WIDTHS[body[0]])
+                    top.shapes(layers[body[0]]).insert(path)
                 previous = point
+    if not drawn or not used:
+        fail(f"{drawn} nets named {args.prefix}* and {len(used)} used spares; nothing to draw")
 
     # Render the area
     view = lay.LayoutView()
@@ -91,14 +91,12 @@ def main():
         properties.frame_color = 0xB0B0B0 if name == "cells" else colour
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
-    if not drawn or not used:
-        sys.exit(f"change_picture: {drawn} nets named {args.prefix}* and {len(used)} used spares; nothing to draw")
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("cell-box-visible", "false")
     view.zoom_box(db.DBox(x1, y1, x2, y2))
     view.save_image(args.picture, 1100, int(1100 * (y2 - y1) / (x2 - x1)))
-    print(f"wrote {args.picture}: {drawn} nets named {args.prefix}*, {len(used)} spares marked")
+    print(f"wrote {args.picture}: {drawn} nets named {args.prefix}*, {len(used)} used spares")
 
 
 if __name__ == "__main__":
