@@ -97,6 +97,11 @@ A second ``make revd1`` at commit cc184ae made the DEF and netlist again byte fo
 changed flow and its bad input failed, and ``make revd1-handoff`` wrote revision D1's views again and read them back
 within 10.8 ps of flat timing. Survivor 104 is answered in doc/verification.rst (Mutants).
 
+Commit 4d2d0f2 changed eco/metal.tcl and eco/metal_route.tcl (one upper-layer test for three places; the router
+takes eco/metal.tcl's tap and stops when none of the kept segments matches it, seen to stop once on a tap moved by
+10 nm). ``make revd1`` at 4d2d0f2 made the DEF and netlist again byte for byte, and ``make revd-metal-check`` passed.
+``make revd1-change-picture`` at 460bc26 drew doc/layout_revd1_eco5.png from that layout.
+
 Not done
 --------
 
