@@ -151,5 +151,6 @@ eco5-revd1-3,2026-12-26,2c05c73 (work tree),eco,0.519,0.000,0.128,0,,,,as 2 with
 eco5-revd1-4,2026-12-26,2c05c73 (work tree),eco,0.524,0.000,0.128,0,,,,only nets of drive 2 or more routed again; lane 1's valid low through the next group's buffer: 0 nets over 0.5 ns but wiring faults on _04273_ net1496 and net9306 whose routing anew would lose 15 shapes on via3 to met5
 eco5-revd1-5,2026-12-26,cc184ae,eco,0.504,0.000,0.127,0,0,,0,make revd1 with the flow's faults mended: 0 nets over 0.5 ns (worst _04273_ 0.473 ns in the flow's extraction); 26 spares; proved equal in 4 s; routed timing from the flow
 lockstep-revd1-2,2026-12-26,c3dcd51,rtl,,,,,,,,revision C against revision D1 (both with ECO 5) on every bench run and directed case: every difference a read of ID or BURST_STATUS bit 13; ploam_backlog equal; bad input reported
-signoff-revd1-4,2026-12-26,c3dcd51,signoff,0.504,0.000,0.127,0,0,355690,0,revision D1 with ECO 4 and ECO 5 whole sign-off with --record: SIGNOFF PASS (30 checks); 172 nets rerouted; coverage 99.8% / 99.0%; mutants 29 of 30 and 19 of 20 (control 104 survives); layout made again the same at cc184ae; hand-off views read back within 10.8 ps; metal check and every bad input as expected
+signoff-revd1-4,2026-12-26,c3dcd51,signoff,0.504,0.000,0.127,0,0,355687,0,revision D1 with ECO 4 and ECO 5 whole sign-off with --record: SIGNOFF PASS (30 checks); 172 nets rerouted; coverage 99.8% / 99.0%; mutants 29 of 30 and 19 of 20 (control 104 survives); layout made again the same at cc184ae; hand-off views read back within 10.8 ps; metal check and every bad input as expected
 ci-22,2026-12-26,b2d22f8,global_place,,,,,,,,make ci from a clean clone with an empty home after revision D1 took ECO 5: 30 of 30 steps pass in 872 s
+ci-23,2026-12-26,ca1cbae,global_place,,,,,,,,make ci from a clean clone with an empty home after the metal flow's review mend (4d2d0f2) and the change picture: 30 of 30 steps pass in 1002 s

@@ -141,7 +141,8 @@ Closed:
   were written again on their layouts with ECO 5 and read back within 9.2 ps, and revision D1's within 10.8 ps.
 - CI passes 30 of 30 steps on clean clones with an empty home: 09caf0c in 1,362 s (run ci-19) and 93b93ed in
   1,330 s (ci-20), each beside sign-off runs, 2c05c73 in 979 s (ci-21) and b2d22f8, with revision D1's ECO 5, in
-  872 s (ci-22), alone on the machine. Commits after b2d22f8 change documents and the run table alone.
+  872 s (ci-22), alone on the machine, and ca1cbae, after the metal flow's review mend and the change picture, in
+  1,002 s (ci-23), alone. Commits after ca1cbae change documents and the run table alone.
 
 Open:
 
