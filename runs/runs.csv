@@ -131,7 +131,7 @@ ci-18,2026-12-26,1f93c23,global_place,,,,,,,,make ci from a clean clone with all
 eco5-layout-1,2026-12-26,68295eb (work tree),eco,0.138,0.000,0.104,0,0,,157,ECO 1 and ECO 5 in one session: the shared repair of the new cells cost ECO 1's delineator path 61 ps; ECO 5 moved to a session of its own
 eco5-layout-2,2026-12-26,68295eb (work tree),eco,0.199,0.000,0.104,0,0,,18,ECO 5 on ECO 1's layout: the proof did not end in 10 minutes; the drop event still took count == 2 from the count bits
 eco5-layout-3,2026-12-26,68295eb (work tree),eco,0.192,0.000,0.104,0,0,,18,drop event on the acceptance: proved equal in 6 s; sign-off failed frozen placement (the removed count test) and slew (0.522 ns from an a31o_1)
-eco5-layout-4,2026-12-26,b0f91e7,eco,0.197,0.000,0.104,0,0,,18,count test kept, a31o_2 kept by repair: proved equal in 7 s; revision B +0.197 ns and revision C rebuilt on it
+eco5-layout-4,2026-12-26,b0f91e7,eco,0.197,0.000,0.104,0,0,,18,"count test kept, a31o_2 kept by repair: proved equal in 7 s; revision B +0.197 ns and revision C rebuilt on it"
 eco5-metal-1,2026-12-26,68295eb (work tree),eco,0.504,0.000,0.127,,0,,0,ECO 5 with ECO 4 in metal on revision D: 25 spares; proved equal; eight nets over 0.5 ns slew (worst 1.049 ns) and net1496 lost a via3 contact; revision D1 stays ECO 4 alone
 eco5-metal-2,2026-12-26,93b93ed,eco,0.520,0.000,0.128,,0,,0,make revd1 with REVD1_EDITS naming both scripts on 8 threads: 25 spares and 67 nets changed; stopped on 9 nets over 0.5 ns slew in the flow's extraction (worst 1.118 ns); revision D1 rebuilt as ECO 4 alone after it
 signoff-eco1-4,2026-12-26,b0f91e7,signoff,0.197,0.000,0.104,0,0,334019,158,ECO 1 with ECO 5 whole sign-off with --record: SIGNOFF PASS (30 checks); the try before it (eco5-layout-3) failed frozen placement and slew
@@ -143,7 +143,7 @@ signoff-4,2026-12-26,93b93ed,signoff,0.547,0.000,0.104,0,0,,,revision A whole si
 ci-20,2026-12-26,93b93ed,global_place,,,,,,,,make ci from a clean clone with an empty home beside sign-off runs: 30 of 30 steps pass in 1330 s
 signoff-revd-4,2026-12-26,93b93ed,signoff,0.505,0.000,0.125,0,0,,,revision D whole sign-off with --record after the bench's slot-release phases: SIGNOFF OPEN (25 passed; open: bench; coverage; mutants; gatesim for ploam_backlog); 1468 excepted endpoints
 signoff-compact-3,2026-12-26,bdb456d,signoff,0.273,0.000,0.124,0,0,,,compact whole sign-off with --record after the bench's slot-release phases: SIGNOFF PASS (29 checks)
-signoff-lp-3,2026-12-26,bdb456d,signoff,0.431,0.000,0.126,0,0,,,derivative whole sign-off with --record after the bench's slot-release phases: SIGNOFF PASS (30 checks), 34.49 mW
+signoff-lp-3,2026-12-26,bdb456d,signoff,0.431,0.000,0.126,0,0,,,"derivative whole sign-off with --record after the bench's slot-release phases: SIGNOFF PASS (30 checks), 34.49 mW"
 ci-21,2026-12-26,2c05c73,global_place,,,,,,,,make ci from a clean clone with an empty home after the revision D document change: 30 of 30 steps pass in 979 s
 eco5-revd1-1,2026-12-26,2c05c73,eco,0.520,0.000,0.128,0,,,,revision D1 with the first mapping of ECO 5 (eco/eco5_metal_edits.tcl) rebuilt: 9 nets over 0.5 ns in the flow's extraction (worst _04306_ 1.118 ns); runs/eco5-revd1.rst
 eco5-revd1-2,2026-12-26,2c05c73 (work tree),eco,0.519,0.000,0.128,0,,,,second mapping (strong drivers; rewired count test; lane 1 decodes' and accepted commit's inverters; slot 1 NAND) with a 30% global-route reserve: 9 nets over 0.5 ns (worst eco5_full 0.999 ns); nets inside the group routed 106 to 191 um for spans of 20 to 31 um
