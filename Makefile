@@ -70,7 +70,9 @@ help:
 	@echo "make compact-checks  floorplan, scan shift and reset X checks of the compact"
 	@echo "make compact-equivalence, compact-unit-cells  the compact's own synthesis proved and counted by unit"
 	@echo "make compact-crossings  horizontal crossings of cuts through both macro rows, revision A and compact"
-	@echo "make signoff        everything from a clean checkout, then make release-signoff"
+	@echo "make signoff        every step of scripts/signoff_steps.toml from a clean checkout, the release sign-offs last;"
+	@echo "                    the steps that signoff/misses.toml lists must fail as it says, and a table ends the run"
+	@echo "make signoff-steps-check, signoff-steps-bad  make signoff's step runner on a good case and on bad ones"
 	@echo "make release-signoff  the whole sign-off of each configuration under the release bars"
 	@echo "make ci             what CI runs"
 
@@ -89,6 +91,7 @@ include scripts/lockstep.mk
 include scripts/lockstep_revc.mk
 include scripts/model_differences.mk
 include scripts/lockstep_revd.mk
+include scripts/signoff_steps.mk
 
 SIGNOFF_CONFIG := signoff/gtc_deframer.toml
 COMPACT_SIGNOFF_CONFIG := signoff/gtc_deframer_compact.toml
@@ -122,30 +125,18 @@ ci-early: $(FLOW_DIR)/scan_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Every result from a clean checkout: revision A, the three ECOs on top of it, the compact and the low-power
-# derivative, revision D and ECO 4 in metal on it, each laid out to GDS with its hand-off views and the project's
-# own checks, then the whole sign-off of every configuration under the release bars
-signoff: layout routed-timing handoff scan-shift reset-x-check
-	$(MAKE) -s check-floorplan CHECK_DEF=$(FINAL_DEF)
-	$(MAKE) -s handoff-check-bad constraints-read-bad mutant-proofs lp-mutant-proof lp-mutant-proof-bad
-	$(MAKE) eco1 revb eco-equivalence revb-checks handoff-revb
-	$(MAKE) -s eco-equivalence-bad
-	$(MAKE) revc revc-equivalence revc-checks handoff-revc
-	$(MAKE) -s revc-equivalence-bad revc-abstract-check revc-abstract-bad
-	$(MAKE) compact-layout compact-routed-timing
-	$(MAKE) -s compact-checks compact-equivalence compact-handoff
-	$(MAKE) lp-layout lp-routed-timing
-	$(MAKE) -s lp-checks lp-equivalence lp-equivalence-bad lp-handoff
-	$(MAKE) -s lp-abstract-check lp-abstract-bad lp-clock-paths lp-clock-paths-bad lockstep lockstep-bad
-	$(MAKE) -s lockstep-revc lockstep-revc-bad
-	$(MAKE) revd-layout revd-equivalence
-	$(MAKE) -s revd-checks revd-spares-check-bad revd-handoff revd-abstract-check revd-abstract-bad
-	$(MAKE) -s revd-clock-paths || echo "revd-clock-paths: over 0.1 ns, as doc/integration.rst states (Revision D)"
-	$(MAKE) -s revd-bench revd1-bench-bad model-differences model-differences-bad
-	$(MAKE) -s lockstep-revd lockstep-revd-bad revd-metal-check revd-metal-check-bad
-	$(MAKE) revd1 revd1-equivalence
-	$(MAKE) -s revd1-equivalence-bad revd1-frozen-bad revd1-li1-check revd1-li1-check-bad revd1-handoff
-	$(MAKE) -s lockstep-revd1 lockstep-revd1-bad
-	$(MAKE) release-signoff
+# derivative, revision D and ECO 4 and ECO 5 in metal on it, each laid out to GDS with its hand-off views and the
+# project's own checks, then the whole sign-off of every configuration under the release bars. Each step of
+# scripts/signoff_steps.toml runs whatever the one before gave; the steps that signoff/misses.toml lists must fail as
+# it says, every other step must pass, and a table of every step with each miss's figures ends the run
+# (build/signoff_steps/summary.txt).
+signoff:
+	FINAL_DEF=$(FINAL_DEF) python3 scripts/run_signoff.py --steps scripts/signoff_steps.toml \
+	    --misses signoff/misses.toml --out build/signoff_steps
+
+# The steps run in make calls of their own, and sign-off reads what they built, so no built file is removed as an
+# intermediate of one call
+.SECONDARY:
 
 # The release bars, once everything is built: each configuration in a folder of its own, so that the normal
 # runs' reports stay, and every configuration to its verdict whatever the one before gave

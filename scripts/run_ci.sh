@@ -71,6 +71,8 @@ flow_lane=$!
     pin "$check_cores"
     step reset-x-check make -s reset-x-check
     step reset-x-check-bad-input make -s reset-x-check-bad
+    step signoff-steps make -s signoff-steps-check
+    step signoff-steps-bad-input make -s signoff-steps-bad
     step mutant-proofs make -s mutant-proofs
     step lockstep make -s lockstep
     step lockstep-bad-input make -s lockstep-bad
@@ -101,7 +103,7 @@ steps="model-test signoff-function lp-signoff-function revc-signoff-function rev
     lockstep-revd1-bad-input flow equivalence early-signoff
     floorplan-check floorplan-check-bad-input flow-checks-bad-input constraints-read-bad-input equivalence-bad-input
     scan-shift
-    scan-shift-bad-input reset-x-check reset-x-check-bad-input mutant-proofs"
+    scan-shift-bad-input reset-x-check reset-x-check-bad-input signoff-steps signoff-steps-bad-input mutant-proofs"
 for name in $steps; do
     echo
     echo "==== $name"
