@@ -8,6 +8,7 @@ SIGNOFF_STEPS_DIR := build/own_checks/signoff_steps
 # The good case must pass with one step passed and one missed as listed, and show the miss's figure
 signoff-steps-check: scripts/run_signoff.py $(SIGNOFF_STEPS_CASES)/good.toml
 	@rm -rf $(SIGNOFF_STEPS_DIR)/good
+	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	@python3 scripts/run_signoff.py --steps $(SIGNOFF_STEPS_CASES)/good.toml --misses $(SIGNOFF_STEPS_CASES)/good.toml \
 	    --out $(SIGNOFF_STEPS_DIR)/good > $(SIGNOFF_STEPS_DIR).good.log 2>&1 \
 	    || { cat $(SIGNOFF_STEPS_DIR).good.log; echo "signoff steps: FAIL, the good case failed"; exit 1; }
