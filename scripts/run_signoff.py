@@ -140,7 +140,8 @@ def main():
             table += ["", f"{name}: {' '.join(misses[name]['reason'].split())}"]
             table += [f"    {line.strip()}" for line in shown[:FIGURE_LINES]]
             if len(shown) > FIGURE_LINES:
-                table.append(f"    and {len(shown) - FIGURE_LINES} more lines in {out / (name + '.log')}")
+                table.append(f"    and {len(shown) - FIGURE_LINES} more, from {out / (name + '.log')}"
+                             + "".join(f" and {path}" for path in misses[name].get("files", [])))
     counts = {result: sum(1 for entry in results if entry[1] == result) for result in ("pass", "miss", "FAIL")}
     failed = [name for name, result, *_ in results if result == "FAIL"]
     table += ["", f"{counts['pass']} passed, {counts['miss']} missed as listed, {counts['FAIL']} failed, "
