@@ -5,30 +5,34 @@ usage: run_signoff.py --steps STEPS.toml --misses MISSES.toml --out DIR
 
 STEPS.toml holds [[step]] tables (name, command), run in order with bash, each whatever the one before gave. Each
 step's output goes to the console and to DIR/NAME.log. MISSES.toml holds a [miss.NAME] table for each step that
-fails for a stated reason:
+fails, or reports a shortfall, for a stated reason:
 
     expect   regular expressions; each must match a line of the step's log
     failures regular expression; every log line that it matches must match one of expect (optional)
     figure   regular expression of further lines to show with the miss (optional)
     files    further files, under the project's root, whose lines that figure matches are shown (optional)
     reason   why the step fails and is not mended
+    exits    0 for a step that reports its shortfall in lines of its log and exits 0 (optional; by default a listed
+             step must exit non-zero)
 
-A step passes when it exits 0 and is not listed. A listed step is a miss when it exits non-zero, every expect line
-is found and every failure line is expected. Anything else fails: a step that exits non-zero unlisted, a listed
-step that exits 0 (remove its row), a listed step that fails otherwise than its row says, a row that names no step
-or holds an unknown key, or a file that can't be read. The script exits 0 only when every step passed or missed as
-listed, and ends with a table of every step and the figures of each miss.
+A step passes when it exits 0 and is not listed. A listed step is a miss when it exits as its row says (non-zero,
+or 0 with exits = 0), every expect line is found and every failure line is expected. Anything else fails: a step
+that exits non-zero unlisted, a listed step that exits 0 without exits = 0 (remove its row) or non-zero with it, a
+listed step without its expected lines or with other failure lines, a row that names no step or holds an unknown
+key, or a file that can't be read. The script exits 0 only when every step passed or missed as listed, and ends with
+a table of every step and the figures of each miss.
 """
 
 import argparse
 import re
 import subprocess
 import sys
+import textwrap
 import time
 import tomllib
 from pathlib import Path
 
-MISS_KEYS = {"expect", "failures", "figure", "files", "reason"}
+MISS_KEYS = {"expect", "exits", "failures", "figure", "files", "reason"}
 FIGURE_LINES = 12
 
 
@@ -56,6 +60,8 @@ def read_misses(path, step_names):
             sys.exit(f"{path}: miss {name} has unknown keys {sorted(unknown)}")
         if not miss.get("expect") or not miss.get("reason"):
             sys.exit(f"{path}: miss {name} needs expect and reason")
+        if miss.get("exits", 0) != 0:
+            sys.exit(f"{path}: miss {name}: exits can only be 0")
         try:
             miss["expect"] = [re.compile(pattern) for pattern in miss["expect"]]
             miss["failures"] = re.compile(miss["failures"]) if "failures" in miss else None
@@ -81,7 +87,9 @@ def judge(status, lines, miss):
     """Return (result, shown lines, problem) of one step."""
     if miss is None:
         return ("pass", [], "") if status == 0 else ("FAIL", [], f"exit status {status}")
-    if status == 0:
+    if "exits" in miss and status != 0:
+        return "FAIL", [], f"exit status {status} where its row says that it exits 0"
+    if "exits" not in miss and status == 0:
         return "FAIL", [], "listed as a miss but passed: remove its row"
     problems = [f"no line matches {pattern.pattern!r}" for pattern in miss["expect"]
                 if not any(pattern.search(line) for line in lines)]
@@ -137,7 +145,8 @@ def main():
     if listed:
         table += ["", "Listed misses, with the figures that the steps printed:"]
         for name, shown in listed:
-            table += ["", f"{name}: {' '.join(misses[name]['reason'].split())}"]
+            table += [""] + textwrap.wrap(f"{name}: {' '.join(misses[name]['reason'].split())}", 116,
+                                          subsequent_indent="  ")
             table += [f"    {line.strip()}" for line in shown[:FIGURE_LINES]]
             if len(shown) > FIGURE_LINES:
                 table.append(f"    and {len(shown) - FIGURE_LINES} more, from {out / (name + '.log')}"

@@ -5,14 +5,15 @@ SIGNOFF_STEPS_DIR := build/own_checks/signoff_steps
 
 .PHONY: signoff-steps-check signoff-steps-bad
 
-# The good case must pass with one step passed and one missed as listed, and show the miss's figure
+# The good case must pass with one step passed and two missed as listed (one of them reported with exit status 0),
+# and show the failed miss's figure
 signoff-steps-check: scripts/run_signoff.py $(SIGNOFF_STEPS_CASES)/good.toml
 	@rm -rf $(SIGNOFF_STEPS_DIR)/good
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	@python3 scripts/run_signoff.py --steps $(SIGNOFF_STEPS_CASES)/good.toml --misses $(SIGNOFF_STEPS_CASES)/good.toml \
 	    --out $(SIGNOFF_STEPS_DIR)/good > $(SIGNOFF_STEPS_DIR).good.log 2>&1 \
 	    || { cat $(SIGNOFF_STEPS_DIR).good.log; echo "signoff steps: FAIL, the good case failed"; exit 1; }
-	@grep -q "^1 passed, 1 missed as listed, 0 failed" $(SIGNOFF_STEPS_DIR).good.log \
+	@grep -q "^1 passed, 2 missed as listed, 0 failed" $(SIGNOFF_STEPS_DIR).good.log \
 	    && grep -q "figure.txt: ERROR 10 ns run b: 3 messages taken" $(SIGNOFF_STEPS_DIR).good.log \
 	    || { cat $(SIGNOFF_STEPS_DIR).good.log; echo "signoff steps: FAIL, the good case's table is not as expected"; exit 1; }
 	@echo "signoff steps: the good case passed with its miss and figure"
