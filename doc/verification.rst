@@ -289,6 +289,12 @@ carry rtl/repair/ploam_queue.v, and on ECO 1 and revisions B, C and D1, which
 carry ECO 5 (runs/eco5.rst, runs/eco5-revd1.rst). The figures of this section and of the
 revision B sections below come from the eleven runs before it was added.
 
+``make signoff`` runs the bench of revision D (``make revd-bench``) among its
+steps, and signoff/misses.toml lists that step as a miss: it must fail on run
+ploam_backlog alone, and the closing table prints the run's errors as its
+figures. A listed step that passes, or fails on another run, fails ``make
+signoff`` (README, Building and signing off).
+
 Not covered
 -----------
 

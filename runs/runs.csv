@@ -154,3 +154,14 @@ lockstep-revd1-2,2026-12-26,c3dcd51,rtl,,,,,,,,revision C against revision D1 (b
 signoff-revd1-4,2026-12-26,c3dcd51,signoff,0.504,0.000,0.127,0,0,355687,0,revision D1 with ECO 4 and ECO 5 whole sign-off with --record: SIGNOFF PASS (30 checks); 172 nets rerouted; coverage 99.8% / 99.0%; mutants 29 of 30 and 19 of 20 (control 104 survives); layout made again the same at cc184ae; hand-off views read back within 10.8 ps; metal check and every bad input as expected
 ci-22,2026-12-26,b2d22f8,global_place,,,,,,,,make ci from a clean clone with an empty home after revision D1 took ECO 5: 30 of 30 steps pass in 872 s
 ci-23,2026-12-26,ca1cbae,global_place,,,,,,,,make ci from a clean clone with an empty home after the metal flow's review mend (4d2d0f2) and the change picture: 30 of 30 steps pass in 1002 s
+ci-24,2026-12-27,9c6aa0f,global_place,,,,,,,,"make ci from a clean clone with an empty home, held to 4 cores beside a clean make signoff: 32 of 32 steps pass (signoff-steps and its bad input added) in 1128 s"
+signoff-clean-2,2026-12-27,eac551b,signoff,,,,,,,,"make signoff from a clean clone with an empty home: 78 steps, each to its end; 74 passed, 3 missed as listed (revd-bench, release sign-offs of revisions A and D), 1 failed (revd-clock-paths: listed but exits 0, row mended in d65ecfa); make exit 2 after 17078 s; runs/signoff-clean-2.rst"
+signoff-clean-2-a,2026-12-27,eac551b,signoff,0.547,,0.104,0,0,,,"same clean build under the release bars: revision A SIGNOFF FAIL (26 passed; bench, coverage, mutants, gatesim on the one-message PLOAMu queue), a listed miss"
+signoff-clean-2-eco1,2026-12-27,eac551b,signoff,0.197,,0.104,0,0,,,same clean build under the release bars: ECO 1 SIGNOFF PASS (31 checks); 158 cells changed
+signoff-clean-2-revb,2026-12-27,eac551b,signoff,0.197,,0.104,0,0,,,same clean build under the release bars: revision B SIGNOFF PASS (31 checks); 11 cells changed
+signoff-clean-2-compact,2026-12-27,eac551b,signoff,0.273,,0.124,0,0,,,same clean build under the release bars: compact SIGNOFF PASS (30 checks)
+signoff-clean-2-lp,2026-12-27,eac551b,signoff,0.431,,0.126,0,0,,,same clean build under the release bars: derivative SIGNOFF PASS (31 checks)
+signoff-clean-2-revc,2026-12-27,eac551b,signoff,0.235,,0.104,0,0,,,same clean build under the release bars: revision C SIGNOFF PASS (31 checks); 163 cells changed
+signoff-clean-2-revd,2026-12-27,eac551b,signoff,0.505,,0.125,0,0,,,"same clean build under the release bars: revision D SIGNOFF FAIL (26 passed; the same four groups as revision A), a listed miss"
+signoff-clean-2-revd1,2026-12-27,eac551b,signoff,0.504,,0.127,0,0,,,same clean build under the release bars: revision D1 SIGNOFF PASS (31 checks); 0 cells changed
+signoff-clean-2-clocks,2026-12-27,d65ecfa,signoff,,,,,,,,the mended rows of revd-clock-paths and lp-clock-paths run through run_signoff.py on signoff-clean-2's build: both missed as listed (0.515/0.268/0.177 and 0.215/0.127/0.085 ns)

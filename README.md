@@ -51,7 +51,10 @@ phases ([runs/eco5.rst](runs/eco5.rst)), and revision D1 with ECO 5 on the build
 | Revision D | OPEN (signoff-revd-4) | +0.505 / +0.125 ns | the same as revision A |
 | Revision D1 | PASS (signoff-revd1-4) | +0.504 / +0.127 ns | none |
 
-The recorded figures are in [runs/signoff.csv](runs/signoff.csv). No release has been built since 1.4.
+The recorded figures are in [runs/signoff.csv](runs/signoff.csv). A clean `make signoff` of commit eac551b (run
+signoff-clean-2, [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst)) signed off ECO 1, revisions B, C and D1, the
+compact and the derivative under the release bars, each within its record, and failed revisions A and D on their
+open items, as signoff/misses.toml lists. No release has been built since 1.4.
 
 <img src="doc/layout_revd.png" alt="Routed layout of revision D" width="400">
 
@@ -111,6 +114,9 @@ corrected to 20,200 cells, and nothing was added or removed to move the count
 Closed:
 
 - Release 1.4 (7537fc8) signed off all eight configurations under the release bars from one clean build.
+- `make signoff` runs each of its 78 steps to its end and judges the five listed misses (signoff/misses.toml): a
+  clean run of eac551b built every configuration, and every step passed or missed as listed but revd-clock-paths,
+  whose row d65ecfa mended (signoff-clean-2).
 - The compact and the derivative carry the repaired PLOAMu queue, which holds two messages besides the one being
   delivered, and give SIGNOFF PASS on their new layouts (signoff-compact-3, signoff-lp-3); the derivative's power is
   34.49 mW, 12.75 mW of it in the cells ([runs/ploam-queue-repair.rst](runs/ploam-queue-repair.rst)).
@@ -139,10 +145,12 @@ Closed:
   written in a session of its own, and all 42 were written again with the current constraints and read back within
   12 ps of flat timing ([runs/handoff-revd-1.rst](runs/handoff-revd-1.rst) gives the method); revisions B and C's
   were written again on their layouts with ECO 5 and read back within 9.2 ps, and revision D1's within 10.8 ps.
-- CI passes 30 of 30 steps on clean clones with an empty home: 09caf0c in 1,362 s (run ci-19) and 93b93ed in
-  1,330 s (ci-20), each beside sign-off runs, 2c05c73 in 979 s (ci-21) and b2d22f8, with revision D1's ECO 5, in
-  872 s (ci-22), alone on the machine, and ca1cbae, after the metal flow's review mend and the change picture, in
-  1,002 s (ci-23), alone. Commits after ca1cbae change documents and the run table alone.
+- CI passes every step on clean clones with an empty home (30 of 30 before the step runner's checks): 09caf0c in
+  1,362 s (run ci-19) and 93b93ed in 1,330 s (ci-20), each beside sign-off runs, 2c05c73 in 979 s (ci-21) and b2d22f8,
+  with revision D1's ECO 5, in 872 s (ci-22), alone on the machine, and ca1cbae, after the metal flow's review mend
+  and the change picture, in 1,002 s (ci-23), alone; 9c6aa0f, with `make signoff`'s step runner and its two checks,
+  passes 32 of 32 in 1,128 s (ci-24), held to 4 cores beside a clean `make signoff`. d65ecfa changes the runner's
+  misses and its check, which passed on the development build; CI has not run on it.
 
 Open:
 
@@ -169,21 +177,24 @@ Open:
   model's first-byte rule is checked by model tests and these phases, not in lock-step with the RTL.
 - The derivative's timing-model clock paths lie up to 0.180 ns later than revision A's at ss and 0.127 ns at tt,
   though its registers' mean is within 0.08 ns, so the chip's tree needs a rebalance for the swap (signoff/pending,
-  row lp_clock_paths).
+  row lp_clock_paths; `make signoff` lists `make lp-clock-paths` as a miss with its figures).
 - The compact's front-end placement figures in the specification come from its layout before the queue repair.
 - The bench's older PLOAMu queue phase checks only that PLOAM_DROPS counts the messages that did not arrive, not how
   many the rule allows, and the model commits a message about 6 cycles earlier than the RTL, so its drop figures
   are exact only where ploam_ready does not change near a message ([runs/ploam-queue-repair.rst](runs/ploam-queue-repair.rst)).
-- `make signoff` ends with `make release-signoff`, whose release bars allow nothing open, so it now fails on the
-  two configurations above; no clean `make signoff` was run after release 1.4.
+- Revisions A and D fail the release bars, which allow nothing open, on bench, gatesim, coverage and mutants, so a
+  clean `make signoff` signs off six of the eight configurations and lists the other two as misses (run
+  signoff-clean-2, [runs/signoff-clean-2.rst](runs/signoff-clean-2.rst)). That run, of eac551b, ended with exit
+  status 1 on one more step, revd-clock-paths, whose row then wrongly asked for a non-zero exit; the mended rows of
+  d65ecfa were run on its build, not a whole `make signoff`.
 - Sign-off's frozen layers count a new mcon via's li1 pad as an li1 change, so li1 is held by
   `make revd1-li1-check` instead (signoff/pending, row revd1_frozen_li1; seen again on sign-off 1.6d with ECO 5,
   31 changes).
 - The proof from reset gives no verdict on ECO 4's and the metal check's bad inputs, which show only in register
   reads; those bad inputs run through sign-off's equiv group ([runs/eco4-layout.rst](runs/eco4-layout.rst)).
 - Revision D's clk_line arrives 0.16 to 0.52 ns later than revision C's, over the plan's 0.1 ns; the integration
-  notes state it ([doc/integration.rst](doc/integration.rst)), and `make signoff` goes on past
-  `make revd-clock-paths`, which reports it.
+  notes state it ([doc/integration.rst](doc/integration.rst)), and `make signoff` lists `make revd-clock-paths`,
+  which reports it, as a miss with its figures (signoff/misses.toml).
 - The lock-step comparisons of revisions C, D and D1 run on RTL only.
 - After back-to-back retires revision C can still miss the first words of the next window within a stated bound
   ([interface](doc/interface.rst), Delimiter search); earlier configurations keep revision A's search.
@@ -208,13 +219,27 @@ CI runs `.ci/run`, which calls the test command:
 | Command | What it does |
 |---|---|
 | `make ci` | what CI runs, in three lanes, ending with each step's result and the count of passed and failed steps |
-| `make signoff` | every configuration from a clean checkout to GDS, views and own checks, then `make release-signoff` |
+| `make signoff` | every configuration from a clean checkout to GDS, views and own checks, then each one's sign-off under the release bars, step by step (below) |
 | `make release-signoff` | the whole sign-off of each configuration under the release bars |
+| `make signoff-steps-check`, `make signoff-steps-bad` | `make signoff`'s step runner on a good case, and on eight bad ones that must fail |
 | `make bench`, `make revd-bench`, `make revd1-bench` | the testbench on each revision's RTL |
 | `make layout`, `make revd-layout`, `make revd1` | revision A, revision D with spares, ECO 4 and ECO 5 in metal |
 | `make handoff`, `make revd-handoff`, `make revd1-handoff` | hand-off views, each read back |
 | `make eco1`, `make revb`, `make revc`, `make compact-layout`, `make lp-layout` | the other configurations |
 | `make lockstep-revc`, `make lockstep-revd`, `make lockstep-revd1`, `make model-differences` | RTL compared cycle by cycle |
+
+`make signoff` runs the 78 steps of [scripts/signoff_steps.toml](scripts/signoff_steps.toml) in order, each a
+make call of its own and each whatever the one before gave, and copies each step's output to the console and to
+`build/signoff_steps/NAME.log`. The steps that [signoff/misses.toml](signoff/misses.toml) lists must fail as their
+rows say (the lines that the log must show, the only failure lines that it may show); anything else must pass. A
+listed step that passes, a listed step that fails otherwise, or any other failure makes the runner exit 1, and
+make then exits 2. It ends with a
+table of every step, and each listed miss with its reason and the figures that the step printed
+(`build/signoff_steps/summary.txt`). So exit status 0 of `make signoff` means that every step passed or failed exactly as listed, not
+that every configuration is signed off. The five listed misses are revision D's bench run ploam_backlog; the clock
+tree paths of revision D's timing models against revision C's and of the derivative's against revision A's, which
+`scripts/clock_paths_compare.py` reports over 0.1 ns and exits 0 on (rows with `exits = 0`); and the sign-offs of
+revisions A and D under the release bars, which fail on sign-off's open items of [signoff/pending](signoff/pending).
 
 `make help` lists every target.
 
