@@ -228,18 +228,18 @@ CI runs `.ci/run`, which calls the test command:
 | `make eco1`, `make revb`, `make revc`, `make compact-layout`, `make lp-layout` | the other configurations |
 | `make lockstep-revc`, `make lockstep-revd`, `make lockstep-revd1`, `make model-differences` | RTL compared cycle by cycle |
 
-`make signoff` runs the 78 steps of [scripts/signoff_steps.toml](scripts/signoff_steps.toml) in order, each a
-make call of its own and each whatever the one before gave, and copies each step's output to the console and to
-`build/signoff_steps/NAME.log`. The steps that [signoff/misses.toml](signoff/misses.toml) lists must fail as their
-rows say (the lines that the log must show, the only failure lines that it may show); anything else must pass. A
-listed step that passes, a listed step that fails otherwise, or any other failure makes the runner exit 1, and
-make then exits 2. It ends with a
-table of every step, and each listed miss with its reason and the figures that the step printed
-(`build/signoff_steps/summary.txt`). So exit status 0 of `make signoff` means that every step passed or failed exactly as listed, not
-that every configuration is signed off. The five listed misses are revision D's bench run ploam_backlog; the clock
-tree paths of revision D's timing models against revision C's and of the derivative's against revision A's, which
-`scripts/clock_paths_compare.py` reports over 0.1 ns and exits 0 on (rows with `exits = 0`); and the sign-offs of
-revisions A and D under the release bars, which fail on sign-off's open items of [signoff/pending](signoff/pending).
+`make signoff` runs the 78 steps of [scripts/signoff_steps.toml](scripts/signoff_steps.toml) in order, each a make
+call of its own and each whatever the one before gave, and copies each step's output to the console and to
+`build/signoff_steps/NAME.log`. The steps that [signoff/misses.toml](signoff/misses.toml) lists must fail, or report
+their shortfall, as their rows say (the lines that the log must show, the only failure lines that it may show);
+anything else must pass. A listed step that passes without `exits = 0`, a listed step that fails otherwise, or any
+other failure makes the runner exit 1, and make then exits 2. It ends with a table of every step, and each listed miss
+with its reason and the figures that the step printed (`build/signoff_steps/summary.txt`). So exit status 0 of
+`make signoff` means that every step passed or failed exactly as listed, not that every configuration is signed off.
+The five listed misses are revision D's bench run ploam_backlog; the clock tree paths of revision D's timing models
+against revision C's and of the derivative's against revision A's, which `scripts/clock_paths_compare.py` reports over
+0.1 ns and exits 0 on (rows with `exits = 0`); and the sign-offs of revisions A and D under the release bars, which
+fail on sign-off's open items of [signoff/pending](signoff/pending).
 
 `make help` lists every target.
 
