@@ -149,8 +149,9 @@ Closed:
   1,362 s (run ci-19) and 93b93ed in 1,330 s (ci-20), each beside sign-off runs, 2c05c73 in 979 s (ci-21) and b2d22f8,
   with revision D1's ECO 5, in 872 s (ci-22), alone on the machine, and ca1cbae, after the metal flow's review mend
   and the change picture, in 1,002 s (ci-23), alone; 9c6aa0f, with `make signoff`'s step runner and its two checks,
-  passes 32 of 32 in 1,128 s (ci-24), held to 4 cores beside a clean `make signoff`. d65ecfa changes the runner's
-  misses and its check, which passed on the development build; CI has not run on it.
+  passes 32 of 32 in 1,128 s (ci-24), held to 4 cores beside a clean `make signoff`. b8336d0, with the mended misses
+  and the run record, passes 32 of 32 in 1,362 s (ci-25), alone. Later commits change the README and the run table
+  alone.
 
 Open:
 
