@@ -122,8 +122,8 @@ def main():
     misses = read_misses(args.misses, {step["name"] for step in steps})
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for old in out.glob("*.log"):
-        old.unlink()
+    for old in [*out.glob("*.log"), out / "summary.txt"]:
+        old.unlink(missing_ok=True)
     start = time.monotonic()
 
     results = []
