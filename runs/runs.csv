@@ -166,3 +166,4 @@ signoff-clean-2-revd,2026-12-27,eac551b,signoff,0.505,,0.125,0,0,,,"same clean b
 signoff-clean-2-revd1,2026-12-27,eac551b,signoff,0.504,,0.127,0,0,,,same clean build under the release bars: revision D1 SIGNOFF PASS (31 checks); 0 cells changed
 signoff-clean-2-clocks,2026-12-27,d65ecfa,signoff,,,,,,,,the mended rows of revd-clock-paths and lp-clock-paths run through run_signoff.py on signoff-clean-2's build: both missed as listed (0.515/0.268/0.177 and 0.215/0.127/0.085 ns)
 ci-25,2026-12-27,b8336d0,global_place,,,,,,,,"make ci from a clean clone with an empty home after the mended clock path misses (d65ecfa) and the run record: 32 of 32 steps pass in 1362 s, alone"
+ci-26,2026-12-27,e183727,global_place,,,,,,,,"make ci from a clean clone with an empty home after the runner removes an old closing table at its start: 32 of 32 steps pass in 1243 s, alone"

@@ -150,8 +150,8 @@ Closed:
   with revision D1's ECO 5, in 872 s (ci-22), alone on the machine, and ca1cbae, after the metal flow's review mend
   and the change picture, in 1,002 s (ci-23), alone; 9c6aa0f, with `make signoff`'s step runner and its two checks,
   passes 32 of 32 in 1,128 s (ci-24), held to 4 cores beside a clean `make signoff`. b8336d0, with the mended misses
-  and the run record, passes 32 of 32 in 1,362 s (ci-25), alone. Later commits change the README and the run table
-  alone.
+  and the run record, passes 32 of 32 in 1,362 s (ci-25), alone, and e183727, whose runner removes an old closing
+  table at its start, in 1,243 s (ci-26), alone. Later commits change the README and the run table alone.
 
 Open:
 
